@@ -385,8 +385,12 @@ issued in packet order; the order among flows is free.
 
 If ``rx_eop`` comes before the length is reached, the bytes received are
 placed and the rest are not written. If the length is reached before
-``rx_eop``, the surplus flits are dropped. Either case posts a discard event
-with reason 12 after the packet.
+``rx_eop``, the surplus flits are dropped. A flit without ``rx_sop`` outside a
+packet is dropped. A header that comes before the previous packet's
+``rx_eop`` ends that packet early. In each of these cases a direct packet
+posts a discard event with reason 12 after its last flit, and an eager packet
+posts its eager event with reason 12 in place of its own. Its unused ring
+slots stay reserved and unwritten.
 
 Back-to-back 64-byte packets (a header and one payload flit of 32 bytes) to
 one flow at contiguous offsets cost one beat each at any starting offset, so

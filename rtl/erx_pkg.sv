@@ -105,9 +105,11 @@ package erx_pkg;
   } route_t;
 
   // FRONT TO BACK: one flit a cycle after STEER
-  // Packet fields are valid on every flit of the packet. A fence is a flit slot
-  // with valid low and fence high; every packet ahead of it read its token
-  // before the token write that launched it.
+  // Packet fields are valid on every flit of the packet, and every packet has
+  // exactly one sop and one eop flit. length_error is valid on the eop flit.
+  // fence may come with or without a flit. It covers every packet whose sop
+  // flit came before it, or with it, and each of those read its token before
+  // the token write that launched the fence.
   typedef struct packed {
     logic                    valid;
     logic                    sop;
@@ -122,6 +124,7 @@ package erx_pkg;
     logic [10:0]             token;
     logic [7:0]              gen;
     logic [15:0]             seq_num;
+    logic                    length_error;
     logic                    fence;
   } steer_t;
 

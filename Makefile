@@ -1,0 +1,40 @@
+# Challis-ERX build. Tool rules live in tools/tools.mk.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+PYTHON ?= python3
+NPROC  ?= 4
+
+-include tools/tools.mk
+
+.PHONY: help test lint bench model-test xcheck model ci signoff clean
+
+help:
+	@echo "make test      lint, reference model tests, testbench runs"
+	@echo "make model     Murphi models of the flow protocol and pipeline (outside CI)"
+	@echo "make ci        what CI runs: test, sign-off function checks, flow to placement, checks"
+	@echo "make signoff   everything from a clean checkout to GDS, then the sign-off command and own scripts"
+
+# FUNCTION
+test: lint model-test bench
+
+lint:
+	verilator --lint-only -Wno-fatal -Wno-MULTITOP --top-module erx \
+	  rtl/erx_pkg.sv $(filter-out rtl/erx_pkg.sv,$(wildcard rtl/*.sv)) \
+	  tb/macros/*.v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_{AO,INVBUF,SEQ}_RVT_TT_*.v
+
+model-test:
+	$(PYTHON) -m unittest discover -s model -p 'test_*.py' -v
+
+bench:
+	scripts/run_bench.sh
+
+xcheck:
+	scripts/xcheck_reset.sh
+
+model:
+	model/murphi/run.sh
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,37 @@
+include = "signoff/erx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/erx/synth/erx.v"
+def = "build/erx/final/erx.def"
+gds = "build/erx/final/erx.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/erx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/erx_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
