@@ -145,7 +145,8 @@ Ports
 
 A transfer on a valid/ready port happens at a rising edge of the port's clock
 at which both are high. Valid, once high, stays high with its data unchanged
-until the transfer, except through a reset of the port's domain.
+until the transfer, except through a reset of the port's domain (for the
+event port, also of the core).
 
 Clocks and alignment
 --------------------
@@ -154,7 +155,8 @@ Clocks and alignment
 a rising edge of ``clk``. When ``clk_align`` is sampled high at ``clk`` edge
 ``k``, both divided clocks rise at edge ``k + 8`` and then every second
 (``clk_div2``) and every fourth (``clk_div4``) edge. A pulse that agrees with
-the current phase changes nothing. A pulse that disagrees moves the phase by
+the current phase changes nothing. Every rising edge of ``clk_div4`` is also a
+rising edge of ``clk_div2``, also while the phase moves. A pulse that disagrees moves the phase by
 stretching the current high or low level by whole ``clk`` cycles. No level is
 ever shorter than one ``clk`` cycle for ``clk_div2`` and two for ``clk_div4``.
 Before the first pulse the phase is free. The chip's hub makes its own divided
@@ -196,7 +198,8 @@ domain. Configuration and context state live in the core domain.
    * - ``cmd_rst_n``
      - ``cmd_ready`` and ``evt_valid`` are low while it is asserted. Both event
        queue pointers are cleared together, so every queued event is
-       discarded. A command accepted before the reset still takes effect, and
+       discarded, and events posted while it is asserted are discarded as
+       well. A command accepted before the reset still takes effect, and
        its completion event may or may not be posted.
 
 No port accepts a transfer while the logic behind it is in reset: the link
@@ -212,7 +215,8 @@ payload flits. The last flit has ``rx_eop``. The hub sends a flit only while
 ``rx_link_up`` is high and it holds a credit, and spends one credit on each
 flit. It clears its credit count whenever ``rx_link_up`` is low. After each
 rise of ``rx_link_up`` the block returns exactly 16 credits, and from then on
-one credit for each flit that it has taken, at most one a cycle. Credits are
+one credit for each flit that it has taken, at most one a cycle.
+``rx_credit`` is low in every cycle in which ``rx_link_up`` is low. Credits are
 held back while the staging buffer, the eager buffer or the event queue
 could not take what the outstanding credits may bring. No flit, line or event
 is ever dropped for want of space.
@@ -378,9 +382,9 @@ Payload byte ``i`` (``i`` below the length) is written to host byte address
 written exactly once, and no other byte is written. Beats carry whole 64-byte
 lines with byte enables. A beat may hold bytes of several packets of one flow,
 since the block keeps a packet's last partial line open for the next
-contiguous packet of the flow and writes it when that packet has filled it,
-when another packet needs the table entry, or after ``CONTROL.flush_cycles``
-core cycles. A packet's first line is never held. Beats of one flow are
+contiguous packet of the flow and writes it together with the first line of
+that packet, when another packet needs the table entry, on a token write's
+fence, or after ``CONTROL.flush_cycles`` core cycles. A packet's first line is never held. Beats of one flow are
 issued in packet order; the order among flows is free.
 
 If ``rx_eop`` comes before the length is reached, the bytes received are
@@ -528,7 +532,8 @@ register returns the old value.
      - ``CONTROL``
      - RW
      - 0x00000040
-     - [15:0] ``flush_cycles``, core cycles an open line may wait
+     - [15:0] ``flush_cycles``, core cycles an open line may wait; 0 writes
+       it at once
    * - 0x0008
      - ``STATUS``
      - RO
@@ -569,28 +574,28 @@ register returns the old value.
      - RO
      - 0
      - packets written to a ring
-   * - 0x1000 + 0x20c
+   * - 0x1000 + 0x20 × c
      - ``RING_BASE_LO``
      - RW
      - 0
      - context ``c`` ring address bits [31:6]; [5:0] read zero
-   * - 0x1004 + 0x20c
+   * - 0x1004 + 0x20 × c
      - ``RING_BASE_HI``
      - RW
      - 0
      - ring address bits [63:32]
-   * - 0x1008 + 0x20c
+   * - 0x1008 + 0x20 × c
      - ``RING_CONFIG``
      - RW
      - 0
      - [3:0] log2 of the slot count, 4 to 15; [31] enable. Another size
        disables the ring
-   * - 0x100C + 0x20c
+   * - 0x100C + 0x20 × c
      - ``RING_READ``
      - RW
      - 0
      - [15:0] software's read index
-   * - 0x1010 + 0x20c
+   * - 0x1010 + 0x20 × c
      - ``RING_WRITE``
      - RO
      - 0
@@ -599,7 +604,9 @@ register returns the old value.
 Counters are 32 bits and wrap. Ring indexes are 16-bit and wrap. A ring has
 ``size - (RING_WRITE - RING_READ)`` free slots, in 16-bit arithmetic.
 Software changes a ring's base or size only while it is disabled and no
-packet of its context is in the block.
+packet of its context is in the block. Contexts from ``NUM_CONTEXTS`` to 31
+have no ring registers (their addresses answer SLVERR) and their rings count
+as disabled, so their eager packets are discarded with reason 11.
 
 Where requests meet
 -------------------
@@ -612,11 +619,14 @@ Where requests meet
    * - Two packets of one flow, back to back
      - Checked in arrival order, the second against the first's update
    * - A flow command and a packet of that flow
-     - Pipeline order, as for commands above; which goes first is free when
-       they arrive within a few cycles of each other
+     - Pipeline order, as for commands above. A packet whose header is taken
+       before the edge that accepts the command is checked before it, and one
+       whose header is taken after the completion event has been transferred
+       on ``evt_*`` is checked after it. In between, either order is allowed
    * - A token write and a lookup of that token
-     - The lookup sees the old or the new entry, whole; after the completion
-       event every lookup sees the new one
+     - The lookup sees the old or the new entry, whole. A header taken before
+       the edge that accepts the command sees the old entry, and one taken
+       after the completion event has been transferred sees the new one
    * - An AXI4-Lite write to ``RING_READ`` and a reservation on that ring
      - The reservation sees the old or the new index
    * - An AXI4-Lite write and a command
