@@ -1,0 +1,14 @@
+export PLATFORM            = asap7
+export MACRO_NAMES         = fakeregfile_64x64
+export CORE_UTILIZATION    = 12
+export CORE_ASPECT_RATIO   = 0.625
+export MACRO_PLACE_CHANNEL = 10 10
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export MACRO_ORIENTATIONS  = R0 MY
+export IO_PLACER_V         = M3 M5 M7
+export PDN_PIN_LAYER       = M9
+export SCAN_CHAIN_COUNT    = 2
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+export MAX_SUPPLY_LAYER    = M9
