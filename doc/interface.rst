@@ -372,7 +372,9 @@ data bit ``j`` whose column has bit ``i`` set, where the column of data bit
 0x0B, 0x0D, 0x0E, 0x13, ...). A syndrome of weight one (a check bit) or equal
 to a data column is corrected and counted in ``ECC_CORRECTED``. Any other
 nonzero syndrome is uncorrectable, counted in ``ECC_UNCORRECTABLE``, and the
-packet goes eager with reason 7. Correction is not written back.
+packet goes eager with reason 7. Correction is not written back. Both counters
+count every token read for a header whose CRC is good, also when the packet
+is then discarded or fails its flow check.
 
 Direct placement
 ~~~~~~~~~~~~~~~~
@@ -395,6 +397,15 @@ packet is dropped. A header that comes before the previous packet's
 posts a discard event with reason 12 after its last flit, and an eager packet
 posts its eager event with reason 12 in place of its own. Its unused ring
 slots stay reserved and unwritten.
+
+A header waits at most two cycles for the flow state. A well-framed packet
+has at least two flits, so this holds for any legal traffic. When three
+headers that need a flow check arrive in consecutive cycles, the middle one,
+which then has no payload flit, is discarded with reason 12 and context 0 and
+changes no flow state. To frame a packet exactly, the block may hold its
+latest flit until the next flit arrives, so the last packet of a burst that
+stops before its ``rx_eop`` stays in the block, with its event outstanding,
+until the link sends again.
 
 Back-to-back 64-byte packets (a header and one payload flit of 32 bytes) to
 one flow at contiguous offsets cost one beat each at any starting offset, so
