@@ -20,7 +20,7 @@ help:
 test: lint model-test bench
 
 lint:
-	verilator --lint-only -Wno-fatal -Wno-MULTITOP --top-module erx \
+	verilator --lint-only -Wno-fatal -Wno-MULTITOP -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module erx \
 	  rtl/erx_pkg.sv $(filter-out rtl/erx_pkg.sv,$(wildcard rtl/*.sv)) \
 	  tb/macros/*.v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_{AO,INVBUF,SEQ}_RVT_TT_*.v
 
@@ -34,6 +34,7 @@ xcheck:
 	scripts/xcheck_reset.sh
 
 model:
+	command -v rumur >/dev/null || apt-get install -y rumur
 	model/murphi/run.sh
 
 clean:
