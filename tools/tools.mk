@@ -27,6 +27,9 @@ export VERILOG_FILES = $(RTL_FILES)
 export MACROS        = $(MACRO_NAMES)
 export EQ_DIR
 
+# The four-state simulator for scripts/xcheck_reset.sh.
+export FOUR_STATE_SIM = poppy sim
+
 FLOOR_SCRIPTS := flow/read.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
 PLACE_SCRIPTS := flow/read.tcl flow/place.tcl flow/scan.tcl
 
@@ -94,3 +97,85 @@ ci-flow: synth floorplan place check-floorplan eqcheck
 
 space := $(subst ,, )
 comma := ,
+
+# LAYOUT AFTER PLACEMENT
+# Clock trees, routing and the final views run eight threads each, pinned so that a run repeats.
+LAYOUT_CORES  ?= 8
+SIGNOFF_JOBS  ?= 8
+# Make targets of the project's own sign-off scripts, run after the sign-off command.
+OWN_CHECKS    ?=
+LAYOUT_COMMON := flow/read.tcl flow/corners.tcl flow/settings.mk $(FUNC_SDC)
+LAYOUT_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,$(subst VT,,$(ASAP7_USE_VT)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+LAYOUT_GDS    := $(foreach vt,$(subst VT,,$(ASAP7_USE_VT)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# laypnr's tree builder copies the core clock mux into the tree unless told not to; the plan
+# keeps one mux at the root.
+export CTS_ARGS = -no_gate_clones
+
+# Timing summary of a stage's reports.
+define stage_timing
+	python3 scripts/timing_summary.py --paths $(FLOW_REPORTS)/$(1)_paths.rpt \
+	    --endpoints $(FLOW_REPORTS)/$(1)_endpoints.rpt --groups $(FLOW_REPORTS)/$(1)_groups.rpt \
+	    | tee $(FLOW_REPORTS)/$(1)_timing.rpt
+	cat $(FLOW_REPORTS)/$(1)_arrivals.rpt
+endef
+
+.PHONY: cts groute route final gds final-picture signoff-run signoff
+
+# CLOCK TREES: trees, macro clock pins, timing repair
+cts: $(FLOW_DIR)/cts.odb
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb flow/cts.tcl $(LAYOUT_COMMON)
+	$(call logged,NUM_CORES=$(LAYOUT_CORES) laypnr -exit flow/cts.tcl,$(FLOW_DIR)/cts.log)
+	$(call stage_timing,cts)
+
+# GLOBAL ROUTE: routes, repair on routed estimates
+groute: $(FLOW_DIR)/groute.odb
+
+$(FLOW_DIR)/groute.odb: $(FLOW_DIR)/cts.odb flow/groute.tcl $(LAYOUT_COMMON)
+	$(call logged,NUM_CORES=$(LAYOUT_CORES) laypnr -exit flow/groute.tcl,$(FLOW_DIR)/groute.log)
+	$(call stage_timing,groute)
+
+# DETAILED ROUTE
+route: $(FLOW_DIR)/route.odb
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/groute.odb flow/route.tcl $(LAYOUT_COMMON)
+	$(call logged,NUM_CORES=$(LAYOUT_CORES) laypnr -exit flow/route.tcl,$(FLOW_DIR)/route.log)
+	grep -E "DRT-0199" $(FLOW_DIR)/route.log | tail -n 1
+
+# FINAL: fill, router and antenna checks, DEF, netlist, extracted timing at both corners
+final: $(FLOW_DIR)/final.def
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/route.odb flow/final.tcl $(LAYOUT_COMMON)
+	$(call logged,NUM_CORES=$(LAYOUT_CORES) laypnr -exit flow/final.tcl,$(FLOW_DIR)/final.log)
+	grep -E "DRT-9903|antenna violations" $(FLOW_DIR)/final.log
+	python3 scripts/cell_mix.py $(FLOW_DIR)/final.v --slvt-max $(SLVT_MAX_PERCENT) | tee $(FLOW_REPORTS)/final_cell_mix.rpt
+	$(call stage_timing,final)
+
+final-picture: $(FLOW_DIR)/final.png
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/final_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit flow/final_picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/final_picture.log; exit 1; }
+
+# GDS: the cells' layouts merged with the routed DEF
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
+	$(call logged,klayout -zz -r scripts/merge_gds.py -rd def_file=$< -rd out=$@ \
+	    -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(LAYOUT_LEFS)" -rd gds="$(LAYOUT_GDS)" \
+	    -rd allow_empty='$(GDS_ALLOW_EMPTY)',$(FLOW_DIR)/gds.log)
+	tail -n 1 $(FLOW_DIR)/gds.log
+
+# SIGN-OFF
+# The whole sign-off run, then the project's own scripts; both run even if the first fails.
+signoff-run:
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/erx || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
+
+signoff: gds final-picture
+	$(MAKE) signoff-run
