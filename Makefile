@@ -17,7 +17,7 @@ help:
 	@echo "make signoff   everything from a clean checkout to GDS, then the sign-off command and own scripts"
 
 # FUNCTION
-test: lint model-test bench
+test: lint model-test bench xcheck
 
 lint:
 	verilator --lint-only -Wno-fatal -Wno-MULTITOP -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module erx \

@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+RUNS=(workload model random commands events_full core_reset host_reset cmd_reset align straddle ring_full)
+if [ $# -gt 0 ]; then
+  RUNS=("$@")
+fi
+
+BUILD=${BENCH_BUILD:-build/bench/verilator}
+CELLS=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
+mkdir -p "$BUILD"
+
+# BUILD
+CELL_FILES=()
+for cell in AO INVBUF SEQ; do
+  found=0
+  for file in "$CELLS"/asap7sc7p5t_${cell}_RVT_TT_*.v; do
+    if [ -f "$file" ]; then
+      CELL_FILES+=(-v "$file")
+      found=1
+    fi
+  done
+  if [ $found -eq 0 ]; then
+    echo "run_bench: kit cell models for $cell not found in $CELLS" >&2
+    exit 2
+  fi
+done
+if ! verilator --binary --timing -Wno-fatal -j 4 --top-module erx_tb -f tb/files.f "${CELL_FILES[@]}" \
+     -Mdir "$BUILD/obj" > "$BUILD/build.log" 2>&1; then
+  grep -E '%Error' "$BUILD/build.log" | head -20 >&2
+  echo "run_bench: build failed, see $BUILD/build.log" >&2
+  exit 2
+fi
+
+# RUNS
+failed=0
+total=0
+printf '%-14s %-6s %8s  %s\n' run result seconds "last line"
+for run in "${RUNS[@]}"; do
+  log="$BUILD/$run.log"
+  rm -f "$log"
+  start=$(date +%s.%N)
+  timeout 120 "$BUILD/obj/Verx_tb" "+test=$run" +period_ns=1 > "$log" 2>&1
+  status=$?
+  seconds=$(awk -v start="$start" -v end="$(date +%s.%N)" 'BEGIN { printf "%.2f", end - start }')
+  total=$(awk -v total="$total" -v seconds="$seconds" 'BEGIN { printf "%.2f", total + seconds }')
+  last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1)
+  result=PASS
+  if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
+    result=FAIL
+    failed=$((failed + 1))
+    last=$(grep -m1 'BENCH FAIL' "$log" || echo "$last")
+  fi
+  printf '%-14s %-6s %8.2f  %s\n' "$run" "$result" "$seconds" "${last:0:150}"
+done
+for run in "${RUNS[@]}"; do
+  grep -h '^FIGURE' "$BUILD/$run.log"
+done
+printf 'total %.2f s, %d of %d runs failed\n' "$total" "$failed" "${#RUNS[@]}"
+[ $failed -eq 0 ]

@@ -1,0 +1,2951 @@
+`timescale 1ns/1ps
+
+module erx_tb;
+  import erx_tb_pkg::*;
+
+  localparam int CONTEXTS    = 16;
+  localparam int CREDITS     = 16;
+  localparam int EVENT_SLOTS = 64;
+  localparam int SETTLE      = 16;  // cycles for a register write or a packet to reach the core
+
+  // Resets act synchronously, so a divided-clock output may stay high until the
+  // second edge of its clock after the reset is asserted.
+  localparam int DIV2_GRACE  = 5;
+  localparam int DIV4_GRACE  = 9;
+
+  // PORTS
+  logic         clk = 1'b0;
+  logic         clk_align = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         host_rst_n = 1'b0;
+  logic         cmd_rst_n = 1'b0;
+  logic         rx_valid = 1'b0;
+  logic         rx_sop = 1'b0;
+  logic         rx_eop = 1'b0;
+  logic [255:0] rx_data = '0;
+  logic         rx_credit;
+  logic         rx_link_up;
+  logic         hw_valid;
+  logic         hw_ready = 1'b0;
+  logic [63:0]  hw_addr;
+  logic [511:0] hw_data;
+  logic [63:0]  hw_be;
+  logic         cmd_valid = 1'b0;
+  logic         cmd_ready;
+  logic [127:0] cmd_data = '0;
+  logic         evt_valid;
+  logic         evt_ready = 1'b0;
+  logic [127:0] evt_data;
+  logic         axil_awvalid = 1'b0;
+  logic         axil_awready;
+  logic [15:0]  axil_awaddr = '0;
+  logic         axil_wvalid = 1'b0;
+  logic         axil_wready;
+  logic [31:0]  axil_wdata = '0;
+  logic [3:0]   axil_wstrb = '0;
+  logic         axil_bvalid;
+  logic         axil_bready = 1'b0;
+  logic [1:0]   axil_bresp;
+  logic         axil_arvalid = 1'b0;
+  logic         axil_arready;
+  logic [15:0]  axil_araddr = '0;
+  logic         axil_rvalid;
+  logic         axil_rready = 1'b0;
+  logic [31:0]  axil_rdata;
+  logic [1:0]   axil_rresp;
+  logic         scan_clk = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = 8'h00;
+  logic [7:0]   scan_out;
+
+  erx dut (
+    .clk          (clk),
+    .clk_align    (clk_align),
+    .core_rst_n   (core_rst_n),
+    .host_rst_n   (host_rst_n),
+    .cmd_rst_n    (cmd_rst_n),
+    .rx_valid     (rx_valid),
+    .rx_sop       (rx_sop),
+    .rx_eop       (rx_eop),
+    .rx_data      (rx_data),
+    .rx_credit    (rx_credit),
+    .rx_link_up   (rx_link_up),
+    .hw_valid     (hw_valid),
+    .hw_ready     (hw_ready),
+    .hw_addr      (hw_addr),
+    .hw_data      (hw_data),
+    .hw_be        (hw_be),
+    .cmd_valid    (cmd_valid),
+    .cmd_ready    (cmd_ready),
+    .cmd_data     (cmd_data),
+    .evt_valid    (evt_valid),
+    .evt_ready    (evt_ready),
+    .evt_data     (evt_data),
+    .axil_awvalid (axil_awvalid),
+    .axil_awready (axil_awready),
+    .axil_awaddr  (axil_awaddr),
+    .axil_wvalid  (axil_wvalid),
+    .axil_wready  (axil_wready),
+    .axil_wdata   (axil_wdata),
+    .axil_wstrb   (axil_wstrb),
+    .axil_bvalid  (axil_bvalid),
+    .axil_bready  (axil_bready),
+    .axil_bresp   (axil_bresp),
+    .axil_arvalid (axil_arvalid),
+    .axil_arready (axil_arready),
+    .axil_araddr  (axil_araddr),
+    .axil_rvalid  (axil_rvalid),
+    .axil_rready  (axil_rready),
+    .axil_rdata   (axil_rdata),
+    .axil_rresp   (axil_rresp),
+    .scan_clk     (scan_clk),
+    .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // RUN SETTINGS
+  string  test_name = "workload";
+  int     seed = 1;
+  real    period_ns = 1.0;
+  real    drive_ns = 0.1;
+  longint cycle = 0;            // clk rising edges since time zero
+  longint watchdog_cycles = 40000;
+  bit     checks_on = 1'b0;
+  bit     trace = 1'b0;
+  event   tick;
+
+  // BENCH STATE SHARED BY THE AGENTS
+  logic         s_rx_credit, s_rx_link_up, s_hw_valid, s_cmd_ready, s_evt_valid;
+  logic [63:0]  s_hw_addr, s_hw_be;
+  logic [511:0] s_hw_data;
+  logic [127:0] s_evt_data;
+  logic         s_awready, s_wready, s_bvalid, s_arready, s_rvalid;
+  logic [1:0]   s_bresp, s_rresp;
+  logic [31:0]  s_rdata;
+  int           core_held = 0;          // edges for which core_rst_n has been sampled low
+  int           host_held = 0;
+  int           cmd_held = 0;
+  bit           hold_request = 1'b0;
+  longint       hold_edge = -1;         // clk_div4 edge after which every bench handshake input is low
+  longint       first_credit_edge = -1;
+
+  // Results that a loop sets ahead of a function call live here, because a bug
+  // in Verilator 5.046 keeps such a local at its value from before the loop.
+  bit           beat_of_dropped = 1'b0;
+  int           beat_flows [$];
+  int           beat_packets [$];
+  int           first_write_latency = 0;
+  int           model_missing = 0;
+
+  int           flow_beat_packet [256];    // latest packet of each flow seen in a direct beat
+  logic [7:0]   model_memory [longint];
+  bit           collect_writes = 1'b0;
+  longint       model_bytes = 0;
+  bit           traffic_running = 1'b0;
+  bit           releaser_running = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    drive_ns = period_ns / 10.0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    forever begin
+      #5.0;
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  // DIVIDED CLOCK PHASE
+  // Both divided clocks rise at the anchor edge, eight edges after the edge that
+  // sampled clk_align. The edges from that sample up to the anchor are unknown.
+  longint anchor = 0;
+  bit     anchor_valid = 1'b0;
+  longint anchor_before = 0;
+  bit     anchor_before_valid = 1'b0;
+  longint window_start = 0;
+  longint align_at = -1;        // edge at which the next pulse is sampled
+  logic   next_clk_align = 1'b0;
+
+  // MODEL STATE
+  logic [15:0] flow_seq [256];
+  logic [7:0]  flow_gen [256];
+  logic [4:0]  flow_context [256];
+  bit          flow_enabled [256];
+  bit          flow_diverting [256];
+  logic [31:0] flow_packets [256];
+  logic [31:0] flow_failed [256];
+  bit          flow_counts_known [256];
+  logic [15:0] shadow_seq [256];
+  logic [7:0]  shadow_gen [256];
+  bit          shadow_diverting [256];
+  logic [63:0] token_word [2048];
+  logic [63:0] token_old_word [2048];
+  bit          token_window [2048];
+  bit          token_window_armed [2048];
+  logic [63:0] ring_base [CONTEXTS];
+  logic [31:0] ring_config [CONTEXTS];
+  logic [15:0] ring_read [CONTEXTS];
+  logic [15:0] ring_write [CONTEXTS];
+  bit          ring_read_changing [CONTEXTS];
+  logic [63:0] region_base [CONTEXTS];
+  longint      region_bytes [CONTEXTS];
+  logic [15:0] last_slot [CONTEXTS];
+  bit          last_slot_valid [CONTEXTS];
+  int          eager_order [CONTEXTS][$];
+  int          count_low [6];
+  int          count_high [6];
+
+  // EXPECTATIONS
+  typedef struct {
+    logic [7:0] value;
+    int         packet;
+    int         which;
+  } byte_expect_t;
+
+  typedef struct {
+    logic [255:0] data;
+    int           packet;
+    logic [15:0]  index;
+  } slot_expect_t;
+
+  typedef struct {
+    logic [127:0] value;
+    int           packet;
+    bit           optional;
+    longint       expire;
+  } event_expect_t;
+
+  Packet         packets [$];
+  int            open_packets [$];
+  byte_expect_t  expect_byte [longint];
+  bit            written_byte [longint];
+  slot_expect_t  expect_slot [longint];
+  event_expect_t expect_event [$];
+  logic [127:0]  events_seen [$];
+  bit            collect_events = 1'b0;
+  int            beats_accepted = 0;
+  longint        core_reset_edge = -1;
+  int            late_reset_beats = 0;
+
+  // PREDICTION
+  // Every packet is predicted when its header leaves the link model, which is the
+  // order in which the block checks packets.
+  int     deferred [$];
+  int     defer_flow = -1;
+
+  // LINK MODEL
+  typedef struct {
+    logic [255:0] data;
+    bit           sop;
+    bit           eop;
+    int           packet;
+  } flit_t;
+
+  flit_t  link_queue [$];
+  int     credits = 0;
+  int     link_gap_percent = 0;
+  bit     link_stop = 1'b0;
+  longint flits_taken = 0;
+  longint link_up_edge = -1;
+  bit     link_was_up = 1'b0;
+  int     credits_since_up = 0;
+  int     flits_since_up = 0;
+  longint zero_credit_cycles = 0;
+  logic         next_rx_valid = 1'b0;
+  logic         next_rx_sop = 1'b0;
+  logic         next_rx_eop = 1'b0;
+  logic [255:0] next_rx_data = '0;
+
+  // HOST WRITE PORT
+  int     hw_ready_percent = 100;
+  logic   next_hw_ready = 1'b0;
+  bit     hw_pending = 1'b0;          // presented at the last clk_div2 edge and not taken
+  logic [63:0]  hw_last_addr;
+  logic [511:0] hw_last_data;
+  logic [63:0]  hw_last_be;
+  bit     host_reset_seen = 1'b0;
+
+  // EVENT PORT
+  int     evt_ready_percent = 100;
+  logic   next_evt_ready = 1'b0;
+  bit     evt_pending = 1'b0;
+  logic [127:0] evt_last;
+  bit     event_reset_seen = 1'b0;
+  longint events_received = 0;
+
+  // COMMAND PORT
+  Command command_queue [$];
+  Command command_current;
+  Command command_pending [$];
+  logic   next_cmd_valid = 1'b0;
+  logic [127:0] next_cmd_data = '0;
+  logic [7:0]   next_tag = 8'd1;
+  int     commands_done = 0;
+
+  // AXI4-LITE MASTER
+  bit           write_busy = 1'b0;
+  bit           write_address_done = 1'b0;
+  bit           write_data_done = 1'b0;
+  bit           write_finished = 1'b0;
+  logic [15:0]  write_address = '0;
+  logic [31:0]  write_value = '0;
+  logic [3:0]   write_strobe = '0;
+  logic [1:0]   write_response = '0;
+  bit           read_busy = 1'b0;
+  bit           read_address_done = 1'b0;
+  bit           read_finished = 1'b0;
+  logic [15:0]  read_address = '0;
+  logic [31:0]  read_value = '0;
+  logic [1:0]   read_response = '0;
+  bit           read_hold_ready = 1'b0;
+  bit           axil_aborted = 1'b0;
+  logic         next_awvalid = 1'b0;
+  logic         next_wvalid = 1'b0;
+  logic         next_bready = 1'b0;
+  logic         next_arvalid = 1'b0;
+  logic         next_rready = 1'b0;
+  logic [15:0]  next_awaddr = '0;
+  logic [31:0]  next_wdata = '0;
+  logic [3:0]   next_wstrb = '0;
+  logic [15:0]  next_araddr = '0;
+  bit           write_request = 1'b0;
+  bit           read_request = 1'b0;
+  longint       write_address_edge = 0;
+  longint       write_data_edge = 0;
+  longint       read_address_edge = 0;
+
+  // SAMPLED OUTPUTS
+  logic [681:0] host_group;
+  logic [681:0] host_group_before = '0;
+  logic [129:0] command_group;
+  logic [129:0] command_group_before = '0;
+  bit           groups_valid = 1'b0;
+  int           link_low_run = 0;
+  longint       host_changes = 0;
+  longint       command_changes = 0;
+
+  // LATENCY PROBE
+  int     probe_packet = -1;
+  longint probe_line = 0;
+  int     probe_cycles = -1;
+
+  // RESETS
+  logic   next_core_rst_n = 1'b0;
+  logic   next_host_rst_n = 1'b0;
+  logic   next_cmd_rst_n = 1'b0;
+
+  // TEST STATE
+  longint next_frame = 36'h0_0010_0;
+  longint next_ring_base = 64'h0000_0012_4000_0000;
+  int     token_cursor [2048];
+  int     events_owed_max = 0;
+  bit     owed_watch = 1'b0;
+  logic [263:0] model_stimulus [0:4095];
+  logic [127:0] model_events [0:1023];
+  logic [639:0] model_image [0:2047];
+
+  // Every function and task is a static method of this class, because Verilator
+  // inlines a module task at each call, which took minutes to build.
+  class Bench;
+
+    static function void fail(input string reason);
+      $display("BENCH FAIL %s: %s (cycle %0d, %0t)", test_name, reason, cycle, $time);
+      $fatal(1, "BENCH FAIL");
+    endfunction
+
+    static task wait_cycles(input int count);
+      repeat (count) @(tick);
+    endtask
+
+    static function bit phase_base(input longint edge_number, output longint base);
+      base = 0;
+      if (anchor_valid && edge_number >= anchor) begin
+        base = anchor;
+        return 1'b1;
+      end
+      if (anchor_before_valid && edge_number < window_start) begin
+        base = anchor_before;
+        return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    static function bit is_div_edge(input longint edge_number, input int ratio);
+      longint base;
+      longint distance;
+      if (!phase_base(edge_number, base))
+        return 1'b0;
+      distance = edge_number - base;
+      return ((distance % ratio) + ratio) % ratio == 0;
+    endfunction
+
+    static function bit phase_known(input longint edge_number);
+      longint base;
+      return phase_base(edge_number, base);
+    endfunction
+
+    static function void model_clear();
+      for (int flow = 0; flow < 256; flow++) begin
+        flow_seq[flow] = '0;
+        flow_gen[flow] = '0;
+        flow_context[flow] = '0;
+        flow_enabled[flow] = 1'b0;
+        flow_diverting[flow] = 1'b0;
+        flow_packets[flow] = '0;
+        flow_failed[flow] = '0;
+        flow_counts_known[flow] = 1'b1;
+        shadow_seq[flow] = '0;
+        shadow_gen[flow] = '0;
+        shadow_diverting[flow] = 1'b0;
+      end
+      for (int token = 0; token < 2048; token++) begin
+        token_word[token] = '0;
+        token_old_word[token] = '0;
+        token_window[token] = 1'b0;
+        token_window_armed[token] = 1'b0;
+      end
+      for (int context_id = 0; context_id < CONTEXTS; context_id++) begin
+        ring_base[context_id] = '0;
+        ring_config[context_id] = '0;
+        ring_read[context_id] = '0;
+        ring_write[context_id] = '0;
+        ring_read_changing[context_id] = 1'b0;
+        eager_order[context_id].delete();
+      end
+      for (int index = 0; index < 6; index++) begin
+        count_low[index] = 0;
+        count_high[index] = 0;
+      end
+    endfunction
+
+    static function void tally(input int index, input bit certain);
+      count_high[index]++;
+      if (certain)
+        count_low[index]++;
+    endfunction
+
+    static function int ring_size(input int context_id);
+      if (context_id >= CONTEXTS)
+        return 0;
+      if (!ring_config[context_id][31] || ring_config[context_id][3:0] < 4)
+        return 0;
+      return 1 << ring_config[context_id][3:0];
+    endfunction
+
+    static function int ring_free(input int context_id);
+      logic [15:0] used;
+      used = ring_write[context_id] - ring_read[context_id];
+      return ring_size(context_id) - int'(used);
+    endfunction
+
+    static function logic [63:0] slot_address(input int context_id, input logic [15:0] index);
+      return ring_base[context_id] + 64'(32 * (int'(index) % ring_size(context_id)));
+    endfunction
+
+    static function int flow_rule(inout logic [15:0] seq, inout logic [7:0] gen, inout bit diverting,
+                                  input logic [7:0] packet_gen, input logic [15:0] packet_seq);
+      if (packet_gen == gen + 8'd1 && packet_seq == 16'd0) begin
+        gen = packet_gen;
+        seq = 16'd1;
+        diverting = 1'b0;
+        return 0;
+      end
+      if (!diverting && packet_gen == gen && packet_seq == seq) begin
+        seq = seq + 16'd1;
+        return 0;
+      end
+      if (diverting)
+        return REASON_DIVERTING;
+      diverting = 1'b1;
+      return REASON_SEQUENCE;
+    endfunction
+
+    static function logic [127:0] flow_state(input int flow);
+      logic [127:0] state;
+      state = '0;
+      state[15:0] = flow_seq[flow];
+      state[23:16] = flow_gen[flow];
+      state[28:24] = flow_context[flow];
+      state[29] = flow_enabled[flow];
+      state[30] = flow_diverting[flow];
+      state[95:64] = flow_packets[flow];
+      state[127:96] = flow_failed[flow];
+      return state;
+    endfunction
+
+    static function void expect_packet_event(input Packet packet, input logic [127:0] value);
+      event_expect_t entry;
+      entry.value = value;
+      entry.packet = packet.id;
+      entry.optional = packet.optional;
+      entry.expire = -1;
+      packet.event_expected = 1'b1;
+      packet.event_value = value;
+      expect_event.push_back(entry);
+    endfunction
+
+    static function void expect_direct_bytes(input Packet packet, input logic [63:0] address,
+                                             input int which, input int count);
+      byte_expect_t entry;
+      logic [255:0] flit;
+      for (int index = 0; index < count; index++) begin
+        flit = packet.flits[1 + index / 32];
+        entry.value = flit[8 * (index % 32) +: 8];
+        entry.packet = packet.id;
+        entry.which = which;
+        if (expect_byte.exists(longint'(address + 64'(index))) || written_byte.exists(longint'(address + 64'(index))))
+          fail($sformatf("bench: packet %0d would write byte 0x%0h a second time", packet.id, address + 64'(index)));
+        expect_byte[longint'(address + 64'(index))] = entry;
+      end
+    endfunction
+
+    static function void drop_direct_bytes(input Packet packet, input logic [63:0] address, input int count);
+      for (int index = 0; index < count; index++)
+        if (expect_byte.exists(longint'(address + 64'(index))))
+          expect_byte.delete(longint'(address + 64'(index)));
+    endfunction
+
+    static function void expect_slot_write(input Packet packet, input int context_id,
+                                           input logic [15:0] index, input logic [255:0] data);
+      slot_expect_t entry;
+      longint address;
+      address = longint'(slot_address(context_id, index));
+      if (expect_slot.exists(address))
+        fail($sformatf("bench: ring %0d slot %0d reused before it was written", context_id, index));
+      entry.data = data;
+      entry.packet = packet.id;
+      entry.index = index;
+      expect_slot[address] = entry;
+    endfunction
+
+    static function void token_read(input logic [10:0] token, input bit certain);
+      logic [55:0] data;
+      int status;
+      status = secded_decode(token_word[token], data);
+      if (status == 1)
+        tally(COUNT_CORRECTED, certain);
+      if (status == 2)
+        tally(COUNT_UNCORRECTABLE, certain);
+    endfunction
+
+    static function void discard_packet(input Packet packet, input int reason);
+      packet.route = ROUTE_DISCARD;
+      packet.reason = reason;
+      tally(COUNT_DISCARDS, 1'b1);
+      if (reason == REASON_CRC)
+        expect_packet_event(packet, packet_event(KIND_DISCARD, reason, 0, 0, 0, 0, 0, 0, 0));
+      else
+        expect_packet_event(packet, packet_event(KIND_DISCARD, reason, packet.flow,
+                                                 reason >= REASON_RING ? packet.context_id : 5'd0,
+                                                 packet.gen, packet.seq, packet.length, packet.token, 0));
+    endfunction
+
+    static function void eager_packet(input Packet packet, input int reason, input int received, input bit mismatch);
+      int context_id;
+      int needed;
+      context_id = packet.context_id;
+      needed = 1 + (int'(packet.length) + 31) / 32;
+      if (ring_size(context_id) == 0 || ring_free(context_id) < needed) begin
+        if (context_id < CONTEXTS && ring_read_changing[context_id])
+          fail($sformatf("bench: ring %0d space depends on a RING_READ write in flight", context_id));
+        discard_packet(packet, REASON_RING);
+        return;
+      end
+      packet.route = ROUTE_EAGER;
+      packet.reason = reason;
+      packet.slot = ring_write[context_id];
+      if (trace)
+        $display("%0d: packet %0d to ring %0d slot %0d at 0x%0h", cycle, packet.id, context_id, packet.slot,
+                 slot_address(context_id, packet.slot));
+      ring_write[context_id] = ring_write[context_id] + 16'(needed);
+      for (int index = 0; index <= received; index++)
+        expect_slot_write(packet, context_id, packet.slot + 16'(index), packet.flits[index]);
+      packet.slots_left = received + 1;
+      tally(COUNT_EAGER, !mismatch);
+      eager_order[context_id].push_back(packet.id);
+      expect_packet_event(packet, packet_event(KIND_EAGER, mismatch ? REASON_MISMATCH : reason, packet.flow,
+                                               packet.context_id, packet.gen, packet.seq, packet.length,
+                                               packet.token, packet.slot));
+    endfunction
+
+    // reason 0 with the host address, or an eager reason
+    static function int token_route(input logic [63:0] word, input Packet packet, input bit certain,
+                                    output logic [63:0] address);
+      logic [55:0] data;
+      int status;
+      address = '0;
+      status = secded_decode(word, data);
+      if (status == 1)
+        tally(COUNT_CORRECTED, certain);
+      if (status == 2) begin
+        tally(COUNT_UNCORRECTABLE, certain);
+        return REASON_ECC;
+      end
+      if (!data[53])
+        return REASON_INVALID;
+      if (data[47:40] != packet.gen)
+        return REASON_TOKEN_GEN;
+      if (data[52:48] != flow_context[packet.flow])
+        return REASON_CONTEXT;
+      if (data[39:36] > 9 || longint'(packet.offset) + longint'(packet.length) > (longint'(4096) << data[39:36]))
+        return REASON_BOUNDS;
+      address = {28'd0, data[35:0]} << 12;
+      address = address + 64'(packet.offset);
+      return 0;
+    endfunction
+
+    static function void predict(input Packet packet, input longint edge_number);
+      logic [255:0] header;
+      int needed;
+      int received;
+      bit mismatch;
+      int reason;
+      logic [63:0] address;
+      logic [63:0] other;
+      int other_reason;
+      header = packet.flits[0];
+      if (trace)
+        $display("%0d: header 0x%064h", edge_number, header);
+      packet.sent = 1'b1;
+      packet.header_edge = edge_number;
+      packet.flow = header[7:0];
+      packet.token = header[18:8];
+      packet.gen = header[31:24];
+      packet.seq = header[47:32];
+      packet.offset = header[71:48];
+      packet.length = header[87:72];
+      needed = (int'(packet.length) + 31) / 32;
+      received = packet.payload_count() < needed ? packet.payload_count() : needed;
+      mismatch = packet.payload_count() != needed || !packet.last_eop;
+      open_packets.push_back(packet.id);
+      if (crc32_header(header) != header[255:224]) begin
+        tally(COUNT_CRC, 1'b1);
+        discard_packet(packet, REASON_CRC);
+        return;
+      end
+      if (packet.length == 0 || packet.length > 4096) begin
+        token_read(packet.token, 1'b1);
+        discard_packet(packet, REASON_LENGTH);
+        return;
+      end
+      packet.context_id = flow_context[packet.flow];
+      if (!flow_enabled[packet.flow]) begin
+        token_read(packet.token, 1'b1);
+        discard_packet(packet, REASON_DISABLED);
+        return;
+      end
+
+      // The middle of three headers in consecutive cycles gets no flow slot.
+      if (packet.squeezed) begin
+        token_read(packet.token, 1'b0);
+        packet.route = ROUTE_DISCARD;
+        packet.reason = REASON_MISMATCH;
+        tally(COUNT_DISCARDS, 1'b1);
+        expect_packet_event(packet, packet_event(KIND_DISCARD, REASON_MISMATCH, packet.flow, 5'd0, packet.gen,
+                                                 packet.seq, packet.length, packet.token, 0));
+        return;
+      end
+      if (int'(packet.flow) == defer_flow) begin
+        packet.route = ROUTE_DEFERRED;
+        deferred.push_back(packet.id);
+        return;
+      end
+      flow_packets[packet.flow]++;
+      reason = flow_rule(flow_seq[packet.flow], flow_gen[packet.flow], flow_diverting[packet.flow],
+                         packet.gen, packet.seq);
+      if (reason != 0) begin
+        flow_failed[packet.flow]++;
+        token_read(packet.token, 1'b1);
+        eager_packet(packet, reason, received, mismatch);
+        return;
+      end
+      reason = token_route(token_word[packet.token], packet, 1'b1, address);
+      if (token_window[packet.token]) begin
+        other_reason = token_route(token_old_word[packet.token], packet, 1'b0, other);
+        if (reason != 0 || other_reason != 0)
+          fail("bench: a token write in flight must leave both entries direct");
+        packet.has_other = 1'b1;
+        packet.other_address = other;
+      end
+      if (reason != 0) begin
+        eager_packet(packet, reason, received, mismatch);
+        return;
+      end
+      packet.route = ROUTE_DIRECT;
+      packet.address = address;
+      packet.bytes_left = received * 32 < int'(packet.length) ? received * 32 : int'(packet.length);
+      expect_direct_bytes(packet, address, 0, packet.bytes_left);
+      if (packet.has_other)
+        expect_direct_bytes(packet, packet.other_address, 1, packet.bytes_left);
+      tally(COUNT_DIRECT, !mismatch);
+      if (mismatch) begin
+        tally(COUNT_DISCARDS, 1'b0);
+        expect_packet_event(packet, packet_event(KIND_DISCARD, REASON_MISMATCH, packet.flow, packet.context_id,
+                                                 packet.gen, packet.seq, packet.length, packet.token, 0));
+      end
+    endfunction
+
+    // Deferred packets of one flow are predicted once the test knows how many
+    // were checked before a flow write.
+    static function void resolve_deferred(input int early, input logic [4:0] old_context,
+                                          input logic [4:0] new_context);
+      Packet packet;
+      int flow;
+      defer_flow = -1;
+      if (deferred.size() == 0)
+        return;
+      flow = packets[deferred[0]].flow;
+      for (int index = 0; index < deferred.size(); index++) begin
+        packet = packets[deferred[index]];
+        flow_context[flow] = index < early ? old_context : new_context;
+        packet.context_id = flow_context[flow];
+        predict(packet, packet.header_edge);
+      end
+      flow_context[flow] = new_context;
+      deferred.delete();
+    endfunction
+
+    static function logic [255:0] random_flit();
+      logic [255:0] flit;
+      for (int word = 0; word < 8; word++)
+        flit[32*word +: 32] = $urandom;
+      return flit;
+    endfunction
+
+    static function logic [127:0] random_word();
+      logic [255:0] flit;
+      flit = random_flit();
+      return flit[127:0];
+    endfunction
+
+    static function void link_edge();
+      flit_t flit;
+      if (rx_valid)
+        flits_taken++;
+      if (s_rx_link_up !== 1'b1) begin
+        credits = 0;
+        if (link_was_up) begin
+          while (link_queue.size() > 0 && !link_queue[0].sop)
+            void'(link_queue.pop_front());
+        end
+        link_was_up = 1'b0;
+      end else begin
+        if (!link_was_up) begin
+          link_up_edge = cycle;
+          credits_since_up = 0;
+          flits_since_up = 0;
+        end
+        link_was_up = 1'b1;
+        if (s_rx_credit === 1'b1) begin
+          credits++;
+          credits_since_up++;
+          if (credits_since_up == 1)
+            first_credit_edge = cycle;
+        end
+      end
+      if (credits > CREDITS)
+        fail($sformatf("the link model holds %0d credits, more than the %0d the block may grant", credits, CREDITS));
+      if (credits_since_up > CREDITS + flits_since_up)
+        fail($sformatf("%0d credits returned after %0d flits since rx_link_up rose", credits_since_up, flits_since_up));
+      if (credits == 0 && link_queue.size() > 0)
+        zero_credit_cycles++;
+      next_rx_valid = 1'b0;
+      next_rx_sop = $urandom_range(1);
+      next_rx_eop = $urandom_range(1);
+      if (link_was_up && credits > 0 && link_queue.size() > 0 && !link_stop &&
+          (link_gap_percent == 0 || $urandom_range(99) >= link_gap_percent)) begin
+        flit = link_queue.pop_front();
+        if (flit.sop && flit.packet >= 0)
+          predict(packets[flit.packet], cycle + 1);
+        next_rx_valid = 1'b1;
+        next_rx_sop = flit.sop;
+        next_rx_eop = flit.eop;
+        next_rx_data = flit.data;
+        credits--;
+        flits_since_up++;
+      end
+    endfunction
+
+    static function int ring_of(input logic [63:0] address);
+      for (int context_id = 0; context_id < CONTEXTS; context_id++)
+        if (region_bytes[context_id] > 0 && address >= region_base[context_id] &&
+            address < region_base[context_id] + 64'(region_bytes[context_id]))
+          return context_id;
+      return -1;
+    endfunction
+
+    static function void packet_progress(input Packet packet);
+      if (packet.complete() && packet.done_edge == 0)
+        packet.done_edge = cycle;
+    endfunction
+
+    static function void accept_beat(input logic [63:0] address, input logic [511:0] data, input logic [63:0] enables);
+      int context_id;
+      longint slot;
+      slot_expect_t entry;
+      byte_expect_t byte_entry;
+      Packet packet;
+      beats_accepted++;
+      beat_of_dropped = 1'b0;
+      if (trace)
+        $display("%0d: beat 0x%0h enables 0x%016h", cycle, address, enables);
+      if (address[5:0] != 6'd0 || $isunknown(address) || $isunknown(enables))
+        fail($sformatf("host beat address 0x%0h enables 0x%0h", address, enables));
+      if (collect_writes) begin
+        for (int index = 0; index < 64; index++) begin
+          if (enables[index]) begin
+            model_memory[longint'(address) + index] = data[8*index +: 8];
+            model_bytes++;
+          end
+        end
+        return;
+      end
+      context_id = ring_of(address);
+      if (context_id >= 0) begin
+        if (enables == 64'h0000_0000_FFFF_FFFF)
+          slot = longint'(address);
+        else if (enables == 64'hFFFF_FFFF_0000_0000)
+          slot = longint'(address) + 32;
+        else
+          fail($sformatf("ring beat at 0x%0h has enables 0x%016h, not one whole slot", address, enables));
+        if (!expect_slot.exists(slot))
+          fail($sformatf("ring %0d slot at 0x%0h written with no slot reserved there", context_id, slot));
+        entry = expect_slot[slot];
+        if (data[(enables[0] ? 0 : 256) +: 256] !== entry.data)
+          fail($sformatf("ring %0d slot %0d of packet %0d: wrote 0x%064h, expected 0x%064h", context_id,
+                         entry.index, entry.packet, data[(enables[0] ? 0 : 256) +: 256], entry.data));
+        if (last_slot_valid[context_id] && (entry.index - last_slot[context_id] == 16'd0 ||
+                                            entry.index - last_slot[context_id] > 16'h7FFF))
+          fail($sformatf("ring %0d slot %0d written after slot %0d", context_id, entry.index, last_slot[context_id]));
+        last_slot[context_id] = entry.index;
+        last_slot_valid[context_id] = 1'b1;
+        expect_slot.delete(slot);
+        packet = packets[entry.packet];
+        packet.slots_left--;
+        beat_of_dropped = packet.optional;
+        packet_progress(packet);
+      end else begin
+        for (int index = 0; index < 64; index++) begin
+          if (enables[index]) begin
+            slot = longint'(address) + index;
+            if (!expect_byte.exists(slot)) begin
+              if (written_byte.exists(slot))
+                fail($sformatf("host byte 0x%0h written a second time", slot));
+              fail($sformatf("host byte 0x%0h written, which no packet places", slot));
+            end
+            byte_entry = expect_byte[slot];
+            packet = packets[byte_entry.packet];
+            if (data[8*index +: 8] !== byte_entry.value)
+              fail($sformatf("host byte 0x%0h of packet %0d is 0x%02h, expected 0x%02h", slot, packet.id,
+                             data[8*index +: 8], byte_entry.value));
+            if (packet.chosen < 0) begin
+              packet.chosen = byte_entry.which;
+              if (packet.has_other)
+                drop_direct_bytes(packet, byte_entry.which == 0 ? packet.other_address : packet.address,
+                                  packet.bytes_left + 0);
+            end else if (packet.chosen != byte_entry.which) begin
+              fail($sformatf("packet %0d placed partly through the old and partly through the new token entry",
+                             packet.id));
+            end
+            if (packet.id < flow_beat_packet[packet.flow])
+              fail($sformatf("beat with bytes of packet %0d of flow %0d after a beat of its later packet %0d",
+                             packet.id, packet.flow, flow_beat_packet[packet.flow]));
+            beat_flows.push_back(packet.flow);
+            beat_packets.push_back(packet.id);
+            expect_byte.delete(slot);
+            written_byte[slot] = 1'b1;
+            packet.bytes_left--;
+            beat_of_dropped = beat_of_dropped | packet.optional;
+            packet_progress(packet);
+          end
+        end
+      end
+      while (beat_flows.size() > 0) begin
+        if (beat_packets[0] > flow_beat_packet[beat_flows[0]])
+          flow_beat_packet[beat_flows[0]] = beat_packets[0];
+        void'(beat_flows.pop_front());
+        void'(beat_packets.pop_front());
+      end
+      if (beat_of_dropped && core_reset_edge >= 0 && cycle > core_reset_edge) begin
+        late_reset_beats++;
+        if (late_reset_beats > 1)
+          fail("more than the one beat held at the host port was written for packets dropped by the core reset");
+      end
+    endfunction
+
+    static function void host_edge();
+      bit taken;
+      taken = hw_ready && s_hw_valid === 1'b1;
+      if (host_reset_seen) begin
+        hw_pending = 1'b0;
+        host_reset_seen = 1'b0;
+      end
+      if (hw_pending && (s_hw_valid !== 1'b1 || s_hw_addr !== hw_last_addr || s_hw_data !== hw_last_data ||
+                         s_hw_be !== hw_last_be))
+        fail("hw_valid fell or the beat changed before it was accepted");
+      if (taken)
+        accept_beat(s_hw_addr, s_hw_data, s_hw_be);
+      hw_pending = s_hw_valid === 1'b1 && !taken;
+      hw_last_addr = s_hw_addr;
+      hw_last_data = s_hw_data;
+      hw_last_be = s_hw_be;
+      next_hw_ready = hold_request ? 1'b0 : ($urandom_range(99) < hw_ready_percent);
+    endfunction
+
+    static function int optional_match(input logic [127:0] value);
+      int found;
+      found = -1;
+      for (int index = 0; index < expect_event.size(); index++) begin
+        if (expect_event[index].value === value) begin
+          if (!expect_event[index].optional)
+            return -1;
+          if (found < 0)
+            found = index;
+        end
+      end
+      return found;
+    endfunction
+
+    static function void receive_event(input logic [127:0] value);
+      Packet packet;
+      events_received++;
+      purge_expired();
+      if (trace)
+        $display("%0d: event %s", cycle, describe_event(value));
+      if ($isunknown(value))
+        fail($sformatf("event with unknown bits 0x%032h", value));
+      if (collect_events) begin
+        events_seen.push_back(value);
+        if (value[3:0] == KIND_COMMAND)
+          command_done(value);
+        return;
+      end
+      if (value[3:0] == KIND_COMMAND) begin
+        command_done(value);
+        return;
+      end
+      // A required entry is matched before an optional one with the same value.
+      for (int index = 0; index < expect_event.size(); index++) begin
+        if (expect_event[index].value === value && (!expect_event[index].optional || index == optional_match(value))) begin
+          packet = packets[expect_event[index].packet];
+          if (packet.route == ROUTE_EAGER && packet.slots_left != 0 && !packet.optional)
+            fail($sformatf("eager event posted before the last of its slots was accepted: %s", describe_event(value)));
+          packet.event_seen = 1'b1;
+          packet_progress(packet);
+          expect_event.delete(index);
+          return;
+        end
+      end
+      fail($sformatf("unexpected event %s", describe_event(value)));
+    endfunction
+
+    static function void event_edge();
+      bit taken;
+      taken = evt_ready && s_evt_valid === 1'b1;
+      if (event_reset_seen) begin
+        evt_pending = 1'b0;
+        event_reset_seen = 1'b0;
+      end
+      if (evt_pending && (s_evt_valid !== 1'b1 || s_evt_data !== evt_last))
+        fail("evt_valid fell or evt_data changed before the event was taken");
+      if (taken)
+        receive_event(s_evt_data);
+      evt_pending = s_evt_valid === 1'b1 && !taken;
+      evt_last = s_evt_data;
+      next_evt_ready = hold_request ? 1'b0 : ($urandom_range(99) < evt_ready_percent);
+    endfunction
+
+    static function void apply_command(input Command command);
+      logic [127:0] data;
+      logic [55:0] entry;
+      logic [63:0] word;
+      int target;
+      Packet packet;
+      data = command.data;
+      command.expected = '0;
+      command.expected[3:0] = KIND_COMMAND;
+      command.expected[11:8] = data[3:0];
+      command.expected[23:16] = data[15:8];
+      case (data[3:0])
+        4'd1: begin
+          target = data[26:16];
+          entry = data[87:32];
+          word = {secded_check(entry), entry};
+          if (data[102])
+            word[data[101:96]] = ~word[data[101:96]];
+          if (data[110])
+            word[data[109:104]] = ~word[data[109:104]];
+          command.expected[63:32] = 32'(target);
+          if (token_window_armed[target]) begin
+            token_old_word[target] = token_word[target];
+            token_window[target] = 1'b1;
+            token_window_armed[target] = 1'b0;
+          end
+          token_word[target] = word;
+
+          // A header taken at the accepting edge itself may see either entry.
+          foreach (open_packets[index]) begin
+            packet = packets[open_packets[index]];
+            if (token_window[target] && packet.token == 11'(target) && packet.header_edge == cycle &&
+                packet.route == ROUTE_DIRECT && !packet.has_other)
+              retro_window(packet);
+            if (packet.token == 11'(target) && packet.route == ROUTE_DIRECT && packet.bytes_left > 0 &&
+                !packet.optional && !packet.has_other)
+              command.fence.push_back(packet.id);
+          end
+        end
+        4'd2: begin
+          target = data[23:16];
+          if (data[24]) begin
+            flow_seq[target] = data[47:32];
+            shadow_seq[target] = data[47:32];
+          end
+          if (data[25]) begin
+            flow_gen[target] = data[55:48];
+            shadow_gen[target] = data[55:48];
+          end
+          if (data[26] && defer_flow != target)
+            flow_context[target] = data[60:56];
+          if (data[27]) begin
+            flow_enabled[target] = data[61];
+            flow_diverting[target] = data[62];
+            shadow_diverting[target] = data[62];
+          end
+          if (data[28]) begin
+            flow_packets[target] = '0;
+            flow_failed[target] = '0;
+          end
+        end
+        4'd3: begin
+          target = data[23:16];
+          command.expected[63:32] = flow_state(target) >> 0;
+          command.expected[127:64] = flow_state(target) >> 64;
+          command.check_payload = flow_counts_known[target];
+        end
+        default: command.expected[7:4] = 4'd1;
+      endcase
+    endfunction
+
+    static function void retro_window(input Packet packet);
+      logic [63:0] address;
+      if (token_route(token_word[packet.token], packet, 1'b0, address) != 0)
+        fail("bench: a token write in flight must leave both entries direct");
+      packet.has_other = 1'b1;
+      packet.other_address = address;
+      packet.old_which = 0;
+      expect_direct_bytes(packet, address, 1, packet.bytes_left);
+    endfunction
+
+    static function void command_done(input logic [127:0] value);
+      Command command;
+      Packet packet;
+      if (trace)
+        $display("%0d: completion 0x%032h", cycle, value);
+      for (int index = 0; index < command_pending.size(); index++) begin
+        command = command_pending[index];
+        if (command.tag === value[23:16]) begin
+          if (!collect_events && (command.check_payload ? value !== command.expected : value[63:0] !== command.expected[63:0]))
+            fail($sformatf("command completion 0x%032h, expected 0x%032h", value, command.expected));
+          if (command.data[3:0] == 4'd1) begin
+            foreach (command.fence[fence_index]) begin
+              packet = packets[command.fence[fence_index]];
+              if (packet.bytes_left > 0)
+                fail($sformatf("token %0d write completed before packet %0d (%0d bytes left) was written",
+                               command.data[26:16], packet.id, packet.bytes_left));
+            end
+            for (int token = 0; token < 2048; token++) begin
+              if (token_window[token] && token == int'(command.data[26:16])) begin
+                token_window[token] = 1'b0;
+                foreach (open_packets[open_index]) begin
+                  packet = packets[open_packets[open_index]];
+                  if (packet.has_other && packet.token == 11'(token)) begin
+                    if (packet.chosen == packet.old_which && packet.bytes_left > 0)
+                      fail($sformatf("token write completed before packet %0d finished with the old entry", packet.id));
+                    if (packet.chosen < 0) begin
+                      packet.chosen = 1 - packet.old_which;
+                      drop_direct_bytes(packet, packet.old_which == 1 ? packet.other_address : packet.address,
+                                        packet.bytes_left);
+                    end
+                  end
+                end
+              end
+            end
+          end
+          command.done = 1'b1;
+          command.result = value;
+          command.done_edge = cycle;
+          commands_done++;
+          command_pending.delete(index);
+          return;
+        end
+      end
+      fail($sformatf("completion event for no outstanding command: 0x%032h", value));
+    endfunction
+
+    static function void command_edge();
+      if (cmd_valid && s_cmd_ready === 1'b1) begin
+        command_current.accepted = 1'b1;
+        command_current.accept_edge = cycle;
+        if (trace)
+          $display("%0d: command 0x%032h accepted", cycle, command_current.data);
+        apply_command(command_current);
+        command_pending.push_back(command_current);
+        command_current = null;
+      end
+      if (command_current == null && command_queue.size() > 0 && !hold_request)
+        command_current = command_queue.pop_front();
+      next_cmd_valid = 1'b0;
+      next_cmd_data = random_word();
+      if (command_current != null) begin
+        next_cmd_valid = cmd_rst_n;
+        next_cmd_data = command_current.data;
+      end
+    endfunction
+
+    static function void axil_edge();
+      if (!host_rst_n) begin
+        if (write_busy || read_busy)
+          axil_aborted = 1'b1;
+        write_busy = 1'b0;
+        read_busy = 1'b0;
+      end
+      if (write_busy) begin
+        if (axil_awvalid && s_awready === 1'b1) begin
+          write_address_done = 1'b1;
+          write_address_edge = cycle;
+        end
+        if (axil_wvalid && s_wready === 1'b1) begin
+          write_data_done = 1'b1;
+          write_data_edge = cycle;
+        end
+        if (axil_bready && s_bvalid === 1'b1) begin
+          write_response = s_bresp;
+          write_busy = 1'b0;
+          write_finished = 1'b1;
+        end
+      end
+      if (s_bvalid === 1'b1 && !(write_busy && write_address_done && write_data_done) && !write_finished && host_held == 0)
+        fail("axil_bvalid with no write outstanding");
+      if (read_busy) begin
+        if (axil_arvalid && s_arready === 1'b1) begin
+          read_address_done = 1'b1;
+          read_address_edge = cycle;
+        end
+        if (axil_rready && s_rvalid === 1'b1) begin
+          read_value = s_rdata;
+          read_response = s_rresp;
+          read_busy = 1'b0;
+          read_finished = 1'b1;
+        end
+      end
+      if (s_rvalid === 1'b1 && !(read_busy && read_address_done) && !read_finished && host_held == 0)
+        fail("axil_rvalid with no read outstanding");
+      if ((axil_awvalid && s_awready === 1'b1 || axil_wvalid && s_wready === 1'b1 || axil_arvalid && s_arready === 1'b1) &&
+          (core_held > DIV2_GRACE || host_held > DIV2_GRACE))
+        fail("AXI4-Lite transfer taken while the core or host domain is in reset");
+      if (write_request && !write_busy && !hold_request && host_rst_n) begin
+        write_request = 1'b0;
+        write_busy = 1'b1;
+        write_finished = 1'b0;
+        write_address_done = 1'b0;
+        write_data_done = 1'b0;
+      end
+      if (read_request && !read_busy && !hold_request && host_rst_n) begin
+        read_request = 1'b0;
+        read_busy = 1'b1;
+        read_finished = 1'b0;
+        read_address_done = 1'b0;
+      end
+      next_awvalid = write_busy && !write_address_done;
+      next_wvalid = write_busy && !write_data_done;
+      next_bready = write_busy && write_address_done && write_data_done;
+      next_awaddr = write_address;
+      next_wdata = write_value;
+      next_wstrb = write_strobe;
+      next_arvalid = read_busy && !read_address_done;
+      next_araddr = read_address;
+      next_rready = read_busy && read_address_done && !read_hold_ready;
+    endfunction
+
+    static function void sample_outputs();
+      s_rx_credit = rx_credit;
+      s_rx_link_up = rx_link_up;
+      s_hw_valid = hw_valid;
+      s_hw_addr = hw_addr;
+      s_hw_data = hw_data;
+      s_hw_be = hw_be;
+      s_cmd_ready = cmd_ready;
+      s_evt_valid = evt_valid;
+      s_evt_data = evt_data;
+      s_awready = axil_awready;
+      s_wready = axil_wready;
+      s_bvalid = axil_bvalid;
+      s_bresp = axil_bresp;
+      s_arready = axil_arready;
+      s_rvalid = axil_rvalid;
+      s_rdata = axil_rdata;
+      s_rresp = axil_rresp;
+      host_group = {s_hw_valid, s_hw_addr, s_hw_data, s_hw_be, s_awready, s_wready, s_bvalid, s_bresp,
+                    s_arready, s_rvalid, s_rdata, s_rresp};
+      command_group = {s_cmd_ready, s_evt_valid, s_evt_data};
+    endfunction
+
+    // Outputs of the divided-clock ports may change only just after a rising edge
+    // of their own clock, which the bench knows from the last alignment pulse.
+    static function void check_ports();
+      core_held = core_rst_n ? 0 : core_held + 1;
+      host_held = host_rst_n ? 0 : host_held + 1;
+      cmd_held = cmd_rst_n ? 0 : cmd_held + 1;
+      link_low_run = s_rx_link_up === 1'b1 ? 0 : link_low_run + 1;
+      if (!host_rst_n)
+        host_reset_seen = 1'b1;
+      if (!cmd_rst_n || !core_rst_n)
+        event_reset_seen = 1'b1;
+      if (!checks_on)
+        return;
+      if ($isunknown({s_rx_credit, s_rx_link_up, s_hw_valid, s_cmd_ready, s_evt_valid, s_awready, s_wready,
+                      s_bvalid, s_arready, s_rvalid}))
+        fail($sformatf("unknown control output: rx_credit %b rx_link_up %b hw_valid %b cmd_ready %b evt_valid %b axil ready %b%b%b valid %b%b",
+                       s_rx_credit, s_rx_link_up, s_hw_valid, s_cmd_ready, s_evt_valid, s_awready, s_wready,
+                       s_arready, s_bvalid, s_rvalid));
+      if (s_hw_valid && $isunknown({s_hw_addr, s_hw_be}))
+        fail("hw_addr or hw_be unknown while hw_valid is high");
+      if (s_rx_link_up === 1'b0 && s_rx_credit === 1'b1)
+        fail("rx_credit is high while rx_link_up is low");
+      if (core_held > 3 && s_rx_link_up)
+        fail("rx_link_up still high three cycles after core_rst_n was asserted");
+      if (host_held > DIV2_GRACE && {s_hw_valid, s_awready, s_wready, s_bvalid, s_arready, s_rvalid} != 6'd0)
+        fail("hw_valid or an AXI4-Lite ready or valid output is high while host_rst_n is asserted");
+      if (cmd_held > DIV4_GRACE && {s_cmd_ready, s_evt_valid} != 2'd0)
+        fail("cmd_ready or evt_valid is high while cmd_rst_n is asserted");
+      if (s_cmd_ready && (core_held > DIV4_GRACE || link_low_run > DIV4_GRACE))
+        fail("cmd_ready is high while the core is in reset or clearing");
+      if (groups_valid) begin
+        if (host_group !== host_group_before && host_held == 0 && core_held == 0 && phase_known(cycle - 1)) begin
+          if (!is_div_edge(cycle - 1, 2))
+            fail($sformatf("a clk_div2 port output changed after clk edge %0d, which is not a clk_div2 rising edge",
+                           cycle - 1));
+          host_changes++;
+        end
+        if (command_group !== command_group_before && cmd_held == 0 && core_held == 0 && phase_known(cycle - 1)) begin
+          if (!is_div_edge(cycle - 1, 4))
+            fail($sformatf("a clk_div4 port output changed after clk edge %0d, which is not a clk_div4 rising edge",
+                           cycle - 1));
+          command_changes++;
+        end
+      end
+    endfunction
+
+    static function void probe_edge();
+      Packet packet;
+      if (probe_packet < 0 || probe_cycles >= 0)
+        return;
+      packet = packets[probe_packet];
+      if (packet.sent && cycle > packet.header_edge && s_hw_valid === 1'b1 && s_hw_addr == 64'(probe_line))
+        probe_cycles = int'(cycle - packet.header_edge);
+    endfunction
+
+    static function void align_edge();
+      if (cycle == align_at) begin
+        anchor_before = anchor;
+        anchor_before_valid = anchor_valid;
+        window_start = align_at;
+        anchor = align_at + 8;
+        anchor_valid = 1'b1;
+      end
+      next_clk_align = cycle + 1 == align_at;
+      if (anchor_valid && cycle == anchor && hold_request && hold_edge >= 0 && align_at >= 0 && anchor == align_at + 8) begin
+        hold_request = 1'b0;
+        hold_edge = -1;
+      end
+    endfunction
+
+    static function void on_edge();
+      cycle++;
+      sample_outputs();
+      align_edge();
+      check_ports();
+      if (is_div_edge(cycle, 4))
+        command_edge();
+      link_edge();
+      if (is_div_edge(cycle, 2)) begin
+        host_edge();
+        axil_edge();
+      end
+      if (is_div_edge(cycle, 4)) begin
+        event_edge();
+        if (hold_request && hold_edge < 0 && command_current == null && !write_busy && !read_busy)
+          hold_edge = cycle;
+      end
+      probe_edge();
+      host_group_before = host_group;
+      command_group_before = command_group;
+      groups_valid = 1'b1;
+      if (cycle > watchdog_cycles)
+        fail($sformatf("watchdog: the run did not finish in %0d cycles", watchdog_cycles));
+    endfunction
+
+    // Everything in flight becomes optional, because a reset may lose it.
+    static function void mark_in_flight(input longint expire);
+      Packet packet;
+      foreach (open_packets[index]) begin
+        packet = packets[open_packets[index]];
+        if (!packet.complete())
+          packet.optional = 1'b1;
+      end
+      foreach (expect_event[index]) begin
+        expect_event[index].optional = 1'b1;
+        if (expire >= 0)
+          expect_event[index].expire = expire;
+      end
+    endfunction
+
+    static function void purge_expired();
+      for (int index = expect_event.size() - 1; index >= 0; index--)
+        if (expect_event[index].expire >= 0 && cycle > expect_event[index].expire)
+          expect_event.delete(index);
+    endfunction
+
+    // REGISTER ACCESS
+    static task axil_write(input logic [15:0] address, input logic [31:0] value, input logic [3:0] strobe,
+                           output logic [1:0] response);
+      int waited;
+      while (write_busy || write_request)
+        @(tick);
+      axil_aborted = 1'b0;
+      write_address = address;
+      write_value = value;
+      write_strobe = strobe;
+      write_finished = 1'b0;
+      write_request = 1'b1;
+      waited = 0;
+      while (!write_finished) begin
+        @(tick);
+        waited++;
+        if (axil_aborted && !write_busy && !write_request) begin
+          response = 2'bxx;
+          return;
+        end
+        if (waited > 2000)
+          fail($sformatf("AXI4-Lite write to 0x%04h not answered", address));
+      end
+      write_finished = 1'b0;
+      response = write_response;
+    endtask
+
+    static task axil_read(input logic [15:0] address, output logic [31:0] value, output logic [1:0] response);
+      int waited;
+      while (read_busy || read_request)
+        @(tick);
+      axil_aborted = 1'b0;
+      read_address = address;
+      read_finished = 1'b0;
+      read_request = 1'b1;
+      waited = 0;
+      while (!read_finished) begin
+        @(tick);
+        waited++;
+        if (axil_aborted && !read_busy && !read_request) begin
+          value = 'x;
+          response = 2'bxx;
+          return;
+        end
+        if (waited > 2000)
+          fail($sformatf("AXI4-Lite read of 0x%04h not answered", address));
+      end
+      read_finished = 1'b0;
+      value = read_value;
+      response = read_response;
+    endtask
+
+    static task write_register(input logic [15:0] address, input logic [31:0] value);
+      logic [1:0] response;
+      axil_write(address, value, 4'hF, response);
+      if (response !== 2'b00)
+        fail($sformatf("write of 0x%08h to 0x%04h answered 0x%0h", value, address, response));
+    endtask
+
+    static task check_register(input logic [15:0] address, input logic [31:0] expected,
+                               input logic [31:0] check_mask = 32'hFFFF_FFFF, input logic [1:0] expected_response = 2'b00);
+      logic [31:0] value;
+      logic [1:0] response;
+      axil_read(address, value, response);
+      if (response !== expected_response || (value & check_mask) !== (expected & check_mask))
+        fail($sformatf("register 0x%04h read 0x%08h response %0d, expected 0x%08h response %0d", address, value,
+                       response, expected, expected_response));
+    endtask
+
+    static function logic [15:0] ring_register(input int context_id, input int offset);
+      return 16'h1000 + 16'(32 * context_id + offset);
+    endfunction
+
+    static task ring_setup(input int context_id, input logic [63:0] base, input int log2, input bit enable);
+      write_register(ring_register(context_id, 8), 32'd0);
+      write_register(ring_register(context_id, 0), base[31:0]);
+      write_register(ring_register(context_id, 4), base[63:32]);
+      write_register(ring_register(context_id, 12), 32'(ring_write[context_id]));
+      ring_read[context_id] = ring_write[context_id];
+      ring_base[context_id] = {base[63:6], 6'd0};
+      region_base[context_id] = {base[63:6], 6'd0};
+      region_bytes[context_id] = longint'(32) << log2;
+      last_slot_valid[context_id] = 1'b0;
+      write_register(ring_register(context_id, 8), {enable, 27'd0, 4'(log2)});
+      ring_config[context_id] = {enable, 27'd0, 4'(log2)};
+    endtask
+
+    // Advance RING_READ past every eager packet whose event has been taken.
+    static task ring_release(input int context_id);
+      logic [15:0] index;
+      Packet packet;
+      while (eager_order[context_id].size() > 0 && packets[eager_order[context_id][0]].event_seen)
+        void'(eager_order[context_id].pop_front());
+      if (eager_order[context_id].size() > 0) begin
+        packet = packets[eager_order[context_id][0]];
+        index = packet.slot;
+      end else begin
+        index = ring_write[context_id];
+      end
+      if (index == ring_read[context_id])
+        return;
+      // The old index stays in the model until the write has surely reached the core.
+      ring_read_changing[context_id] = 1'b1;
+      write_register(ring_register(context_id, 12), 32'(index));
+      wait_cycles(2 * SETTLE);
+      ring_read[context_id] = index;
+      ring_read_changing[context_id] = 1'b0;
+    endtask
+
+    static task check_counters();
+      logic [31:0] value;
+      logic [1:0] response;
+      for (int index = 0; index < 6; index++) begin
+        axil_read(16'h0010 + 16'(4 * index), value, response);
+        if (response !== 2'b00 || $isunknown(value) || int'(value) < count_low[index] || int'(value) > count_high[index])
+          fail($sformatf("counter at 0x%04h reads %0d, expected %0d to %0d", 16'h0010 + 16'(4 * index), value,
+                         count_low[index], count_high[index]));
+      end
+    endtask
+
+    // COMMANDS
+    static task run_command(input logic [127:0] data, output Command command, input bit wait_done = 1'b1);
+      int waited;
+      data[15:8] = next_tag;
+      next_tag = next_tag + 8'd1;
+      command = new(data);
+      command_queue.push_back(command);
+      if (!wait_done)
+        return;
+      waited = 0;
+      while (!command.done) begin
+        @(tick);
+        waited++;
+        if (waited > 4000)
+          fail($sformatf("command 0x%032h not completed", data));
+      end
+    endtask
+
+    static task token_setup(input int token, input logic [35:0] frame, input int page_code, input logic [7:0] gen,
+                            input int context_id, input bit valid, input int flip_first = -1, input int flip_second = -1);
+      logic [127:0] data;
+      Command command;
+      data = '0;
+      data[3:0] = 4'd1;
+      data[26:16] = 11'(token);
+      data[67:32] = frame;
+      data[71:68] = 4'(page_code);
+      data[79:72] = gen;
+      data[84:80] = 5'(context_id);
+      data[85] = valid;
+      if (flip_first >= 0) begin
+        data[101:96] = 6'(flip_first);
+        data[102] = 1'b1;
+      end
+      if (flip_second >= 0) begin
+        data[109:104] = 6'(flip_second);
+        data[110] = 1'b1;
+      end
+      run_command(data, command);
+    endtask
+
+    static function logic [127:0] flow_command(input int flow, input logic [4:0] fields, input logic [15:0] seq,
+                                               input logic [7:0] gen, input int context_id, input bit enabled,
+                                               input bit diverting);
+      logic [127:0] data;
+      data = '0;
+      data[3:0] = 4'd2;
+      data[23:16] = 8'(flow);
+      data[28:24] = fields;
+      data[47:32] = seq;
+      data[55:48] = gen;
+      data[60:56] = 5'(context_id);
+      data[61] = enabled;
+      data[62] = diverting;
+      return data;
+    endfunction
+
+    static task flow_setup(input int flow, input int context_id, input logic [7:0] gen, input logic [15:0] seq,
+                           input bit enabled = 1'b1, input bit diverting = 1'b0);
+      Command command;
+      run_command(flow_command(flow, 5'h1F, seq, gen, context_id, enabled, diverting), command);
+      flow_counts_known[flow] = 1'b1;
+    endtask
+
+    static task flow_read(input int flow, output Command command);
+      logic [127:0] data;
+      data = '0;
+      data[3:0] = 4'd3;
+      data[23:16] = 8'(flow);
+      run_command(data, command);
+    endtask
+
+    // PACKETS
+
+    static function logic [35:0] page_alloc(input int page_code);
+      logic [35:0] frame;
+      frame = 36'(next_frame);
+      next_frame = next_frame + (longint'(1) << page_code) + 1;
+      return frame;
+    endfunction
+
+    static function Packet packet_new(input int flow, input int token, input logic [7:0] gen, input logic [15:0] seq,
+                                      input logic [23:0] offset, input logic [15:0] length);
+      Packet packet;
+      logic [135:0] software;
+      logic [255:0] header;
+      int count;
+      packet = new(packets.size());
+      software = {random_word(), random_word()};
+      header = make_header(8'(flow), 11'(token), gen, seq, offset, length, software);
+      header[23:19] = 5'($urandom);
+      header[255:224] = crc32_header(header);
+      packet.flits.push_back(header);
+      count = (length == 0 || length > 4096) ? 2 : (int'(length) + 31) / 32;
+      for (int index = 0; index < count; index++)
+        packet.flits.push_back(random_flit());
+      packets.push_back(packet);
+      return packet;
+    endfunction
+
+    static function void packet_queue(input Packet packet);
+      flit_t flit;
+      for (int index = 0; index < packet.flits.size(); index++) begin
+        flit.data = packet.flits[index];
+        flit.sop = index == 0;
+        flit.eop = index == packet.flits.size() - 1 && packet.last_eop;
+        flit.packet = index == 0 ? packet.id : -1;
+        link_queue.push_back(flit);
+      end
+    endfunction
+
+    static function Packet send(input int flow, input int token, input logic [7:0] gen, input logic [15:0] seq,
+                                input logic [23:0] offset, input logic [15:0] length);
+      Packet packet;
+      packet = packet_new(flow, token, gen, seq, offset, length);
+      packet_queue(packet);
+      return packet;
+    endfunction
+
+    // The next packet of a flow in order, with the shadow state kept by the generator.
+    static function Packet send_next(input int flow, input int token, input logic [23:0] offset,
+                                     input logic [15:0] length);
+      Packet packet;
+      packet = send(flow, token, shadow_gen[flow], shadow_seq[flow], offset, length);
+      void'(flow_rule(shadow_seq[flow], shadow_gen[flow], shadow_diverting[flow], shadow_gen[flow], shadow_seq[flow]));
+      return packet;
+    endfunction
+
+    static function void send_stray();
+      flit_t flit;
+      flit.data = random_flit();
+      flit.sop = 1'b0;
+      flit.eop = $urandom_range(1);
+      flit.packet = -1;
+      link_queue.push_back(flit);
+    endfunction
+
+    static task wait_sent(input int limit = 20000);
+      int waited;
+      waited = 0;
+      while (link_queue.size() > 0 || rx_valid) begin
+        @(tick);
+        waited++;
+        if (waited > limit)
+          fail($sformatf("link model could not send its flits (%0d left, %0d credits)", link_queue.size(), credits));
+      end
+    endtask
+
+    static function string packet_state(input Packet packet);
+      return $sformatf("packet %0d flow %0d token %0d route %0d reason %0d: %0d bytes, %0d slots left, event %0d/%0d",
+                       packet.id, packet.flow, packet.token, packet.route, packet.reason, packet.bytes_left,
+                       packet.slots_left, packet.event_expected, packet.event_seen);
+    endfunction
+
+    static task wait_idle(input int limit = 5000);
+      int waited;
+      bit busy;
+      Packet packet;
+      waited = 0;
+      wait_sent(limit);
+      forever begin
+        busy = command_queue.size() > 0 || command_current != null;
+        foreach (command_pending[index])
+          busy = busy | !command_pending[index].optional;
+        for (int index = open_packets.size() - 1; index >= 0; index--) begin
+          packet = packets[open_packets[index]];
+          if (packet.complete() || packet.optional)
+            open_packets.delete(index);
+        end
+        busy = busy | open_packets.size() > 0;
+        if (!busy)
+          break;
+        wait_cycles(8);
+        waited += 8;
+        if (waited > limit) begin
+          if (open_packets.size() > 0)
+            fail($sformatf("not finished: %s", packet_state(packets[open_packets[0]])));
+          fail("not finished: a command has no completion event");
+        end
+      end
+    endtask
+
+    // Leftover expectations at the end of a run.
+    static task check_nothing_left();
+      Packet packet;
+      foreach (expect_event[index])
+        if (!expect_event[index].optional && !packets[expect_event[index].packet].optional)
+          fail($sformatf("event never posted: %s", describe_event(expect_event[index].value)));
+      foreach (expect_slot[address]) begin
+        packet = packets[expect_slot[address].packet];
+        if (!packet.optional)
+          fail($sformatf("ring slot 0x%0h never written (%s)", address, packet_state(packet)));
+      end
+      foreach (expect_byte[address]) begin
+        packet = packets[expect_byte[address].packet];
+        if (!packet.optional && !(packet.has_other && packet.chosen != expect_byte[address].which))
+          fail($sformatf("host byte 0x%0h never written (%s)", address, packet_state(packet)));
+      end
+    endtask
+
+    static task finish_run();
+      wait_idle();
+      wait_cycles(40);
+      check_nothing_left();
+      if (rx_link_up && credits != CREDITS)
+        fail($sformatf("the link model holds %0d credits when idle, expected exactly %0d", credits, CREDITS));
+      check_counters();
+      $display("run %s: %0d packets, %0d beats, %0d events, %0d commands, %0d cycles", test_name, packets.size(),
+               beats_accepted, events_received, commands_done, cycle);
+      $display("BENCH PASS");
+      $finish;
+    endtask
+
+    // RESETS
+    static task start_block();
+      longint release_edge;
+      int waited;
+      model_clear();
+      for (int flow = 0; flow < 256; flow++)
+        flow_beat_packet[flow] = -1;
+      for (int context_id = 0; context_id < CONTEXTS; context_id++) begin
+        region_base[context_id] = '0;
+        region_bytes[context_id] = 0;
+        last_slot[context_id] = '0;
+        last_slot_valid[context_id] = 1'b0;
+      end
+      wait_cycles(4);
+      align_at = cycle + 3;
+      wait_cycles(16);
+      next_core_rst_n = 1'b1;
+      next_host_rst_n = 1'b1;
+      next_cmd_rst_n = 1'b1;
+      release_edge = cycle + 1;
+      waited = 0;
+      while (rx_link_up !== 1'b1) begin
+        @(tick);
+        waited++;
+        if (waited > 2000)
+          fail("rx_link_up did not rise after reset");
+      end
+      if (cycle - release_edge < 256)
+        fail($sformatf("rx_link_up rose %0d cycles after core reset release, before the 256-cycle memory clear",
+                       cycle - release_edge));
+      checks_on = 1'b1;
+      check_register(16'h0000, 32'h4552_5801);
+      check_register(16'h000C, 32'(CONTEXTS));
+      check_register(16'h0004, 32'h0000_0040);
+      check_register(16'h0008, 32'h0000_0001, 32'h0000_0003);
+    endtask
+
+    // ALIGNMENT IN MID-TRAFFIC
+    // The bench's own handshake inputs on the divided-clock ports are held low
+    // from a clk_div4 edge until the new phase starts, because the divided edges
+    // inside the alignment window are not known.
+    static task align_shift(input int shift);
+      longint target;
+      int waited;
+      hold_request = 1'b1;
+      hold_edge = -1;
+      waited = 0;
+      while (hold_edge < 0) begin
+        @(tick);
+        waited++;
+        if (waited > 4000)
+          fail("alignment could not quiesce the divided-clock ports");
+      end
+      target = cycle + 2;
+      while ((((target + 8 - anchor) % 4) + 4) % 4 != longint'(shift))
+        target++;
+      align_at = target;
+      while (cycle < align_at + 8)
+        @(tick);
+      if (hold_request)
+        fail("bench: hold not released at the new anchor");
+    endtask
+
+    // SHARED SET-UP
+
+    static function logic [63:0] ring_alloc(input int log2);
+      logic [63:0] base;
+      base = 64'(next_ring_base);
+      next_ring_base = next_ring_base + (longint'(32) << log2) + 4096;
+      return base;
+    endfunction
+
+    // A flow with its own token and page, placed directly.
+    static task direct_flow(input int flow, input int token, input int context_id, input int page_code,
+                            input logic [7:0] gen = 8'h11);
+      token_setup(token, page_alloc(page_code), page_code, gen, context_id, 1'b1);
+      flow_setup(flow, context_id, gen, 16'($urandom_range(65535)));
+      token_cursor[token] = 0;
+    endtask
+
+    // A flow whose every packet goes to its context ring.
+    static task eager_flow(input int flow, input int context_id);
+      flow_setup(flow, context_id, 8'h5A, 16'd0, 1'b1, 1'b1);
+    endtask
+
+    static function Packet send_direct(input int flow, input int token, input int length, input int gap = 0);
+      Packet packet;
+      packet = send_next(flow, token, 24'(token_cursor[token]), 16'(length));
+      token_cursor[token] += length + gap;
+      return packet;
+    endfunction
+
+    static function Packet send_eager(input int flow, input int length);
+      return send(flow, 0, 8'h5A, 16'($urandom_range(65535)), 24'd0, 16'(length));
+    endfunction
+
+    static function int rate_percent(input Packet first, input Packet last, input int flits_per_packet);
+      longint flits;
+      longint cycles;
+      flits = longint'(flits_per_packet) * (last.id - first.id);
+      cycles = last.header_edge - first.header_edge;
+      return int'((100 * flits) / cycles);
+    endfunction
+
+    static task wait_command(input Command command);
+      int waited;
+      waited = 0;
+      while (!command.done) begin
+        @(tick);
+        waited++;
+        if (waited > 4000)
+          fail($sformatf("command 0x%032h not completed", command.data));
+      end
+    endtask
+
+    static task wait_header(input Packet packet);
+      int waited;
+      waited = 0;
+      while (!packet.sent) begin
+        @(tick);
+        waited++;
+        if (waited > 20000)
+          fail($sformatf("packet %0d never sent", packet.id));
+      end
+    endtask
+
+    // WORKLOAD
+    static task mixed_traffic(input int count);
+      Packet packet;
+      int choice;
+      for (int index = 0; index < count; index++) begin
+        choice = $urandom_range(9);
+        if (choice < 6)
+          packet = send_direct(22 + choice % 3, 12 + choice % 3, $urandom_range(1, 300), $urandom_range(0, 40));
+        else
+          packet = send_eager(21, $urandom_range(1, 96));
+        if (link_queue.size() > 64)
+          wait_sent();
+      end
+      wait_idle();
+    endtask
+
+    static task ring_releaser(input int context_id);
+      while (releaser_running) begin
+        wait_cycles(150);
+        ring_release(context_id);
+      end
+    endtask
+
+    static task test_workload();
+      Packet packet;
+      Packet first;
+      Packet last;
+      int direct_rate;
+      int eager_rate;
+      longint address;
+      watchdog_cycles = 30000;
+      start_block();
+      direct_flow(20, 10, 1, 5);
+      direct_flow(22, 12, 1, 6);
+      direct_flow(23, 13, 1, 6);
+      direct_flow(24, 14, 1, 6);
+      ring_setup(2, ring_alloc(12), 12, 1'b1);
+      eager_flow(21, 2);
+
+      // DIRECT RATE
+      token_cursor[10] = 48;
+      for (int index = 0; index < 1000; index++) begin
+        packet = send_direct(20, 10, 32);
+        if (index == 200)
+          first = packet;
+        if (index == 800)
+          last = packet;
+      end
+      wait_idle();
+      direct_rate = rate_percent(first, last, 2);
+
+      // EAGER RATE
+      releaser_running = 1'b1;
+      fork
+        ring_releaser(2);
+      join_none
+      for (int index = 0; index < 600; index++) begin
+        packet = send_eager(21, 32);
+        if (index == 100)
+          first = packet;
+        if (index == 500)
+          last = packet;
+      end
+      wait_idle();
+      releaser_running = 1'b0;
+      eager_rate = rate_percent(first, last, 2);
+
+      // FIRST WRITE LATENCY
+      // A 64-byte payload at line offset 16 needs the second payload flit for its
+      // first line. Both header phases are tried against clk_div2, and again after
+      // a one-cycle phase move, which also moves clk_div2 against the flow slots.
+      first_write_latency = 0;
+      for (int shift = 0; shift < 2; shift++) begin
+        for (int trial = 0; trial < 4; trial++) begin
+          wait_idle();
+          wait_cycles(20);
+          while ((((cycle + 2 - anchor) % 2) + 2) % 2 != longint'(trial % 2))
+            @(tick);
+          token_cursor[13] = ((token_cursor[13] + 127) / 64) * 64 + 16;
+          probe_cycles = -1;
+          packet = send_direct(23, 13, 64);
+          probe_packet = packet.id;
+          wait_header(packet);
+          address = longint'(packet.address);
+          probe_line = address - (address % 64);
+          wait_idle();
+          if (probe_cycles < 0)
+            fail("first line of the latency probe not seen at the host port");
+          if (probe_cycles > first_write_latency)
+            first_write_latency = probe_cycles;
+          probe_packet = -1;
+        end
+        if (shift == 0)
+          align_shift(1);
+      end
+
+      // ACTIVITY
+      mixed_traffic(400);
+
+      $display("FIGURE direct_rate_pct %0d", direct_rate);
+      $display("FIGURE eager_rate_pct %0d", eager_rate);
+      $display("FIGURE first_write_cycles %0d", first_write_latency);
+      if (direct_rate < 100)
+        fail($sformatf("direct rate %0d%%, below 100%%", direct_rate));
+      if (eager_rate < 50)
+        fail($sformatf("eager rate %0d%%, below 50%%", eager_rate));
+      if (first_write_latency > 14)
+        fail($sformatf("first write after %0d cycles, more than 14", first_write_latency));
+      finish_run();
+    endtask
+
+    // MODEL SCENARIO
+
+    static task test_model();
+      logic [263:0] record;
+      logic [7:0] kind;
+      logic [31:0] value;
+      logic [1:0] response;
+      logic [63:0] line;
+      logic [63:0] enables;
+      logic [511:0] data;
+      logic [127:0] expected;
+      flit_t flit;
+      Command command;
+      bit found;
+      int cycles;
+      bit in_image [longint];
+      watchdog_cycles = 30000;
+      for (int index = 0; index < 4096; index++)
+        model_stimulus[index] = '0;
+      for (int index = 0; index < 1024; index++)
+        model_events[index] = '0;
+      for (int index = 0; index < 2048; index++)
+        model_image[index] = '0;
+      $readmemh("tests/cases/model_stimulus.hex", model_stimulus);
+      $readmemh("tests/cases/model_events.hex", model_events);
+      $readmemh("tests/cases/model_image.hex", model_image);
+      if (model_stimulus[0][263:256] === 8'h00 || model_image[0] === '0)
+        fail("the model scenario files in tests/cases could not be read");
+      start_block();
+      collect_events = 1'b1;
+      collect_writes = 1'b1;
+      hw_ready_percent = 90;
+      evt_ready_percent = 90;
+
+      for (int index = 0; index < 4096; index++) begin
+        record = model_stimulus[index];
+        kind = record[263:256];
+        if (kind == 8'h00)
+          break;
+        case (kind)
+          8'h10, 8'h11, 8'h12, 8'h13: begin
+            flit.data = record[255:0];
+            flit.sop = kind[0];
+            flit.eop = kind[1];
+            flit.packet = -1;
+            link_queue.push_back(flit);
+          end
+          8'h20: begin
+            wait_sent();
+            command = new(record[127:0]);
+            command_queue.push_back(command);
+            wait_command(command);
+          end
+          8'h30: write_register(record[47:32], record[31:0]);
+          8'h31: check_register(record[47:32], record[31:0], 32'hFFFF_FFFF, record[49:48]);
+          8'h32: begin
+            axil_read(record[47:32], value, response);
+            if (response !== 2'b00 || value < record[31:0] || value > record[95:64])
+              fail($sformatf("counter at 0x%04h reads %0d, the model allows %0d to %0d", record[47:32], value,
+                             record[31:0], record[95:64]));
+          end
+          8'h40: begin
+            wait_sent();
+            cycles = int'(record[15:0]);
+            wait_cycles(cycles);
+          end
+          default: fail($sformatf("unknown record type 0x%02h at line %0d of the model stimulus", kind, index));
+        endcase
+        if (link_queue.size() > 256)
+          wait_sent();
+      end
+      wait_sent();
+      wait_cycles(400);
+
+      // EVENTS
+      model_missing = 0;
+      for (int index = 0; index < 1024; index++) begin
+        expected = model_events[index];
+        if (expected === '0)
+          break;
+        found = 1'b0;
+        for (int seen = 0; seen < events_seen.size(); seen++) begin
+          if (events_seen[seen] === expected) begin
+            events_seen.delete(seen);
+            found = 1'b1;
+            break;
+          end
+        end
+        if (!found) begin
+          $display("model event never posted: %s", describe_event(expected));
+          model_missing++;
+        end
+      end
+      foreach (events_seen[index])
+        $display("event the model does not post: %s", describe_event(events_seen[index]));
+      if (model_missing > 0 || events_seen.size() > 0)
+        fail($sformatf("%0d model events never posted, %0d events the model does not post", model_missing,
+                       events_seen.size()));
+
+      // MEMORY IMAGE
+      for (int index = 0; index < 2048; index++) begin
+        line = model_image[index][639:576];
+        enables = model_image[index][575:512];
+        data = model_image[index][511:0];
+        if (enables === '0) begin
+          if (model_bytes != longint'(model_image[index + 1][575:512]))
+            fail($sformatf("%0d bytes written at the host port, the model writes %0d", model_bytes,
+                           model_image[index + 1][575:512]));
+          break;
+        end
+        for (int byte_index = 0; byte_index < 64; byte_index++) begin
+          if (enables[byte_index]) begin
+            in_image[longint'(line) + byte_index] = 1'b1;
+            if (!model_memory.exists(longint'(line) + byte_index))
+              fail($sformatf("host byte 0x%0h never written", longint'(line) + byte_index));
+            if (model_memory[longint'(line) + byte_index] !== data[8*byte_index +: 8])
+              fail($sformatf("host byte 0x%0h is 0x%02h, the model has 0x%02h", longint'(line) + byte_index,
+                             model_memory[longint'(line) + byte_index], data[8*byte_index +: 8]));
+          end
+        end
+      end
+      foreach (model_memory[address])
+        if (!in_image.exists(address))
+          fail($sformatf("host byte 0x%0h written, which the model never writes", address));
+      if (credits != CREDITS)
+        fail($sformatf("the link model holds %0d credits when idle, expected %0d", credits, CREDITS));
+      $display("run %s: %0d beats, %0d events, %0d bytes, %0d cycles", test_name, beats_accepted, events_received,
+               model_bytes, cycle);
+      $display("BENCH PASS");
+      $finish;
+    endtask
+
+    // RANDOM TRAFFIC
+    static task test_random();
+      Packet packet;
+      int choice;
+      int flow;
+      int token;
+      int length;
+      logic [7:0] gen;
+      Command command;
+      watchdog_cycles = 36000;
+      start_block();
+      for (int context_id = 0; context_id < 4; context_id++)
+        ring_setup(context_id, ring_alloc(11), 11, 1'b1);
+      ring_setup(4, ring_alloc(4), 3, 1'b1);
+      ring_setup(5, ring_alloc(4), 4, 1'b1);
+      for (int index = 0; index < 6; index++)
+        direct_flow(30 + index, 200 + index, index % 4, 2, 8'(16 + index));
+      eager_flow(36, 4);
+      eager_flow(37, 5);
+      token_setup(250, page_alloc(0), 0, 8'h10, 0, 1'b0);
+      token_setup(251, page_alloc(0), 0, 8'h99, 0, 1'b1);
+      token_setup(252, page_alloc(0), 0, 8'h10, 9, 1'b1);
+      token_setup(253, page_alloc(0), 10, 8'h10, 0, 1'b1);
+      token_setup(254, page_alloc(0), 0, 8'h10, 0, 1'b1, 3, 44);
+      token_setup(255, page_alloc(2), 2, 8'h10, 0, 1'b1, 20);
+      token_setup(256, page_alloc(2), 2, 8'h10, 0, 1'b1, 61);
+      token_cursor[255] = 0;
+      token_cursor[256] = 0;
+      hw_ready_percent = 70;
+      evt_ready_percent = 70;
+      link_gap_percent = 10;
+
+      for (int batch = 0; batch < 10; batch++) begin
+        for (int index = 0; index < 60; index++) begin
+          flow = 30 + $urandom_range(5);
+          token = 200 + flow - 30;
+          choice = $urandom_range(99);
+          length = $urandom_range(9) == 0 ? $urandom_range(1, 1500) : $urandom_range(1, 300);
+          if ($urandom_range(199) == 0)
+            length = 4096;
+          if (choice < 50) begin
+            packet = send_direct(flow, token, length, $urandom_range(0, 90));
+          end else if (choice < 55) begin
+            packet = send(flow, token, shadow_gen[flow], shadow_seq[flow] + 16'd7, 24'(token_cursor[token]), 16'(length));
+            void'(flow_rule(shadow_seq[flow], shadow_gen[flow], shadow_diverting[flow], shadow_gen[flow],
+                            shadow_seq[flow] + 16'd7));
+          end else if (choice < 62) begin
+            gen = shadow_gen[flow] + 8'd1;
+            packet = send(flow, token, gen, 16'd0, 24'(token_cursor[token]), 16'(length));
+            void'(flow_rule(shadow_seq[flow], shadow_gen[flow], shadow_diverting[flow], gen, 16'd0));
+          end else if (choice < 65) begin
+            packet = packet_new(flow, token, shadow_gen[flow], shadow_seq[flow], 24'(token_cursor[token]), 16'(length));
+            choice = $urandom_range(255);
+            packet.flits[0][choice] = ~packet.flits[0][choice];
+            packet_queue(packet);
+          end else if (choice < 68) begin
+            packet = send(flow, token, shadow_gen[flow], shadow_seq[flow], 24'd0, $urandom_range(1) ? 16'd0 : 16'd4097 + 16'($urandom_range(60000)));
+          end else if (choice < 71) begin
+            packet = send(38, token, 8'd0, 16'd0, 24'd0, 16'(length));
+          end else if (choice < 80) begin
+            token = 250 + $urandom_range(6);
+            if (token >= 255)
+              token = 255 + (flow & 1);
+            packet = send_next(flow, token, 24'(token >= 255 ? token_cursor[token] : 0), 16'(length));
+            if (token >= 255)
+              token_cursor[token] += length;
+          end else if (choice < 83) begin
+            packet = packet_new(flow, token, shadow_gen[flow], shadow_seq[flow], 24'(token_cursor[token]), 16'(length));
+            void'(flow_rule(shadow_seq[flow], shadow_gen[flow], shadow_diverting[flow], shadow_gen[flow], shadow_seq[flow]));
+            token_cursor[token] += length + 16;
+            void'(packet.flits.pop_back());
+            packet_queue(packet);
+            if (packet.flits.size() == 1)
+              packet = send_direct(flow, token, $urandom_range(33, 200), 8);
+          end else if (choice < 86) begin
+            packet = packet_new(flow, token, shadow_gen[flow], shadow_seq[flow], 24'(token_cursor[token]), 16'(length));
+            void'(flow_rule(shadow_seq[flow], shadow_gen[flow], shadow_diverting[flow], shadow_gen[flow], shadow_seq[flow]));
+            token_cursor[token] += length + 16;
+            packet.flits.push_back(random_flit());
+            packet_queue(packet);
+          end else if (choice < 89) begin
+            packet = packet_new(flow, token, shadow_gen[flow], shadow_seq[flow], 24'(token_cursor[token]), 16'(length));
+            void'(flow_rule(shadow_seq[flow], shadow_gen[flow], shadow_diverting[flow], shadow_gen[flow], shadow_seq[flow]));
+            token_cursor[token] += length + 16;
+            packet.last_eop = 1'b0;
+            packet_queue(packet);
+            packet = send_direct(flow, token, $urandom_range(1, 200), 8);
+          end else if (choice < 91) begin
+            send_stray();
+          end else if (choice < 95) begin
+            packet = send_eager(36 + $urandom_range(1), length);
+          end else begin
+            packet = send(flow, token, shadow_gen[flow], shadow_seq[flow],
+                          24'((16384 - length / 2) & 24'hFFFFFF), 16'(length));
+            void'(flow_rule(shadow_seq[flow], shadow_gen[flow], shadow_diverting[flow], shadow_gen[flow], shadow_seq[flow]));
+          end
+          if (link_queue.size() > 48)
+            wait_sent();
+        end
+
+        // COMMANDS BETWEEN BATCHES
+        // Packets of every flow have passed the check before a command changes it.
+        wait_sent();
+        wait_cycles(2 * SETTLE);
+        for (int context_id = 0; context_id < 4; context_id++)
+          ring_release(context_id);
+        for (int index = 0; index < 6; index++) begin
+          flow = 30 + index;
+          token = 200 + index;
+          if (shadow_diverting[flow] || $urandom_range(3) == 0) begin
+            run_command(flow_command(flow, 5'h0F, 16'($urandom_range(65535)), shadow_gen[flow] + 8'd2, index % 4, 1'b1, 1'b0),
+                        command);
+          end
+          if (token_cursor[token] > 8192 || token_word[token][47:40] != shadow_gen[flow] || $urandom_range(2) == 0) begin
+            token_setup(token, page_alloc(2), 2, shadow_gen[flow], index % 4, 1'b1,
+                        $urandom_range(1) ? int'($urandom_range(63)) : -1);
+            token_cursor[token] = 0;
+          end
+        end
+        flow_read(30 + $urandom_range(7), command);
+      end
+      finish_run();
+    endtask
+
+    // COMMANDS AMONG PACKETS
+    static function logic [127:0] token_command(input int token, input logic [35:0] frame, input int page_code,
+                                                input logic [7:0] gen, input int context_id, input bit valid);
+      logic [127:0] data;
+      data = '0;
+      data[3:0] = 4'd1;
+      data[26:16] = 11'(token);
+      data[67:32] = frame;
+      data[71:68] = 4'(page_code);
+      data[79:72] = gen;
+      data[84:80] = 5'(context_id);
+      data[85] = valid;
+      return data;
+    endfunction
+
+    // REGISTER RULES
+    static task register_rules();
+      logic [31:0] value;
+      logic [1:0] response;
+      axil_write(16'h0028, 32'h1234_5678, 4'hF, response);
+      if (response !== 2'b10)
+        fail($sformatf("write to unmapped address 0x0028 answered %0d, expected SLVERR", response));
+      axil_write(ring_register(CONTEXTS, 8), 32'h8000_0004, 4'hF, response);
+      if (response !== 2'b10)
+        fail($sformatf("write to the ring of context %0d answered %0d, expected SLVERR", CONTEXTS, response));
+      check_register(16'h0028, 32'd0, 32'hFFFF_FFFF, 2'b10);
+      check_register(16'h1014, 32'd0, 32'hFFFF_FFFF, 2'b10);
+      check_register(ring_register(CONTEXTS, 0), 32'd0, 32'hFFFF_FFFF, 2'b10);
+
+      // read-only registers keep their value
+      write_register(16'h0000, 32'hFFFF_FFFF);
+      write_register(16'h000C, 32'h0000_0000);
+      check_register(16'h0000, 32'h4552_5801);
+      check_register(16'h000C, 32'(CONTEXTS));
+
+      // byte strobes and the ring base low bits
+      axil_write(16'h0004, 32'h0000_1234, 4'b0010, response);
+      check_register(16'h0004, 32'h0000_1240, 32'h0000_FFFF);
+      write_register(16'h0004, 32'h0000_0040);
+      write_register(ring_register(7, 0), 32'hFFFF_FFFF);
+      axil_write(ring_register(7, 4), 32'h1234_5678, 4'b0101, response);
+      check_register(ring_register(7, 0), 32'hFFFF_FFC0);
+      check_register(ring_register(7, 4), 32'h0034_0078);
+      write_register(ring_register(7, 0), 32'd0);
+      write_register(ring_register(7, 4), 32'd0);
+
+      // a read in the same cycle as a write to the same register sees the old value
+      fork
+        write_register(16'h0004, 32'h0000_0077);
+        axil_read(16'h0004, value, response);
+      join
+      if (read_address_edge == write_data_edge && read_address_edge >= write_address_edge && value[15:0] !== 16'h0040)
+        fail($sformatf("CONTROL read in the cycle of its write returned 0x%08h, not the old value", value));
+      if (value[15:0] !== 16'h0040 && value[15:0] !== 16'h0077)
+        fail($sformatf("CONTROL read during a write returned 0x%08h", value));
+      write_register(16'h0004, 32'h0000_0040);
+    endtask
+
+    static task test_commands();
+      Packet stream [$];
+      Packet packet;
+      Command command;
+      Command read;
+      logic [127:0] data;
+      logic [31:0] first_write;
+      logic [31:0] second_write;
+      logic [1:0] response;
+      logic [15:0] first_start;
+      logic [15:0] second_start;
+      int early;
+      int late;
+      int checked;
+      int moved;
+      watchdog_cycles = 30000;
+      start_block();
+      ring_setup(1, ring_alloc(10), 10, 1'b1);
+      ring_setup(2, ring_alloc(10), 10, 1'b1);
+
+      // FLOW WRITE BETWEEN BACK-TO-BACK PACKETS
+      // Clearing the counts changes no route, so the count read back afterwards
+      // shows that the write landed, and between which packets.
+      direct_flow(40, 300, 1, 4, 8'h05);
+      flow_counts_known[40] = 1'b0;
+      for (int index = 0; index < 40; index++)
+        stream.push_back(send_direct(40, 300, 32));
+      wait_header(stream[12]);
+      run_command(flow_command(40, 5'b10000, 16'd0, 8'd0, 0, 1'b0, 1'b0), command, 1'b0);
+      wait_command(command);
+      wait_idle();
+      early = 0;
+      late = 0;
+      foreach (stream[index]) begin
+        if (stream[index].header_edge < command.accept_edge)
+          early++;
+        if (stream[index].header_edge > command.done_edge)
+          late++;
+      end
+      if (early == 0)
+        fail("bench: the flow write did not land inside the packet stream");
+      flow_read(40, read);
+      checked = int'(read.result[95:64]);
+      if (checked < late || checked > 40 - early || read.result[127:96] != 32'd0)
+        fail($sformatf("flow 40 counts %0d checked, %0d failed after a clear among 40 packets (%0d before it, %0d after)",
+                       checked, read.result[127:96], early, late));
+      flow_packets[40] = 32'(checked);
+      flow_counts_known[40] = 1'b1;
+
+      // FLOW WRITE ON AN EAGER STREAM
+      // The write moves the flow to another context while its packets stream in.
+      // With both host and event ports stalled, the ring write indexes tell how
+      // many packets were checked before the write.
+      eager_flow(41, 1);
+      hw_ready_percent = 0;
+      evt_ready_percent = 0;
+      first_start = ring_write[1];
+      second_start = ring_write[2];
+      stream.delete();
+      defer_flow = 41;
+      for (int index = 0; index < 12; index++)
+        stream.push_back(send(41, 0, 8'h5A, 16'(index), 24'd0, 16'd32));
+      wait_header(stream[4]);
+      run_command(flow_command(41, 5'b00100, 16'd0, 8'd0, 2, 1'b0, 1'b0), command, 1'b0);
+      wait_sent();
+      while (!command.accepted)
+        @(tick);
+      wait_cycles(60);
+      axil_read(ring_register(1, 16), first_write, response);
+      if (response !== 2'b00)
+        fail("RING_WRITE read failed");
+      axil_read(ring_register(2, 16), second_write, response);
+      if (response !== 2'b00)
+        fail("RING_WRITE read failed");
+      moved = int'(16'(first_write[15:0] - first_start));
+      if (moved % 2 != 0 || 16'(second_write[15:0] - second_start) != 16'(24 - moved))
+        fail($sformatf("after a context change among 12 eager packets RING_WRITE moved by %0d and %0d",
+                       moved, second_write[15:0] - second_start));
+      early = 0;
+      foreach (stream[index])
+        if (stream[index].header_edge < command.accept_edge)
+          early++;
+      if (moved / 2 < early)
+        fail($sformatf("context change took effect ahead of %0d packets checked before it", early - moved / 2));
+      resolve_deferred(moved / 2, 5'd1, 5'd2);
+      hw_ready_percent = 100;
+      evt_ready_percent = 100;
+      wait_command(command);
+      wait_idle();
+      for (int index = 0; index < 4; index++)
+        packet = send_eager(41, 40);
+      wait_idle();
+      flow_read(41, read);
+
+      // TOKEN WRITE BETWEEN PACKETS OF A STREAM
+      // Each packet in the window is placed whole through the old or the new page.
+      direct_flow(42, 301, 1, 4, 8'h05);
+      stream.delete();
+      for (int index = 0; index < 30; index++)
+        stream.push_back(send_direct(42, 301, 64));
+      wait_header(stream[12]);
+      token_window_armed[301] = 1'b1;
+      run_command(token_command(301, page_alloc(4), 4, 8'h05, 1, 1'b1), command, 1'b0);
+      wait_command(command);
+      wait_idle();
+      for (int index = 0; index < 4; index++)
+        packet = send_direct(42, 301, 64);
+      wait_idle();
+
+      // TOKEN INVALIDATE WITH THE HOST PORT STALLED
+      direct_flow(43, 302, 1, 4, 8'h05);
+      hw_ready_percent = 0;
+      for (int index = 0; index < 8; index++)
+        packet = send_direct(43, 302, 100, 20);
+      wait_sent();
+      wait_cycles(50);
+      run_command(token_command(302, page_alloc(0), 0, 8'h05, 1, 1'b0), command, 1'b0);
+      wait_cycles(300);
+      if (!command.accepted)
+        fail("token write not accepted while the host port was stalled");
+      if (command.done)
+        fail("token invalidate completed while writes of its packets were still held at the host port");
+      hw_ready_percent = 100;
+      wait_command(command);
+      wait_idle();
+      packet = send_direct(43, 302, 40);
+      wait_idle();
+      if (packet.route != ROUTE_EAGER || packet.reason != REASON_INVALID)
+        fail("bench: expected the packet after the invalidate to go eager");
+
+      // SEQUENCE AND GENERATION WRAP
+      direct_flow(44, 303, 1, 4, 8'hFF);
+      flow_setup(44, 1, 8'hFF, 16'hFFFE);
+      for (int index = 0; index < 3; index++)
+        packet = send_direct(44, 303, 48);
+      packet = send(44, 303, 8'h00, 16'd0, 24'd0, 16'd48);
+      wait_idle();
+      if (packet.route != ROUTE_EAGER || packet.reason != REASON_TOKEN_GEN)
+        fail("bench: expected the rollover to generation 0 to pass the flow check");
+      flow_read(44, read);
+
+      // PAGE SIZE LIMITS
+      direct_flow(45, 304, 1, 9);
+      direct_flow(46, 305, 1, 0);
+      packet = send_next(45, 304, 24'h20_0000 - 24'd40, 16'd40);
+      packet = send_next(45, 304, 24'h20_0000 - 24'd39, 16'd40);
+      packet = send_next(46, 305, 24'd4095, 16'd1);
+      packet = send_next(46, 305, 24'd4095, 16'd2);
+      wait_idle();
+
+      register_rules();
+
+      // OTHER OPCODES
+      for (int opcode = 0; opcode < 16; opcode += 5) begin
+        data = random_word();
+        data[3:0] = 4'(opcode == 0 ? 0 : opcode + 3);
+        run_command(data, command);
+      end
+      flow_read(99, read);
+      flow_read(40, read);
+      finish_run();
+    endtask
+
+    // EVENT QUEUE FULL
+
+    static task owed_monitor();
+      int owed;
+      forever begin
+        @(tick);
+        if (owed_watch) begin
+          owed = command_pending.size();
+          foreach (expect_event[index])
+            if (!expect_event[index].optional)
+              owed++;
+          if (owed > events_owed_max)
+            events_owed_max = owed;
+        end
+      end
+    endtask
+
+    static task error_traffic(input int count);
+      Packet packet;
+      int choice;
+      for (int index = 0; index < count; index++) begin
+        choice = $urandom_range(2);
+        if (choice == 0) begin
+          packet = packet_new(50, 310, 8'h01, 16'd0, 24'd0, 16'd0);
+          while (packet.flits.size() > 1)
+            void'(packet.flits.pop_back());
+          packet_queue(packet);
+        end else if (choice == 1) begin
+          packet = send(51, 310, 8'h01, 16'(index), 24'd0, 16'd40);
+        end else begin
+          packet = send_next(50, 310, 24'd0, 16'd32);
+        end
+      end
+    endtask
+
+    static task test_events_full();
+      Command command;
+      longint stalled;
+      watchdog_cycles = 20000;
+      start_block();
+      fork
+        owed_monitor();
+      join_none
+      ring_setup(3, ring_alloc(10), 10, 1'b1);
+      token_setup(310, page_alloc(0), 0, 8'h01, 3, 1'b1, 7, 30);
+      flow_setup(50, 3, 8'h01, 16'd0);
+      evt_ready_percent = 0;
+      owed_watch = 1'b1;
+      stalled = zero_credit_cycles;
+      error_traffic(200);
+      wait_cycles(1500);
+      if (zero_credit_cycles - stalled < 500)
+        fail("link credits were not held back while the event queue was full");
+      run_command(flow_command(52, 5'h1F, 16'd9, 8'd9, 0, 1'b1, 1'b0), command, 1'b0);
+      wait_cycles(300);
+      $display("events owed at most %0d with evt_ready low", events_owed_max);
+      if (events_owed_max > EVENT_SLOTS + 1)
+        fail($sformatf("%0d events owed while the queue holds %0d", events_owed_max, EVENT_SLOTS));
+      evt_ready_percent = 100;
+      owed_watch = 1'b0;
+      wait_command(command);
+      wait_idle();
+      evt_ready_percent = 20;
+      owed_watch = 1'b1;
+      error_traffic(150);
+      wait_sent();
+      evt_ready_percent = 100;
+      wait_idle();
+      if (events_owed_max > EVENT_SLOTS + 1)
+        fail($sformatf("%0d events owed while the queue holds %0d", events_owed_max, EVENT_SLOTS));
+      finish_run();
+    endtask
+
+    // CORE RESET
+    static task core_reset_pulse(input int length);
+      next_core_rst_n = 1'b0;
+      @(tick);
+      link_stop = 1'b1;
+      core_reset_edge = cycle + 1;
+      late_reset_beats = 0;
+      mark_in_flight(cycle + DIV4_GRACE);
+      foreach (command_pending[index])
+        command_pending[index].optional = 1'b1;
+      model_clear();
+      for (int context_id = 0; context_id < CONTEXTS; context_id++)
+        last_slot_valid[context_id] = 1'b0;
+      wait_cycles(DIV4_GRACE);
+      for (int index = command_pending.size() - 1; index >= 0; index--)
+        if (command_pending[index].optional)
+          command_pending.delete(index);
+      purge_expired();
+      wait_cycles(length - DIV4_GRACE - 1);
+      next_core_rst_n = 1'b1;
+      @(tick);
+    endtask
+
+    static task wait_link_up(input longint release_edge);
+      int waited;
+      waited = 0;
+      while (!link_was_up || link_up_edge <= release_edge) begin
+        @(tick);
+        waited++;
+        if (waited > 2000)
+          fail("rx_link_up did not rise after the core reset");
+      end
+      if (link_up_edge - release_edge < 256)
+        fail($sformatf("rx_link_up rose %0d cycles after release, before the 256-cycle memory clear",
+                       link_up_edge - release_edge));
+    endtask
+
+    static task test_core_reset();
+      Packet packet;
+      Packet stream [$];
+      Command command;
+      logic [31:0] value;
+      logic [1:0] response;
+      longint release_edge;
+      int waited;
+      watchdog_cycles = 30000;
+      start_block();
+      ring_setup(1, ring_alloc(10), 10, 1'b1);
+      direct_flow(60, 320, 1, 4, 8'h03);
+      eager_flow(61, 1);
+      write_register(16'h0004, 32'h0000_0100);
+
+      // RESET IN MID-TRAFFIC WITH A BEAT HELD AT THE HOST PORT
+      for (int index = 0; index < 160; index++)
+        stream.push_back(index % 2 == 0 ? send_direct(60, 320, 96) : send_eager(61, 32));
+      wait_header(stream[80]);
+      hw_ready_percent = 0;
+      waited = 0;
+      while (s_hw_valid !== 1'b1) begin
+        @(tick);
+        if (++waited > 200)
+          fail("no beat presented at the host port before the core reset");
+      end
+      flow_read(60, command);
+      core_reset_pulse(30);
+      release_edge = cycle;
+      axil_read(16'h0008, value, response);
+      if (response !== 2'b00 || value[1:0] !== 2'b10)
+        fail($sformatf("STATUS reads 0x%08h during the memory clear, expected link down and clear in progress", value));
+      wait_link_up(release_edge);
+      hw_ready_percent = 100;
+      wait_cycles(60);
+      if (credits != CREDITS)
+        fail($sformatf("%0d credits returned after rx_link_up rose, expected exactly %0d", credits, CREDITS));
+      check_register(16'h0004, 32'h0000_0040);
+      check_register(ring_register(1, 8), 32'h0000_0000);
+      check_register(16'h0008, 32'h0000_0001, 32'h0000_0003);
+      flow_read(60, command);
+      link_stop = 1'b0;
+      wait_idle();
+      check_counters();
+
+      // MEMORY CLEAR
+      // The token written before the reset must read back invalid, with clean check bits.
+      ring_setup(1, ring_alloc(10), 10, 1'b1);
+      flow_setup(60, 1, 8'h03, 16'd0);
+      packet = send(60, 320, 8'h03, 16'd0, 24'd0, 16'd64);
+      wait_idle();
+      if (packet.route != ROUTE_EAGER || packet.reason != REASON_INVALID)
+        fail("bench: expected the cleared token to send the packet eager");
+      check_counters();
+
+      // SECOND RESET AND A HEADER IN THE FIRST CYCLE
+      direct_flow(60, 321, 1, 4, 8'h03);
+      for (int index = 0; index < 60; index++)
+        packet = index % 3 == 0 ? send_eager(61, 64) : send_direct(60, 321, 64);
+      wait_header(packet);
+      core_reset_pulse(12);
+      release_edge = cycle;
+      packet = send(62, 0, 8'd0, 16'd0, 24'd0, 16'd32);
+      link_stop = 1'b0;
+      wait_link_up(release_edge);
+      wait_header(packet);
+      if (packet.header_edge != first_credit_edge + 1)
+        fail($sformatf("header sampled at edge %0d, the first credit came at edge %0d", packet.header_edge,
+                       first_credit_edge));
+      wait_idle();
+      finish_run();
+    endtask
+
+    // HOST RESET
+    static task test_host_reset();
+      Packet packet;
+      Packet stream [$];
+      logic [31:0] value;
+      logic [1:0] response;
+      longint stalled;
+      int waited;
+      watchdog_cycles = 30000;
+      start_block();
+      ring_setup(1, ring_alloc(10), 10, 1'b1);
+      direct_flow(62, 321, 1, 5);
+      direct_flow(63, 322, 1, 5);
+      eager_flow(64, 1);
+      hw_ready_percent = 80;
+      for (int index = 0; index < 360; index++) begin
+        case (index % 3)
+          0: stream.push_back(send_direct(62, 321, $urandom_range(1, 200), $urandom_range(0, 3) * 16));
+          1: stream.push_back(send_direct(63, 322, 32));
+          default: stream.push_back(send_eager(64, $urandom_range(1, 64)));
+        endcase
+      end
+      wait_header(stream[100]);
+
+      // A read waits for its response when the reset comes.
+      read_hold_ready = 1'b1;
+      fork
+        axil_read(16'h0000, value, response);
+      join_none
+      waited = 0;
+      while (s_rvalid !== 1'b1) begin
+        @(tick);
+        if (++waited > 100)
+          fail("the held AXI4-Lite read was not answered");
+      end
+      next_host_rst_n = 1'b0;
+      stalled = zero_credit_cycles;
+      wait_cycles(1000);
+      if (zero_credit_cycles - stalled < 300)
+        fail("link credits were not held back while the host port was in reset");
+      read_hold_ready = 1'b0;
+      next_host_rst_n = 1'b1;
+      @(tick);
+      axil_aborted = 1'b0;
+      check_register(16'h000C, 32'(CONTEXTS));
+      write_register(16'h0004, 32'h0000_0080);
+      check_register(16'h0004, 32'h0000_0080);
+      write_register(16'h0004, 32'h0000_0040);
+      wait_idle();
+      finish_run();
+    endtask
+
+    // COMMAND RESET
+    static task test_cmd_reset();
+      Packet packet;
+      Packet queued [$];
+      Command command;
+      Command read;
+      watchdog_cycles = 20000;
+      start_block();
+      ring_setup(1, ring_alloc(10), 10, 1'b1);
+      eager_flow(72, 1);
+      direct_flow(71, 323, 1, 4);
+
+      // EVENTS QUEUED BEFORE THE RESET
+      evt_ready_percent = 0;
+      for (int index = 0; index < 20; index++)
+        queued.push_back(send(70, 0, 8'd0, 16'(index), 24'd0, 16'd40));
+      wait_sent();
+      wait_cycles(200);
+      foreach (queued[index]) begin
+        queued[index].optional = 1'b1;
+        for (int entry = expect_event.size() - 1; entry >= 0; entry--)
+          if (expect_event[entry].packet == queued[index].id)
+            expect_event.delete(entry);
+      end
+
+      // A COMMAND ACCEPTED BEFORE THE RESET
+      run_command(flow_command(71, 5'b00001, 16'd500, 8'd0, 0, 1'b0, 1'b0), command, 1'b0);
+      while (!command.accepted)
+        @(tick);
+      next_cmd_rst_n = 1'b0;
+      @(tick);
+      command.optional = 1'b1;
+      for (int index = 0; index < 20; index++) begin
+        packet = index % 2 == 0 ? packet_new(70, 0, 8'd0, 16'(index), 24'd0, 16'd40)
+                                : packet_new(72, 0, 8'h5A, 16'(index), 24'd0, 16'd40);
+        packet.optional = 1'b1;
+        packet_queue(packet);
+      end
+      wait_cycles(40);
+      next_cmd_rst_n = 1'b1;
+      evt_ready_percent = 100;
+      run_command({104'd0, 8'd71, 8'd0, 4'd0, 4'd3}, read, 1'b0);
+      wait_cycles(2 * SETTLE);
+      foreach (open_packets[index])
+        if (packets[open_packets[index]].header_edge <= cycle)
+          packets[open_packets[index]].optional = 1'b1;
+      foreach (expect_event[index])
+        expect_event[index].optional = expect_event[index].optional | packets[expect_event[index].packet].optional;
+      wait_command(read);
+
+      // EVENTS AFTER THE RESET
+      for (int index = 0; index < 30; index++)
+        packet = index % 3 == 0 ? send(70, 0, 8'd0, 16'(1000 + index), 24'd0, 16'd40)
+                                : (index % 3 == 1 ? send_eager(72, 40) : send_direct(71, 323, 80));
+      wait_idle();
+      finish_run();
+    endtask
+
+    // ALIGNMENT IN MID-TRAFFIC
+
+    static task traffic_loop();
+      Packet packet;
+      int choice;
+      while (traffic_running) begin
+        if (link_queue.size() < 24) begin
+          choice = $urandom_range(3);
+          if (choice < 3)
+            packet = send_direct(80 + choice, 330 + choice, $urandom_range(1, 200), $urandom_range(1) * $urandom_range(0, 80));
+          else
+            packet = send_eager(83, $urandom_range(1, 100));
+        end
+        @(tick);
+      end
+    endtask
+
+    static task test_align();
+      Command command;
+      longint host_before;
+      longint command_before;
+      int shifts [8];
+      watchdog_cycles = 20000;
+      shifts = '{1, 2, 3, 0, 3, 2, 1, 0};
+      start_block();
+      ring_setup(2, ring_alloc(12), 12, 1'b1);
+      for (int index = 0; index < 3; index++)
+        direct_flow(80 + index, 330 + index, 1, 6);
+      eager_flow(83, 2);
+      flow_setup(84, 3, 8'h44, 16'd1234);
+      traffic_running = 1'b1;
+      releaser_running = 1'b1;
+      fork
+        traffic_loop();
+        ring_releaser(2);
+      join_none
+      for (int pulse = 0; pulse < 8; pulse++) begin
+        wait_cycles(150);
+        host_before = host_changes;
+        command_before = command_changes;
+        align_shift(shifts[pulse]);
+        flow_read(84, command);
+        wait_cycles(100);
+        if (host_changes == host_before || command_changes == command_before)
+          fail($sformatf("no port output changed after pulse %0d, so its phase went unchecked", pulse));
+      end
+      traffic_running = 1'b0;
+      wait_idle();
+      releaser_running = 1'b0;
+      finish_run();
+    endtask
+
+    // LINE STRADDLING
+    static function int next_line(input int offset, input int line_offset);
+      return ((offset + 255) / 256) * 256 + line_offset;
+    endfunction
+
+    static task test_straddle();
+      Packet packet;
+      Packet first;
+      Packet last;
+      int rate;
+      int flow;
+      int elapsed;
+      watchdog_cycles = 30000;
+      start_block();
+      direct_flow(85, 340, 1, 6);
+      direct_flow(86, 341, 1, 6);
+      direct_flow(87, 342, 1, 4);
+
+      // ALTERNATING FLOWS, EVERY PAYLOAD STRADDLING A LINE
+      for (int length = 64; length <= 96; length += 32) begin
+        for (int index = 0; index < 150; index++) begin
+          flow = index % 2;
+          token_cursor[340 + flow] = next_line(token_cursor[340 + flow], 48);
+          packet = send_direct(85 + flow, 340 + flow, length);
+        end
+        wait_idle();
+      end
+
+      // TWO INTERLEAVED CONTIGUOUS FLOWS
+      token_cursor[340] = next_line(token_cursor[340], 48);
+      token_cursor[341] = next_line(token_cursor[341], 16);
+      for (int index = 0; index < 600; index++) begin
+        packet = send_direct(85 + index % 2, 340 + index % 2, 32);
+        if (index == 100)
+          first = packet;
+        if (index == 500)
+          last = packet;
+      end
+      wait_idle();
+      rate = rate_percent(first, last, 2);
+      $display("FIGURE interleaved_rate_pct %0d", rate);
+      if (rate < 50)
+        fail($sformatf("two interleaved contiguous flows ran at %0d%%, below the 50%% of two beats per packet", rate));
+
+      // RANDOM OFFSETS AND LENGTHS
+      hw_ready_percent = 60;
+      for (int index = 0; index < 300; index++) begin
+        flow = $urandom_range(2);
+        packet = send_direct(85 + flow, 340 + flow, $urandom_range(1, 400), $urandom_range(1) * $urandom_range(0, 100));
+        if (link_queue.size() > 64)
+          wait_sent();
+      end
+      wait_idle();
+      hw_ready_percent = 100;
+
+      // OPEN LINE FLUSH
+      write_register(16'h0004, 32'd300);
+      check_register(16'h0004, 32'd300);
+      wait_cycles(20);
+      token_cursor[342] = next_line(token_cursor[342], 0);
+      packet = send_direct(87, 342, 100);
+      wait_idle();
+      elapsed = int'(packet.done_edge - (packet.header_edge + 4));
+      if (elapsed < 280 || elapsed > 360)
+        fail($sformatf("an open line was written %0d cycles after its packet ended, with flush_cycles at 300", elapsed));
+      write_register(16'h0004, 32'd0);
+      wait_cycles(20);
+      token_cursor[342] = next_line(token_cursor[342], 0);
+      packet = send_direct(87, 342, 100);
+      wait_idle();
+      elapsed = int'(packet.done_edge - (packet.header_edge + 4));
+      if (elapsed > 40)
+        fail($sformatf("an open line was written %0d cycles after its packet ended, with flush_cycles at 0", elapsed));
+      write_register(16'h0004, 32'h0000_0040);
+      finish_run();
+    endtask
+
+    // RING FULL AND BAD CRC
+    static task test_ring_full();
+      Packet stream [$];
+      Packet packet;
+      Packet first;
+      Packet last;
+      Command command;
+      int rate;
+      watchdog_cycles = 20000;
+      start_block();
+      ring_setup(3, ring_alloc(4), 4, 1'b1);
+      ring_setup(4, ring_alloc(10), 10, 1'b1);
+      eager_flow(90, 3);
+      eager_flow(92, 4);
+      direct_flow(91, 350, 1, 5);
+
+      // FILL ONE RING
+      for (int index = 0; index < 12; index++)
+        packet = send_eager(90, 32);
+      wait_idle();
+      if (packet.route != ROUTE_DISCARD)
+        fail("bench: expected the ring to be full");
+
+      // DIRECT TRAFFIC BESIDE THE FULL RING
+      token_cursor[350] = 48;
+      for (int index = 0; index < 300; index++) begin
+        stream.push_back(send_direct(91, 350, 32));
+        stream.push_back(send_direct(91, 350, 32));
+        stream.push_back(send_eager(90, 32));
+      end
+      first = stream[150];
+      last = stream[750];
+      wait_idle();
+      rate = rate_percent(first, last, 2);
+      $display("link rate %0d%% with one ring full", rate);
+      if (rate < 90)
+        fail($sformatf("direct traffic beside a full ring ran at %0d%%", rate));
+
+      // EAGER TRAFFIC OF ANOTHER CONTEXT
+      for (int index = 0; index < 150; index++) begin
+        packet = send_eager(92, 32);
+        packet = send_eager(90, 32);
+      end
+      wait_idle();
+
+      // SPACE RETURNS
+      ring_release(3);
+      for (int index = 0; index < 6; index++)
+        packet = send_eager(90, 32);
+      wait_idle();
+      if (packet.route != ROUTE_EAGER)
+        fail("bench: expected the ring to have space again");
+
+      // CONTEXT WITHOUT RING REGISTERS
+      eager_flow(96, 20);
+      for (int index = 0; index < 3; index++)
+        packet = send_eager(96, 40);
+      wait_idle();
+      if (packet.route != ROUTE_DISCARD || packet.reason != REASON_RING)
+        fail("bench: expected a context without a ring to discard");
+
+      // THREE HEADERS IN CONSECUTIVE CYCLES
+      direct_flow(95, 353, 1, 4);
+      for (int index = 0; index < 3; index++) begin
+        packet = packet_new(95, 353, shadow_gen[95], shadow_seq[95], 24'(token_cursor[353]), 16'd32);
+        token_cursor[353] += 32;
+        if (index < 2)
+          void'(packet.flits.pop_back());
+        if (index == 1)
+          packet.squeezed = 1'b1;
+        else
+          void'(flow_rule(shadow_seq[95], shadow_gen[95], shadow_diverting[95], shadow_gen[95], shadow_seq[95]));
+        packet_queue(packet);
+      end
+      wait_idle();
+      if (packet.route != ROUTE_DIRECT)
+        fail("bench: expected the third header to pass its flow check");
+      flow_read(95, command);
+
+      // BAD CRC CHANGES NO FLOW
+      direct_flow(93, 351, 1, 4);
+      direct_flow(94, 352, 1, 4);
+      for (int index = 0; index < 40; index++) begin
+        packet = send_direct(93, 351, 64);
+        if (index % 5 == 2) begin
+          packet = packet_new(93, 351, shadow_gen[93], shadow_seq[93], 24'(token_cursor[351]), 16'd64);
+          packet.flits[0][7:0] = 8'd94;
+          packet_queue(packet);
+        end
+        packet = send_direct(94, 352, 64);
+        if (index % 5 == 4) begin
+          packet = packet_new(94, 352, shadow_gen[94], shadow_seq[94], 24'(token_cursor[352]), 16'd64);
+          packet.flits[0][87:72] = 16'd1000;
+          packet_queue(packet);
+        end
+        if (index % 7 == 0) begin
+          packet = packet_new(93, 351, shadow_gen[93], shadow_seq[93], 24'(token_cursor[351]), 16'd32);
+          packet.flits[0][230] = ~packet.flits[0][230];
+          packet_queue(packet);
+        end
+      end
+      wait_idle();
+      flow_read(93, command);
+      flow_read(94, command);
+      finish_run();
+    endtask
+
+  endclass
+
+  // PORT DRIVE
+  // Inputs are driven from module code, because Verilator does not settle
+  // logic behind a signal that only class code writes.
+  initial begin
+    forever begin
+      @(posedge clk);
+      Bench::on_edge();
+      #(drive_ns);
+      clk_align = next_clk_align;
+      core_rst_n = next_core_rst_n;
+      host_rst_n = next_host_rst_n;
+      cmd_rst_n = next_cmd_rst_n;
+      rx_valid = next_rx_valid;
+      rx_sop = next_rx_sop;
+      rx_eop = next_rx_eop;
+      rx_data = next_rx_data;
+      hw_ready = next_hw_ready;
+      cmd_valid = next_cmd_valid;
+      cmd_data = next_cmd_data;
+      evt_ready = next_evt_ready;
+      axil_awvalid = next_awvalid;
+      axil_awaddr = next_awaddr;
+      axil_wvalid = next_wvalid;
+      axil_wdata = next_wdata;
+      axil_wstrb = next_wstrb;
+      axil_bready = next_bready;
+      axil_arvalid = next_arvalid;
+      axil_araddr = next_araddr;
+      axil_rready = next_rready;
+      -> tick;
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    command_current = null;
+    case (test_name)
+      "workload":    Bench::test_workload();
+      "model":       Bench::test_model();
+      "random":      Bench::test_random();
+      "commands":    Bench::test_commands();
+      "events_full": Bench::test_events_full();
+      "core_reset":  Bench::test_core_reset();
+      "host_reset":  Bench::test_host_reset();
+      "cmd_reset":   Bench::test_cmd_reset();
+      "align":       Bench::test_align();
+      "straddle":    Bench::test_straddle();
+      "ring_full":   Bench::test_ring_full();
+      default:       Bench::fail($sformatf("no run named %s", test_name));
+    endcase
+  end
+
+endmodule

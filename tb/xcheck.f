@@ -1,0 +1,5 @@
+rtl/erx_pkg.sv
+-y rtl
+-y tb/macros
++libext+.sv+.v
+tb/erx_xcheck_tb.sv
