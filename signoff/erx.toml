@@ -2,9 +2,9 @@ include = "signoff/erx.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/erx/synth/erx.v"
-def = "build/erx/final/erx.def"
-gds = "build/erx/final/erx.gds"
+synth = "build/flow/synth/erx.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
