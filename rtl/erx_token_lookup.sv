@@ -53,18 +53,6 @@ module erx_token_lookup
     check_row(3), check_row(2), check_row(1), check_row(0)
   };
 
-  // Bit k is set when at least k bits of the nibble are set.
-  function automatic logic [4:1] weight_levels(input logic [3:0] nibble);
-    logic [4:1] levels;
-    levels[1] = |nibble;
-    levels[2] = (nibble[0] & nibble[1]) | (nibble[0] & nibble[2]) | (nibble[0] & nibble[3]) |
-                (nibble[1] & nibble[2]) | (nibble[1] & nibble[3]) | (nibble[2] & nibble[3]);
-    levels[3] = (nibble[0] & nibble[1] & nibble[2]) | (nibble[0] & nibble[1] & nibble[3]) |
-                (nibble[0] & nibble[2] & nibble[3]) | (nibble[1] & nibble[2] & nibble[3]);
-    levels[4] = &nibble;
-    return levels;
-  endfunction
-
   // TOKEN WRITE
   logic        write_pending;
   logic [2:0]  write_bank;
