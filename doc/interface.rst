@@ -170,7 +170,9 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released synchronously in its own
-domain. Configuration and context state live in the core domain.
+domain. Configuration and context state live in the core domain. Ready and
+valid outputs fall at the first rising edge of the port's clock after
+assertion, and a transfer at that edge is not taken.
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +189,9 @@ domain. Configuration and context state live in the core domain.
        ``rx_link_up`` and ``cmd_ready`` stay low until the clear ends. Then
        ``rx_link_up`` rises and exactly 16 credits are returned. A beat that
        the host port holds when the reset comes is still presented until it
-       is accepted.
+       is accepted. AXI4-Lite ready outputs are low while it is asserted. A
+       response already presented stays until it is taken, and an access
+       taken before the reset completes after it.
    * - ``host_rst_n``
      - ``hw_valid`` and every AXI4-Lite ready and valid output are low while
        it is asserted. An AXI4-Lite transaction in progress is dropped with no

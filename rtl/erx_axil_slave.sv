@@ -1,4 +1,4 @@
-// AXI4-Lite slave on clk_div2 that hands one read and one write at a time to the core-domain registers.
+// AXI4-Lite slave that hands register accesses to the core domain.
 module erx_axil_slave (
   input  logic        clk_div2,
   input  logic        host_rst_n,
@@ -65,8 +65,9 @@ module erx_axil_slave (
   assign data_held_next    = (data_held | data_take) & ~response_take;
   assign read_held_next    = (read_held | read_take) & ~read_response_take;
 
-  // A request stays up until the core has answered it; the core answers at
-  // most once because its done flag is up until this clock has seen it.
+  // REQUESTS
+  // A request stays up until the core has answered it. The core answers once,
+  // because its done flag stays up until this clock has seen it.
   assign write_request = address_held & data_held & ~axil_bvalid;
   assign read_request  = read_held & ~axil_rvalid;
 

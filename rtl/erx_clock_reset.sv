@@ -1,4 +1,4 @@
-// Clock root: core clock select, divided clocks with alignment, announce signals and reset synchronizers.
+// Clock selects, aligned clock dividers and reset synchronizers.
 module erx_clock_reset (
   input  logic clk,
   input  logic scan_clk,

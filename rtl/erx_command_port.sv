@@ -1,4 +1,4 @@
-// Command port: takes one command at a time on clk_div4 and runs it through the core to its completion event.
+// Command port and the run of each command through the core to its completion event.
 module erx_command_port
   import erx_pkg::*;
 (

@@ -1,4 +1,4 @@
-// Event queue: 64 entries written on the core clock, read out on clk_div4, with entries reserved ahead of their events.
+// Event queue, written on the core clock and read on clk_div4, with entries reserved ahead of their events.
 module erx_event_queue
   import erx_pkg::*;
 (
@@ -28,11 +28,11 @@ module erx_event_queue
   output logic         post_grant
 );
 
-  // Credits are held while fewer than LOW_FREE entries are free: 16 link
-  // credits, two register stages from a reservation to events_low, one for a
-  // registered credit return behind hold_credits, and one for an entry set
-  // aside for a command in the same window. A command entry is set aside only
-  // while more than LOW_FREE entries are free.
+  // Credits are held while fewer than LOW_FREE entries are free. The margin
+  // over the 16 link credits covers the two register stages from a reservation
+  // to events_low, the registered credit return behind hold_credits and one
+  // entry set aside for a command in the same cycles. A command entry is set
+  // aside only while more than LOW_FREE entries are free.
   localparam int LOW_FREE  = CREDITS + 4;
   localparam int HIGH_USED = EVENT_DEPTH - LOW_FREE;
 
@@ -74,7 +74,7 @@ module erx_event_queue
   assign pointer_clear = clear_request & div4_rise_next;
 
   // WRITE SIDE
-  // Packet events are never held back; a completion takes a cycle without one.
+  // Packet events are never held back, so a completion waits for a cycle without one.
   assign post_grant   = post_request & ~evt_post;
   assign write_enable = evt_post | post_request;
   assign write_data   = post_grant ? post_event : evt_post_data;

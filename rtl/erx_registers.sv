@@ -1,4 +1,4 @@
-// Configuration, status and counter registers in the core domain, written and read for the AXI4-Lite slave.
+// Configuration, status and counter registers.
 module erx_registers
   import erx_pkg::*;
 #(
@@ -57,9 +57,7 @@ module erx_registers
   // global word addresses
   localparam logic [13:0] CONTROL = 14'd1;
 
-  logic                          write_armed;
-  logic                          read_armed;
-  logic                          write_perform;
+  logic                          write_perform;  // access made at the next edge
   logic                          read_perform;
   logic [NUM_CONTEXTS-1:0]       write_select;   // context written, one-hot
   logic                          write_control;
@@ -78,23 +76,20 @@ module erx_registers
   logic [NUM_CONTEXTS-1:0][31:0] context_value;
 
   // HANDSHAKE WITH THE SLAVE
-  // A request is a level from clk_div2 and is taken in two core cycles: the
-  // address is decoded into registers, then the access is made. Reads and
+  // A request is a level from clk_div2. Its address is decoded into registers
+  // in the first core cycle and the access is made in the second. Reads and
   // writes take the same steps, so a read that comes with a write to the same
   // register returns the old value. Each done flag stays up until the next
   // clk_div2 edge has seen it, and blocks a second access for the same request.
-  assign write_perform = write_armed;
-  assign read_perform  = read_armed;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_armed <= 1'b0;
-      read_armed  <= 1'b0;
-      write_done  <= 1'b0;
-      read_done   <= 1'b0;
+      write_perform <= 1'b0;
+      read_perform  <= 1'b0;
+      write_done    <= 1'b0;
+      read_done     <= 1'b0;
     end else begin
-      write_armed <= write_request & ~write_done & ~write_armed;
-      read_armed  <= read_request & ~read_done & ~read_armed;
+      write_perform <= write_request & ~write_done & ~write_perform;
+      read_perform  <= read_request & ~read_done & ~read_perform;
       if (write_perform)
         write_done <= 1'b1;
       else if (div2_rise_next)
@@ -107,8 +102,16 @@ module erx_registers
   end
 
   // DECODE
+  function automatic logic global_address(input logic [13:0] address);
+    return (address[13:10] == 4'd0) && (address[9:0] < 10'(GLOBAL_WORDS));
+  endfunction
+
+  function automatic logic context_address(input logic [13:0] address);
+    return (address[13:10] == CONTEXT_REGION) && (address[9:3] < 7'(NUM_CONTEXTS)) && (address[2:0] < 3'(CONTEXT_WORDS));
+  endfunction
+
   always_ff @(posedge clk) begin
-    if (write_request && !write_done && !write_armed) begin
+    if (write_request && !write_done && !write_perform) begin
       for (int c = 0; c < NUM_CONTEXTS; c++)
         write_select[c] <= (write_address[13:10] == CONTEXT_REGION) && (write_address[9:3] == 7'(c)) && (write_address[2:0] < 3'(CONTEXT_WORDS));
       write_control <= (write_address == CONTROL);
@@ -118,7 +121,7 @@ module erx_registers
   end
 
   always_ff @(posedge clk) begin
-    if (read_request && !read_done && !read_armed) begin
+    if (read_request && !read_done && !read_perform) begin
       for (int c = 0; c < NUM_CONTEXTS; c++)
         read_select[c] <= (read_address[13:10] == CONTEXT_REGION) && (read_address[9:3] == 7'(c)) && (read_address[2:0] < 3'(CONTEXT_WORDS));
       read_global  <= global_address(read_address);
@@ -127,14 +130,6 @@ module erx_registers
       read_error   <= ~(global_address(read_address) | context_address(read_address));
     end
   end
-
-  function automatic logic global_address(input logic [13:0] address);
-    return (address[13:10] == 4'd0) && (address[9:0] < 10'(GLOBAL_WORDS));
-  endfunction
-
-  function automatic logic context_address(input logic [13:0] address);
-    return (address[13:10] == CONTEXT_REGION) && (address[9:3] < 7'(NUM_CONTEXTS)) && (address[2:0] < 3'(CONTEXT_WORDS));
-  endfunction
 
   always_comb begin
     for (int i = 0; i < 4; i++)
