@@ -8,6 +8,9 @@ LINE_BYTES = 64
 MAX_LENGTH = 4096
 NUM_FLOWS = 256
 NUM_TOKENS = 2048
+ALL_CONTEXTS = 32
+FEWEST_CONTEXTS = 8
+MOST_CONTEXTS = 20
 
 KIND_COMMAND = 1
 KIND_EAGER = 2
@@ -196,7 +199,7 @@ class Packet:
 
 
 class Engine:
-    def __init__(self, contexts=16):
+    def __init__(self, contexts=FEWEST_CONTEXTS):
         self.contexts = contexts
         self.flows = [Flow() for _ in range(NUM_FLOWS)]
         self.tokens = [secded_encode(0)] * NUM_TOKENS
@@ -431,16 +434,18 @@ class Engine:
 RECORD_END = 0x00
 RECORD_FLIT = 0x10          # plus 1 for sop and 2 for eop
 RECORD_COMMAND = 0x20
-RECORD_WRITE = 0x30
+RECORD_WRITE = 0x30         # [47:32] address, [31:0] value, [49:48] response
 RECORD_READ = 0x31          # [47:32] address, [31:0] expected value, [49:48] response
 RECORD_READ_RANGE = 0x32    # [47:32] address, [31:0] lowest value, [95:64] highest value
 RECORD_BARRIER = 0x40       # [15:0] idle cycles after the last flit
 
 
+# The scenario uses contexts below FEWEST_CONTEXTS and the last of the 32, so
+# its outcome is the same for every accepted NUM_CONTEXTS.
 class Scenario:
-    def __init__(self, seed):
+    def __init__(self, seed, contexts=FEWEST_CONTEXTS):
         self.random = random.Random(seed)
-        self.engine = Engine()
+        self.engine = Engine(contexts)
         self.records = []
         self.tag = 0
 
@@ -448,8 +453,8 @@ class Scenario:
         self.records.append((RECORD_BARRIER, cycles))
 
     def write(self, address, data):
-        self.records.append((RECORD_WRITE, (address << 32) | data))
-        self.engine.register_write(address, data)
+        response = self.engine.register_write(address, data)
+        self.records.append((RECORD_WRITE, (response << 48) | (address << 32) | data))
 
     def read(self, address):
         value, response = self.engine.register_read(address)
@@ -458,6 +463,9 @@ class Scenario:
     def read_counter(self, address):
         low, high = self.engine.counter_range(address)
         self.records.append((RECORD_READ_RANGE, (high << 64) | (address << 32) | low))
+
+    def read_context_count(self):
+        self.records.append((RECORD_READ_RANGE, (MOST_CONTEXTS << 64) | (0x0C << 32) | FEWEST_CONTEXTS))
 
     def command(self, data):
         self.tag = (self.tag + 1) & 0xFF
@@ -519,8 +527,8 @@ class Scenario:
         return text
 
 
-def build_scenario(seed):
-    scenario = Scenario(seed)
+def build_scenario(seed, contexts=FEWEST_CONTEXTS):
+    scenario = Scenario(seed, contexts)
     pick = scenario.random
 
     # RINGS: contexts 0 to 3 enabled, 4 disabled, 5 short
@@ -560,6 +568,7 @@ def build_scenario(seed):
     scenario.flow_write(7, 5, 0x23, 2, 1)
     scenario.flow_write(8, 0, 0x10, 5, 1, diverting=1)
     scenario.flow_write(12, 0, 0, 4, 1, diverting=1)
+    scenario.flow_write(14, 0, 0, ALL_CONTEXTS - 1, 1, diverting=1)
     scenario.command(9)
     scenario.command(0)
     scenario.barrier(20)
@@ -639,8 +648,15 @@ def build_scenario(seed):
     scenario.packet(1, 3, in_order(1)[0], in_order(1)[1], tokens[3][4], MAX_LENGTH)
     scenario.barrier(400)
 
+    # CONTEXT WITHOUT RING REGISTERS
+    scenario.write(RING_REGION + RING_STRIDE * (ALL_CONTEXTS - 1) + 8, (1 << 31) | 6)
+    scenario.read(RING_REGION + RING_STRIDE * (ALL_CONTEXTS - 1) + 8)
+    for length in (40, 100):
+        scenario.packet(14, 3, 0, 0, 0, length)
+    scenario.barrier(200)
+
     # RESULTS
-    for flow in list(flows) + [7, 8, 12, 13]:
+    for flow in list(flows) + [7, 8, 12, 13, 14]:
         scenario.flow_read(flow)
     scenario.barrier(20)
     for address in (0x10, 0x14, 0x18, 0x1C, 0x20, 0x24):
@@ -648,7 +664,7 @@ def build_scenario(seed):
     for context in range(6):
         scenario.read(RING_REGION + RING_STRIDE * context + 0x10)
     scenario.read(0x00)
-    scenario.read(0x0C)
+    scenario.read_context_count()
     scenario.read(0x28)
     return scenario
 

@@ -94,13 +94,34 @@ class ModelTest(unittest.TestCase):
             3, 0x44, low=state & 0xFFFFFFFF, high=state >> 64)
 
     def test_registers(self):
-        engine = model.Engine()
-        assert engine.register_read(0x0) == (0x45525801, 0)
-        assert engine.register_read(0xC) == (16, 0)
-        assert engine.register_read(0x28) == (0, 2)
-        assert engine.register_read(0x1000 + 0x20 * 16) == (0, 2)
-        engine.register_write(0x1000, 0x1234_5678)
-        assert engine.register_read(0x1000) == (0x1234_5640, 0)
+        for contexts in (8, 16, 20):
+            engine = model.Engine(contexts)
+            assert engine.register_read(0x0) == (0x45525801, 0)
+            assert engine.register_read(0xC) == (contexts, 0)
+            assert engine.register_read(0x28) == (0, 2)
+            assert engine.register_read(0x1000 + 0x20 * (contexts - 1) + 0x10) == (0, 0)
+            for context in (contexts, 31):
+                assert engine.register_write(0x1000 + 0x20 * context + 8, 0x8000_0004) == 2
+                assert engine.register_read(0x1000 + 0x20 * context + 8) == (0, 2)
+            engine.register_write(0x1000, 0x1234_5678)
+            assert engine.register_read(0x1000) == (0x1234_5640, 0)
+
+    def test_context_without_ring(self):
+        engine = model.Engine(8)
+        engine.command(2 | (4 << 16) | (0xF << 24) | (8 << 56) | (1 << 61) | (1 << 62))
+        engine.flit(model.make_header(4, 1, 0, 0, 0, 40), 1, 0)
+        engine.flit(0, 0, 0)
+        engine.flit(0, 0, 1)
+        assert engine.events[-1] == model.packet_event(3, 11, 4, 8, 0, 0, 40, 1)
+        assert engine.memory == {}
+
+    def test_scenario_same_for_every_context_count(self):
+        first = model.build_scenario(7, 8)
+        for contexts in (16, 20):
+            other = model.build_scenario(7, contexts)
+            assert other.stimulus_lines() == first.stimulus_lines()
+            assert other.event_lines() == first.event_lines()
+            assert other.image_lines() == first.image_lines()
 
 
 

@@ -8,10 +8,18 @@ if [ $# -gt 0 ]; then
 fi
 
 BUILD=${BENCH_BUILD:-build/bench/verilator}
+RTL=${BENCH_RTL:-rtl}
 CELLS=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 mkdir -p "$BUILD"
 
 # BUILD
+# The file list names rtl/, so another RTL folder gets a copy of the list.
+if [ ! -f "$RTL/erx.sv" ]; then
+  echo "run_bench: no erx.sv in $RTL" >&2
+  exit 2
+fi
+sed -e "s#^rtl/#$RTL/#" -e "s#^-y rtl\$#-y $RTL#" tb/files.f > "$BUILD/files.f"
+
 CELL_FILES=()
 for cell in AO INVBUF SEQ; do
   found=0
@@ -26,7 +34,7 @@ for cell in AO INVBUF SEQ; do
     exit 2
   fi
 done
-if ! verilator --binary --timing -Wno-fatal -j 4 --top-module erx_tb -f tb/files.f "${CELL_FILES[@]}" \
+if ! verilator --binary --timing -Wno-fatal -j 4 --top-module erx_tb -f "$BUILD/files.f" "${CELL_FILES[@]}" \
      -Mdir "$BUILD/obj" > "$BUILD/build.log" 2>&1; then
   grep -E '%Error' "$BUILD/build.log" | head -20 >&2
   echo "run_bench: build failed, see $BUILD/build.log" >&2

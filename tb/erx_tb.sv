@@ -3,10 +3,12 @@
 module erx_tb;
   import erx_tb_pkg::*;
 
-  localparam int CONTEXTS    = 16;
-  localparam int CREDITS     = 16;
-  localparam int EVENT_SLOTS = 64;
-  localparam int SETTLE      = 16;  // cycles for a register write or a packet to reach the core
+  localparam int ALL_CONTEXTS    = 32;  // the context field is five bits wide
+  localparam int FEWEST_CONTEXTS = 8;
+  localparam int MOST_CONTEXTS   = 20;
+  localparam int CREDITS         = 16;
+  localparam int EVENT_SLOTS     = 64;
+  localparam int SETTLE          = 16;  // cycles for a register write or a packet to reach the core
 
   // Resets act synchronously, so a divided-clock output may stay high until the
   // second edge of its clock after the reset is asserted.
@@ -191,18 +193,19 @@ module erx_tb;
   logic [63:0] token_old_word [2048];
   bit          token_window [2048];
   bit          token_window_armed [2048];
-  logic [63:0] ring_base [CONTEXTS];
-  logic [31:0] ring_config [CONTEXTS];
-  logic [15:0] ring_read [CONTEXTS];
-  logic [15:0] ring_write [CONTEXTS];
-  bit          ring_read_changing [CONTEXTS];
-  logic [63:0] region_base [CONTEXTS];
-  longint      region_bytes [CONTEXTS];
-  logic [15:0] last_slot [CONTEXTS];
-  bit          last_slot_valid [CONTEXTS];
-  int          eager_order [CONTEXTS][$];
+  logic [63:0] ring_base [ALL_CONTEXTS];
+  logic [31:0] ring_config [ALL_CONTEXTS];
+  logic [15:0] ring_read [ALL_CONTEXTS];
+  logic [15:0] ring_write [ALL_CONTEXTS];
+  bit          ring_read_changing [ALL_CONTEXTS];
+  logic [63:0] region_base [ALL_CONTEXTS];
+  longint      region_bytes [ALL_CONTEXTS];
+  logic [15:0] last_slot [ALL_CONTEXTS];
+  bit          last_slot_valid [ALL_CONTEXTS];
+  int          eager_order [ALL_CONTEXTS][$];
   int          count_low [6];
   int          count_high [6];
+  int          context_count;           // CONTEXTS register, read after reset
 
   // EXPECTATIONS
   typedef struct {
@@ -413,7 +416,7 @@ module erx_tb;
         token_window[token] = 1'b0;
         token_window_armed[token] = 1'b0;
       end
-      for (int context_id = 0; context_id < CONTEXTS; context_id++) begin
+      for (int context_id = 0; context_id < ALL_CONTEXTS; context_id++) begin
         ring_base[context_id] = '0;
         ring_config[context_id] = '0;
         ring_read[context_id] = '0;
@@ -434,7 +437,7 @@ module erx_tb;
     endfunction
 
     static function int ring_size(input int context_id);
-      if (context_id >= CONTEXTS)
+      if (context_id >= context_count)
         return 0;
       if (!ring_config[context_id][31] || ring_config[context_id][3:0] < 4)
         return 0;
@@ -555,7 +558,7 @@ module erx_tb;
       context_id = packet.context_id;
       needed = 1 + (int'(packet.length) + 31) / 32;
       if (ring_size(context_id) == 0 || ring_free(context_id) < needed) begin
-        if (context_id < CONTEXTS && ring_read_changing[context_id])
+        if (ring_read_changing[context_id])
           fail($sformatf("bench: ring %0d space depends on a RING_READ write in flight", context_id));
         discard_packet(packet, REASON_RING);
         return;
@@ -776,7 +779,7 @@ module erx_tb;
     endfunction
 
     static function int ring_of(input logic [63:0] address);
-      for (int context_id = 0; context_id < CONTEXTS; context_id++)
+      for (int context_id = 0; context_id < ALL_CONTEXTS; context_id++)
         if (region_bytes[context_id] > 0 && address >= region_base[context_id] &&
             address < region_base[context_id] + 64'(region_bytes[context_id]))
           return context_id;
@@ -1642,8 +1645,8 @@ module erx_tb;
       if (rx_link_up && credits != CREDITS)
         fail($sformatf("the link model holds %0d credits when idle, expected exactly %0d", credits, CREDITS));
       check_counters();
-      $display("run %s: %0d packets, %0d beats, %0d events, %0d commands, %0d cycles", test_name, packets.size(),
-               beats_accepted, events_received, commands_done, cycle);
+      $display("run %s: %0d contexts, %0d packets, %0d beats, %0d events, %0d commands, %0d cycles", test_name,
+               context_count, packets.size(), beats_accepted, events_received, commands_done, cycle);
       $display("BENCH PASS");
       $finish;
     endtask
@@ -1652,10 +1655,13 @@ module erx_tb;
     static task start_block();
       longint release_edge;
       int waited;
+      logic [31:0] value;
+      logic [1:0] response;
+      context_count = 0;
       model_clear();
       for (int flow = 0; flow < 256; flow++)
         flow_beat_packet[flow] = -1;
-      for (int context_id = 0; context_id < CONTEXTS; context_id++) begin
+      for (int context_id = 0; context_id < ALL_CONTEXTS; context_id++) begin
         region_base[context_id] = '0;
         region_bytes[context_id] = 0;
         last_slot[context_id] = '0;
@@ -1680,7 +1686,13 @@ module erx_tb;
                        cycle - release_edge));
       checks_on = 1'b1;
       check_register(16'h0000, 32'h4552_5801);
-      check_register(16'h000C, 32'(CONTEXTS));
+
+      // The runs use contexts below the count and treat the rest as missing.
+      axil_read(16'h000C, value, response);
+      if (response !== 2'b00 || $isunknown(value) || value < FEWEST_CONTEXTS || value > MOST_CONTEXTS)
+        fail($sformatf("CONTEXTS reads 0x%08h response %0d, expected %0d to %0d", value, response,
+                       FEWEST_CONTEXTS, MOST_CONTEXTS));
+      context_count = int'(value);
       check_register(16'h0004, 32'h0000_0040);
       check_register(16'h0008, 32'h0000_0001, 32'h0000_0003);
     endtask
@@ -1938,7 +1950,12 @@ module erx_tb;
             command_queue.push_back(command);
             wait_command(command);
           end
-          8'h30: write_register(record[47:32], record[31:0]);
+          8'h30: begin
+            axil_write(record[47:32], record[31:0], 4'hF, response);
+            if (response !== record[49:48])
+              fail($sformatf("write of 0x%08h to 0x%04h answered %0d, the model answers %0d", record[31:0],
+                             record[47:32], response, record[49:48]));
+          end
           8'h31: check_register(record[47:32], record[31:0], 32'hFFFF_FFFF, record[49:48]);
           8'h32: begin
             axil_read(record[47:32], value, response);
@@ -2011,8 +2028,8 @@ module erx_tb;
           fail($sformatf("host byte 0x%0h written, which the model never writes", address));
       if (credits != CREDITS)
         fail($sformatf("the link model holds %0d credits when idle, expected %0d", credits, CREDITS));
-      $display("run %s: %0d beats, %0d events, %0d bytes, %0d cycles", test_name, beats_accepted, events_received,
-               model_bytes, cycle);
+      $display("run %s: %0d contexts, %0d beats, %0d events, %0d bytes, %0d cycles", test_name, context_count,
+               beats_accepted, events_received, model_bytes, cycle);
       $display("BENCH PASS");
       $finish;
     endtask
@@ -2163,18 +2180,35 @@ module erx_tb;
       axil_write(16'h0028, 32'h1234_5678, 4'hF, response);
       if (response !== 2'b10)
         fail($sformatf("write to unmapped address 0x0028 answered %0d, expected SLVERR", response));
-      axil_write(ring_register(CONTEXTS, 8), 32'h8000_0004, 4'hF, response);
-      if (response !== 2'b10)
-        fail($sformatf("write to the ring of context %0d answered %0d, expected SLVERR", CONTEXTS, response));
       check_register(16'h0028, 32'd0, 32'hFFFF_FFFF, 2'b10);
       check_register(16'h1014, 32'd0, 32'hFFFF_FFFF, 2'b10);
-      check_register(ring_register(CONTEXTS, 0), 32'd0, 32'hFFFF_FFFF, 2'b10);
+
+      // contexts without ring registers
+      for (int context_id = context_count; context_id < ALL_CONTEXTS; context_id++) begin
+        axil_write(ring_register(context_id, 0), 32'hFFFF_FFC0, 4'hF, response);
+        if (response !== 2'b10)
+          fail($sformatf("write to RING_BASE_LO of context %0d answered %0d, expected SLVERR", context_id, response));
+        axil_write(ring_register(context_id, 8), 32'h8000_0004, 4'hF, response);
+        if (response !== 2'b10)
+          fail($sformatf("write to RING_CONFIG of context %0d answered %0d, expected SLVERR", context_id, response));
+        for (int offset = 0; offset <= 16; offset += 4)
+          check_register(ring_register(context_id, offset), 32'd0, 32'hFFFF_FFFF, 2'b10);
+      end
+
+      // rings that exist are untouched by those writes
+      for (int context_id = 0; context_id < context_count; context_id++) begin
+        check_register(ring_register(context_id, 0), ring_base[context_id][31:0]);
+        check_register(ring_register(context_id, 4), ring_base[context_id][63:32]);
+        check_register(ring_register(context_id, 8), ring_config[context_id]);
+        check_register(ring_register(context_id, 12), 32'(ring_read[context_id]));
+        check_register(ring_register(context_id, 16), 32'(ring_write[context_id]));
+      end
 
       // read-only registers keep their value
       write_register(16'h0000, 32'hFFFF_FFFF);
       write_register(16'h000C, 32'h0000_0000);
       check_register(16'h0000, 32'h4552_5801);
-      check_register(16'h000C, 32'(CONTEXTS));
+      check_register(16'h000C, 32'(context_count));
 
       // byte strobes and the ring base low bits
       axil_write(16'h0004, 32'h0000_1234, 4'b0010, response);
@@ -2446,7 +2480,7 @@ module erx_tb;
       foreach (command_pending[index])
         command_pending[index].optional = 1'b1;
       model_clear();
-      for (int context_id = 0; context_id < CONTEXTS; context_id++)
+      for (int context_id = 0; context_id < ALL_CONTEXTS; context_id++)
         last_slot_valid[context_id] = 1'b0;
       wait_cycles(DIV4_GRACE);
       for (int index = command_pending.size() - 1; index >= 0; index--)
@@ -2510,6 +2544,7 @@ module erx_tb;
       if (credits != CREDITS)
         fail($sformatf("%0d credits returned after rx_link_up rose, expected exactly %0d", credits, CREDITS));
       check_register(16'h0004, 32'h0000_0040);
+      check_register(16'h000C, 32'(context_count));
       check_register(ring_register(1, 8), 32'h0000_0000);
       check_register(16'h0008, 32'h0000_0001, 32'h0000_0003);
       flow_read(60, command);
@@ -2589,7 +2624,7 @@ module erx_tb;
       next_host_rst_n = 1'b1;
       @(tick);
       axil_aborted = 1'b0;
-      check_register(16'h000C, 32'(CONTEXTS));
+      check_register(16'h000C, 32'(context_count));
       write_register(16'h0004, 32'h0000_0080);
       check_register(16'h0004, 32'h0000_0080);
       write_register(16'h0004, 32'h0000_0040);
@@ -2792,6 +2827,8 @@ module erx_tb;
       Packet last;
       Command command;
       int rate;
+      int context_id;
+      logic [1:0] response;
       watchdog_cycles = 20000;
       start_block();
       ring_setup(3, ring_alloc(4), 4, 1'b1);
@@ -2837,13 +2874,24 @@ module erx_tb;
       if (packet.route != ROUTE_EAGER)
         fail("bench: expected the ring to have space again");
 
-      // CONTEXT WITHOUT RING REGISTERS
-      eager_flow(96, 20);
-      for (int index = 0; index < 3; index++)
-        packet = send_eager(96, 40);
-      wait_idle();
-      if (packet.route != ROUTE_DISCARD || packet.reason != REASON_RING)
-        fail("bench: expected a context without a ring to discard");
+      // CONTEXTS WITHOUT RING REGISTERS
+      // The first and the last missing context are tried, each after a refused
+      // attempt to set up its ring.
+      for (int flow = 96; flow < 98; flow++) begin
+        context_id = flow == 96 ? context_count : ALL_CONTEXTS - 1;
+        axil_write(ring_register(context_id, 0), 32'(ring_alloc(10)), 4'hF, response);
+        if (response !== 2'b10)
+          fail($sformatf("write to RING_BASE_LO of context %0d answered %0d, expected SLVERR", context_id, response));
+        axil_write(ring_register(context_id, 8), 32'h8000_000A, 4'hF, response);
+        if (response !== 2'b10)
+          fail($sformatf("write to RING_CONFIG of context %0d answered %0d, expected SLVERR", context_id, response));
+        eager_flow(flow, context_id);
+        for (int index = 0; index < 3; index++)
+          packet = send_eager(flow, 40);
+        wait_idle();
+        if (packet.route != ROUTE_DISCARD || packet.reason != REASON_RING || packet.context_id != 5'(context_id))
+          fail("bench: expected a context without a ring to discard");
+      end
 
       // THREE HEADERS IN CONSECUTIVE CYCLES
       direct_flow(95, 353, 1, 4);
