@@ -2,7 +2,7 @@
 module erx
   import erx_pkg::*;
 #(
-  parameter int NUM_CONTEXTS = 16
+  parameter int NUM_CONTEXTS = 8
 ) (
   // CLOCKS AND RESETS
   input  logic         clk,
