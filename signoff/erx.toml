@@ -31,7 +31,7 @@ name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
