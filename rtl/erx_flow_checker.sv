@@ -366,7 +366,27 @@ module erx_flow_checker
   logic update_is_cmd;
   logic update_is_read;
 
-  assign update_applies = check_valid & (check_is_cmd | (crc_ok & selected.enabled));
+  // The CRC result comes in the check cycle of a header with no slot wait. A
+  // header that waited is checked later, when crc_ok may already belong to the
+  // next header, so it takes the copy delayed by its own wait.
+  logic       crc_ok_late1;
+  logic       crc_ok_late2;
+  logic       check_crc_ok;
+
+  always_ff @(posedge clk) begin
+    crc_ok_late1 <= crc_ok;
+    crc_ok_late2 <= crc_ok_late1;
+  end
+
+  always_comb begin
+    case (check_wait)
+      2'd1:    check_crc_ok = crc_ok_late1;
+      2'd2:    check_crc_ok = crc_ok_late2;
+      default: check_crc_ok = crc_ok;
+    endcase
+  end
+
+  assign update_applies = check_valid & (check_is_cmd | (check_crc_ok & selected.enabled));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
