@@ -8,9 +8,10 @@ the payload straight into host memory as 64-byte lines. A packet that fails a
 check goes whole to the eager ring of its receive context, where software
 handles it. The adapter has two instances, one per port.
 
-The block is one flat level, ``erx``, in ASAP7 at 1.0 GHz, with 16 macros and
-about 48,000 cells. Ports, formats, reason codes and registers are given in
-the interface specification and are not repeated here.
+The block is one flat level, ``erx``, in ASAP7 at 1.0 GHz, with 16 macros.
+The plan estimated about 48,000 cells, and the RTL synthesizes to about
+61,000 (see Size). Ports, formats, reason codes and registers are given in the
+interface specification and are not repeated here.
 
 Function
 --------
@@ -57,7 +58,7 @@ uncorrectable one sends the packet eager.
      - ``erx_receive``
      - clk
      - 8 fakeram_256x64
-   * - Payload aligner
+   * - Payload aligner and open-line table
      - ``erx_place``
      - clk
      -
@@ -90,7 +91,7 @@ uncorrectable one sends the packet eager.
      - fakeram_256x64
      - 8
      - clk
-     - packet reads, command writes in cycles with no read
+     - packet reads, command writes in cycles with no read of the bank
    * - Flow state, 256 x 128
      - fakeram_256x64
      - 2
@@ -100,12 +101,13 @@ uncorrectable one sends the packet eager.
      - fakeram_256x128
      - 2
      - clk
-     - flit writes first, reads in free cycles
+     - writes through a two-entry queue, reads for the host port
    * - Host-write staging, 64 x 512
      - fakeram7_64x256
      - 2
      - clk
-     - one write slot and one read slot per clk_div2 cycle
+     - writes through a two-line queue per macro, one read per clk_div2
+       cycle
    * - Event queue, 64 x 128
      - fakeregfile_64x64
      - 2
@@ -116,17 +118,63 @@ Staging macro A holds bytes 0 to 31 of each host line and macro B bytes 32 to
 63. The fakeram timing views are typical only, so timing figures that rest on
 them are estimates and carry a 10% derate.
 
-``NUM_CONTEXTS`` is planned at 16 and accepted from 8 to 20. It sizes only the
-ring registers and the ring state of each context. No datapath width, pipeline
-stage or rate depends on it.
+``NUM_CONTEXTS`` is accepted from 8 to 20 and is set to 8 in ``erx``. It sizes
+only the ring registers and the ring state of each context. No datapath
+width, pipeline stage or rate depends on it.
+
+Size
+----
+
+We set ``NUM_CONTEXTS`` to 8 because it is the accepted value nearest the
+plan's estimate of 48,000 cells. Synthesis at SS of the same RTL gives the
+following counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_CONTEXTS``
+     - Cells
+   * - 8
+     - 60,801
+   * - 16
+     - 65,760
+   * - 20
+     - 67,014
+
+The design is therefore about 27% over the plan's estimate, and well inside
+the locked limit of 96,000 planned cells. Most of the excess is in the
+placement group, which alone has about 44,000 cells and 14,500 registers
+(staging metadata, open lines, eager packet records and the write queues).
+The first synthesis of the whole block, with 16 contexts and an earlier RTL,
+gave 60,797 cells, and the floorplan figures below come from it.
 
 Pipeline and latency
 --------------------
 
 The pipeline from the link port to the staging and eager buffers does not
-stall. Edges are rising edges of clk, counted from the edge that takes the
-header flit at the port. Where a stage can wait, the table gives its earliest
-and latest edge.
+stall. Edges are rising edges of clk, counted from edge 0, which loads the
+header flit into the port register. The latency figure
+(``first_write_cycles``) counts from edge 0 to the first clk edge at which
+``hw_valid`` is sampled high with the packet's first line. It is held to at
+most 14 without contention, which means the flits of the packet arrive back
+to back, ``hw_ready`` is high, no beat is queued ahead at the host port and no
+alignment pulse comes.
+
+The flow state is single-ported. A free-running core toggle gives reads and
+write-backs alternate cycles, and only a core reset moves it. A read is
+registered beside the macros, the check result is registered in the update
+register in the next cycle, and it is written back one cycle later. A second
+packet of the same flow reads before that write lands, so it takes the state
+from the update register. The check compares against the read data and the
+update register at once, and the bypass select only picks the result. The
+update register keeps the counts as value plus increment flag, so no adder
+sits in the loop. A synthesis of the receive group at a 700 ps target gave
+this loop as 10 gates and about 665 ps with setup (an estimate, before
+placement). It is still the longest loop in the block and cannot be
+pipelined.
+
+The plan set out the following stages. The RTL keeps the edges and splits
+some of the work differently, as the next subsection shows.
 
 .. list-table::
    :header-rows: 1
@@ -158,71 +206,113 @@ and latest edge.
      - first 64-byte line with byte enables
    * - 7 to 10
      - STAGE
-     - staging write in the write slot
+     - staging write
    * - 8 to 11
      - READ OUT
-     - staging read in the next read slot, one edge before a clk_div2 edge
+     - staged beat ready for the host register
    * - 9 to 12
      - HOST
-     - host-write register loaded from the staging output at the clk_div2
-       edge, and ``hw_valid`` rises
+     - host-write register loaded at a clk_div2 edge, ``hw_valid`` rises
 
-The flow state is single-ported. A free-running core toggle gives reads and
-write-backs alternate cycles, and no alignment pulse moves it. A read is
-registered beside the macros, the update is computed and registered in the
-next cycle, and it is written back one cycle later. A second packet of the
-same flow reads before that write lands, so it takes the update from the
-update register. This bypass is the longest loop in the block and cannot be
-pipelined.
+As built
+~~~~~~~~
 
-The latency budget is 14 cycles from the edge that takes the header (edge 0)
-to the edge that loads the packet's first line into the host-write register.
-It applies without contention, which means the flits of the packet arrive back
-to back, ``hw_ready`` is high, no beat is queued ahead at the host port and no
-alignment pulse comes. The path without waits reaches HOST at edge 9, and each
-wait adds to it.
+In the receive group ``w`` is the slot wait of the header, 0 or 1 for legal
+traffic. A header reads at edge 1 when it is in the port register during a
+read slot, at 2 after one cycle of wait, and at 3 when the slot is taken by
+the header just before it. The last case needs a one-flit packet, which only
+malformed framing gives, and it then lasts until headers come more than two
+cycles apart. A waiting header is held in one of two places, one for each
+length of wait.
 
 .. list-table::
    :header-rows: 1
 
-   * - Wait
-     - Cycles
-     - Cause
-   * - Flow read slot
-     - 0 or 1
-     - the header missed the read phase of the toggle
-   * - Second payload flit
-     - 0 or 1
-     - the first line needs bytes of both payload flits, which happens when
-       the start offset within the line is below 32 and the length above 32
-   * - Staging write slot
-     - 0 or 1
-     - one write slot per macro in each clk_div2 cycle
-   * - clk_div2 phase of the read
-     - 0
-     - the read slot is the phase opposite the write slot, so the read after
-       a write always falls one edge before a clk_div2 edge
-   * - Host-write register
-     - 0
-     - loaded straight from the staging output at the HOST edge
-   * - Total
+   * - Step
+     - Edge
+     - Note
+   * - Token bank read
+     - 1
+     - every header reads its bank
+   * - Token word registered beside its bank
+     - 2
+     - the other banks' registers are cleared, so correction starts with an OR
+   * - Corrected entry and syndrome registered
      - 3
-     - worst case 9 + 3 = 12 cycles
+     - error flags come from the weight of the registered syndrome
+   * - ECC counter pulses
+     - 4
+     -
+   * - CRC first fold, four 32-bit partial words
+     - 1
+     -
+   * - CRC syndrome registered
+     - 2
+     - compared in the check cycle
+   * - Flow state read
+     - 1 + w
+     -
+   * - Flow read data registered
+     - 2 + w
+     -
+   * - Check result in the update register
+     - 3 + w
+     -
+   * - Write-back
+     - 4 + w
+     - always a write slot, since read to write-back is 3 cycles
+   * - Header in the steer register (edge S)
+     - 4 + w
+     - payload flits take the same delay
 
-This leaves two cycles of the budget for one register stage that placement
-may need. The first line of a packet is not held to merge with a later
-packet, so line merging adds nothing. The beat is transferred at the next
-clk_div2 edge, at edge 14 at the latest with ``hw_ready`` high.
+In this Hsiao code every weight-3 byte is a data column, so the flags need
+only an 8-bit weight test (weight 1 or 3 is correctable). They stay aligned
+with the token entry at steer.
 
-The flow toggle and the staging slots both have a period of two cycles, and
-their relative phase is set by the last core reset and any alignment pulse
-since then. In one relative phase the three waits can all occur for one packet
-and the worst case is 12. In the other the flow slot wait and the write slot
-wait exclude each other and the worst case is 11. The bench therefore runs the
-slowest pattern in both relative phases, switching between them with an
-alignment pulse that moves clk_div2 by one cycle, and reports the larger
-figure. We derive the worst case again from the RTL once it exists and compare
-it with that figure.
+Payload flits go through the same five-stage delay line and leave with the
+delay of their header. A flit whose packet might still end is held in steer
+until the next flit arrives, so that the packet is framed exactly. The line
+gives 3 to 5 cycles of look-ahead, so with back-to-back flits nothing is held.
+
+In the placement group edges count from S, the edge that loads the header
+into the steer register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Edge
+   * - Header in the align register, first ring-reservation stage of an eager
+       header
+     - S + 1
+   * - Payload flit 0 rotated (five-level byte rotator) with its byte mask,
+       open-line lookup of the header, eager reservation decided
+     - S + 2
+   * - First line in the staging write queues
+     - S + 3, or S + 4 when the first line needs payload flit 1
+   * - Line written to its macros and registered beside them as the staged
+       beat, at the next edge that is not a clk_div2 edge
+     - S + 4 to S + 6
+   * - Host register loaded from the staged beat at the next clk_div2 edge,
+       ``hw_valid`` high
+     - S + 5 to S + 7
+
+The first line needs payload flit 1 when its start offset within the line is
+below 32 and the length above 32.
+
+The worst case for legal traffic is S = 5, a first line that needs flit 1
+(queued at 9), and edge 10 a clk_div2 edge (staged at 11). The host register
+then loads at edge 12, and ``hw_valid`` is first sampled high at edge 13. The
+flow toggle and clk_div2 both have a period of two cycles, and their relative
+phase is set by the last core reset and any alignment pulse since. The slot
+wait and the missed edge come together in only one relative phase. In the
+other the worst case is one edge less.
+
+The bench runs the slowest pattern in both relative phases and reports
+``first_write_cycles`` = 13 (``make test``, workload run), which agrees with
+the derivation. This leaves one cycle of the limit for a register stage that
+placement may need. The first line of a packet is never held to merge with a
+later packet, so line merging adds nothing.
 
 Host port throughput
 --------------------
@@ -266,10 +356,14 @@ payload flit, ``F = 2``) this gives the following.
 
 A run of back-to-back 64-byte packets to one flow at contiguous offsets
 therefore costs one beat per packet at any starting offset and runs at full
-rate. The open-line table has four entries, one per flow, so up to four
-interleaved flows with contiguous packets also run at full rate. A fifth flow
-evicts an entry, and the evicted line is written alone as if its packet had no
-successor. A line also waits no longer than ``CONTROL.flush_cycles``.
+rate. The open-line table holds one line under assembly and four entries
+keyed by flow, so up to four interleaved flows with contiguous packets also
+run at full rate. A fifth flow evicts an entry, and the evicted line is
+written alone as if its packet had no successor. Each entry keeps its address,
+last byte, data, age and a fence flag. A line whose age has reached
+``CONTROL.flush_cycles``, or whose fence flag is set, is flushed in the next
+cycle in which nothing else is written and at least 28 staging lines are
+free.
 
 .. list-table::
    :header-rows: 1
@@ -295,9 +389,9 @@ successor. A line also waits no longer than ``CONTROL.flush_cycles``.
      - 2
      - 50%
    * - 96-byte packets at offset 48, not contiguous
+     - 4
      - 3
-     - 2
-     - 75%
+     - 67%
    * - 4,096-byte payload at offset 0
      - 129
      - 64
@@ -313,105 +407,133 @@ therefore set by the host port, and it falls to 50% when all payloads of
 the bandwidth of the link. Staging then fills and credits slow the link, and
 no data is lost.
 
+The placement group's own bench measured the following. We have not yet
+explained why the 96-byte figure is 2% above the steady-state 67% derived
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Beats per packet
+     - Link rate
+   * - 64-byte packets, one flow, offsets 0, 16 and 48
+     - 1.000, 1.002, 1.000
+     - 100%
+   * - 96-byte packets, two flows alternating at offset 48
+     -
+     - 69%
+   * - Eager packets of two flits
+     -
+     - 50%
+   * - Contiguous 64-byte packets of 2, 4 and 6 interleaved flows
+     - 1.000, 1.000, 1.113
+     -
+
 Credits
 -------
 
-The hub holds up to 16 credits and spends one on each flit. The block returns
-the credit of a flit in the cycle after it takes the flit, unless credits are
-held back. Sixteen credits keep the link at full rate as long as the whole
-credit loop, this cycle included, is at most 16 cycles.
+The hub holds up to 16 credits and spends one on each flit. Sixteen credits
+keep the link at full rate as long as the whole credit loop is at most 16
+cycles. While ``rx_link_up`` is low the block takes no flit and returns no
+credit, and the hub clears its count.
 
-Each flit is charged, when it is taken at the port, one unit of each resource
-that it may use. The units that its packet does not need are released once
-STEER has decided the route.
+``rx_link_up`` rises at the edge after the 256-cycle memory clear ends. A
+counter of owed credits is loaded with 16 as the link comes up and gains one
+for each flit taken. One credit is returned in each cycle in which the count
+is above zero, unless ``hold_credits`` is high or a flow command waits (see
+Commands and ordering). The counter is a core register, so a core reset in
+the middle starts it again at the next rise, and the hub cannot hold more
+than 16.
+
+Credits are held while any buffer has fewer free units than a fixed reserve.
+The reserve covers every flit that can still arrive once the hold is seen at
+the link port.
 
 .. list-table::
    :header-rows: 1
 
    * - Resource
      - Size
-     - Charged
-     - Released
-   * - Staging lines, counting the write queues and open lines
-     - 64 lines
-     - one per flit
-     - when the beat of the line is accepted at the host port
+     - Units
+     - Credits held below
+   * - Staging lines, write queues included
+     - 64
+     - at most one line per flit
+     - 26 free
    * - Eager buffer
      - 256 flits
-     - one per flit
-     - when the ring beat of the flit is accepted at the host port
+     - one per eager flit
+     - 26 free
+   * - Eager packet records
+     - 64
+     - one per eager packet
+     - 26 free
    * - Event entries
      - 64
      - one per header, one per command
-     - when the event is transferred on ``evt_*``, or after the last flit of
-       a packet that posts none
+     - 20 free
 
-One unit per flit is enough. A direct packet touches
-``ceil((o + L) / 64)`` lines, which is at most ``1 + ceil(L / 64)`` and so at
-most ``F``. An eager packet takes one buffer entry and one ring slot per flit.
-A packet posts at most one event. An open line keeps the staging line of its
-packet until it is written.
+The reserve of 26 is the 16 credits, 6 flits in the receive pipeline (steer
+included), 2 in placement ahead of allocation and 2 response cycles (the
+registered ``near_full`` and the registered credit). One line per flit is
+enough because a header writes at most one line (a non-contiguous open line
+of its flow, or an evicted entry) and a payload flit at most one. Timed and
+fence flushes are paid for by no flit, so they run only with at least 28
+lines free (the reserve plus two, because the room flag is one cycle old).
+The event margin is derived under Events and counters.
 
-A credit is returned only while each resource has more free units than there
-are outstanding credits, that is, credits returned and not yet used by an
-arriving flit. A command is accepted only under the same condition for event
-entries. Whatever the hub sends can then be stored, so no flit, line or event
-is dropped. With 16 outstanding credits against 64 lines, 256 flits and 64
-events, the link runs freely until a resource is within 16 units of full.
+The write queues fill with rate, not with occupancy. Each staging macro has
+a queue of two lines, and the eager buffer one of two flits. A write takes
+any cycle without a read, and a read is not issued while a queue that it
+needs is full, so a queue cannot overflow. A full queue costs a read slot at
+the host port, and staging then reaches its reserve and holds credits.
 
-The staging write queues need a separate rule, because they fill with
-rate, not with occupancy. A macro gets at most ``ceil(F / 2)`` half-line
-writes for a packet of ``F`` flits and has ``F / 2`` write slots in the cycles
-the packet takes on the link. Its queue therefore grows by at most half a
-line per packet with an odd number of flits, and three-flit packets grow it
-fastest. Credits are held back while either queue holds more than one line.
-After that, at most 24 flits can still reach PACK (16 outstanding credits and
-8 in the pipeline ahead of it). They add at most four lines beyond the write
-slots, plus one for the packet in progress, one for an evicted open line and
-one for a write slot lost to a stretched clk_div2 level. Eight lines per
-queue therefore cannot overflow.
-
-The eager rate follows from the host port. Each eager flit becomes one 32-byte
-ring beat, and the port takes one beat per clk_div2 cycle, so eager traffic
-runs at one flit every second core cycle. The eager macros are single-ported,
-and in each clk_div2 cycle they have two accesses, enough for the write of the
-arriving flit and the read of the departing one. The buffer level then stays
-constant and no credit is held, so eager traffic is sustained at 50% for as
-long as ``hw_ready`` and ``evt_ready`` stay high. The smallest eager packets
-(two flits) then post one event per clk_div4 cycle, which is also the rate of
-the event port.
-
-While ``rx_link_up`` is low the block takes no flit and returns no credit, and
-the hub clears its count. When the memory clear ends, ``rx_link_up`` rises and
-the block returns its 16 credits at one per cycle, ahead of credits owed for
-new flits. The credit counters are core registers, so a core reset in the
-middle of this starts it again at the next rise, and the hub cannot hold more
-than 16.
+Eager flits become one 32-byte ring beat each, and the port takes one beat
+per clk_div2 cycle, so eager traffic runs at one flit every second core
+cycle. While at least 4 eager flits wait for read-out, credits are also held
+in every second cycle. The link then settles at one flit every second cycle,
+which the eager macros take with one write and one read per clk_div2 cycle,
+instead of arriving in bursts that would take the read slots. The smallest
+eager packets (two flits) then post one event per clk_div4 cycle, which is
+also the rate of the event port.
 
 Resets
 ------
 
-The binding behaviour of each reset is in the interface specification,
-Resets. Each reset port goes through a synchronizer and acts
-synchronously in its domain, because the kit's scan flops have no reset pin.
-Configuration, token and flow state live in the core domain, so a host or
-command reset alone loses no configuration. No domain reset touches the
-dividers.
+The binding behaviour of each reset is in the interface specification, Resets.
+Each reset port goes through a synchronizer, which asserts at once and
+releases on the second clock edge. The reset then acts synchronously in its
+domain, because the kit's scan flops have no reset pin. Configuration, token
+and flow state live in the core domain, so a host or command reset alone loses
+no configuration. No domain reset touches the dividers.
+
+A ready or valid output falls at the latest at the first rising edge of its
+own clock after the reset is asserted. It can therefore still be sampled
+high at that edge, where no transfer is taken, and is low from the second
+edge on.
 
 - A core reset alone takes the link down within three cycles, drops all
   packets and commands in the core and empties the event queue. After release
   the block clears the eight token banks and the two flow-state macros in
-  parallel, one row of each per cycle, so the clear takes 256 cycles. It
-  writes all-zero words, which are invalid token entries with correct check
-  bits and disabled flows. ``rx_link_up`` and ``cmd_ready`` stay low until the
-  clear ends, and then 16 credits are returned. A beat held at the host port
-  stays presented until it is accepted.
+  parallel, one row of each per cycle. It writes all-zero words, which are
+  invalid token entries with correct check bits and disabled flows.
+  ``rx_link_up`` and ``cmd_ready`` stay low until the clear ends, so
+  ``rx_link_up`` rises no earlier than 256 cycles after release. Then 16
+  credits are returned. A beat held at the host port stays presented until
+  it is accepted, and the core does not count it again.
+- A core reset alone holds the AXI4-Lite readies low. An access taken before
+  the reset stays in the slave's clk_div2 registers and completes after the
+  core leaves reset, and a response already presented stays until it is
+  taken.
 - A host reset alone stops the host port and the AXI4-Lite port. The core
   keeps the staged beats and eager flits, presents again a beat that was not
-  accepted, and holds credits back while the port cannot drain.
-- A command reset alone stops the command and event ports and clears both
-  event queue pointers together, so the queued events are discarded. Event
-  entries reserved by packets in the core stay reserved.
+  accepted, and holds credits through the buffer reserves while the port
+  cannot drain.
+- A command reset alone stops the command and event ports. Either a core or
+  a command reset sets a clear request in the core, and both event queue
+  pointers clear at the same clk_div4 edge, so the queued events are
+  discarded. Event entries reserved by packets in the core stay reserved.
 
 Divided clocks and alignment
 ----------------------------
@@ -420,12 +542,34 @@ The dividers sit at the clock root, clocked by the root net ahead of the core
 tree, and the generated clocks are defined on the clock mux outputs. When
 ``clk_align`` is sampled high at edge ``k``, both divided clocks rise at edge
 ``k + 8``. A pulse that disagrees with the current phase stretches the current
-high or low level by whole clk cycles and does not shorten one.
+high or low level by whole clk cycles and never shortens one.
 
-The divider decides each rising edge two clk cycles ahead and announces it on
-``div2_rise_in2`` and ``div4_rise_in2``, then on ``div2_rise_next`` and
-``div4_rise_next`` in the cycle that ends with the edge. An announced edge
-always comes, since a pulse takes effect eight cycles after it is sampled.
+The divider phase is the pair {clk_div4, clk_div2}, counting down 11, 10, 01,
+00, and a rise of both is the step from 00 to 11. We build it in three
+registers.
+
+- A reference counter takes ``clk_align`` registered at ``k``, loads 00 at
+  ``k + 1`` and counts down from there.
+- A plan counter runs two edges ahead of the divider. It holds while it
+  differs from the reference, three cycles at most, and then steps with it,
+  so it rises with the reference at ``k + 6``. A hold keeps both levels, so
+  it only stretches them.
+- A pipeline register and the divider flops follow the plan two edges
+  behind, so the divider rises at exactly ``k + 8``.
+
+``div2_rise_in2`` and ``div4_rise_in2`` are the plan's rise registered on the
+core clock, and ``div2_rise_next`` and ``div4_rise_next`` follow one cycle
+later, in the cycle that ends with the divided edge. An edge is therefore
+decided two edges ahead, and no later pulse moves an announced edge. The
+divider flops use a blocking assignment on purpose, so that in RTL
+simulation the divided clocks change before any register of the same edge
+updates.
+
+Between a pulse sampled at ``k`` and edge ``k + 8`` only the stretch rule is
+specified. Each divided edge falls on a clk rising edge, no level is shorter
+than its nominal length, and every rise of clk_div4 is also a rise of
+clk_div2. Where the divided edges fall inside that window is not specified,
+and the bench does not judge it.
 
 A stretch cannot shorten a timed path, for three reasons.
 
@@ -441,42 +585,128 @@ A path from a core register into a divided register is launched for an
 announced edge and is stable for the whole core cycle before it. If the edge
 comes later than the core logic last expected, the path only gains time.
 
-Staging reads are issued only for announced clk_div2 edges. The read address
-is driven while ``div2_rise_in2`` is high, the macro captures it at the edge
-before the clk_div2 edge, and the host-write register loads the output at that
-edge. No access to the macro falls between the read and the load, so the
-register cannot take an output from another access or from a cycle with no
-read. Eager buffer reads for the host port follow the same rule.
+A staging read is issued only in a cycle with ``div2_rise_in2`` low. Its data
+is registered beside the macros as the staged beat at the next edge, which
+is therefore not a clk_div2 edge, and the host register loads the staged beat
+at a later clk_div2 edge. The staged beat changes only at edges that are not
+clk_div2 edges, so the host register never samples it while it changes and
+never takes a macro output from a cycle with no read. A stretched clk_div2
+level only adds write slots. Eager buffer reads for the host port follow the
+same rule.
 
 Commands and ordering
 ---------------------
 
-A flow write or flow read enters the flow checker as a pseudo-header in a read
-slot that no header needs. It passes CHECK, loads the update register and
-writes back in the next write-back slot. Commands and packets of a flow
-therefore take effect in pipeline order, and a write of single fields loses
-no update to a packet in flight. At full rate with the smallest packets all
-read slots are taken, so a command that has waited holds credits back until a
-slot opens. At most 16 more flits arrive before one does.
+A command arrives on clk_div4. ``cmd_ready`` is a clk_div4 register, and the
+transfer is passed to the core as a clk_div4 pulse register that the core
+reads once, in the core cycle after the clk_div4 edge. Before ``cmd_ready``
+can rise the command unit sets an event entry aside for the completion.
 
-A token write stores the entry in a cycle when its bank has no read, and then
-sends a fence down the pipeline behind the packets whose headers came before
-it. These are the packets that may have read the old entry. The fence is done
-when all host writes of those packets have been accepted at the host port.
-Open lines of those packets are flushed rather than waiting for a successor.
-Only then is the completion event posted, because software may reuse the page
-as soon as it sees the event, and no write to the page may still be pending.
-With ``hw_ready`` low the fence waits, and ``cmd_ready`` stays low meanwhile.
+A flow write or flow read enters the flow checker as a pseudo-header in a
+read slot that no header needs. Headers always win the read slot, the oldest
+first. Once a command has lost a read slot to a header, credits are held back
+from the next cycle until it gets one. The longest wait in the pipeline model
+was 7 cycles at 4 credits (the credits plus 3). At 16 credits that suggests 19
+cycles, an extrapolation we have not checked.
 
-A header with a bad CRC has no field trusted. The CRC result is ready at
-CHECK, and both the load of the update register and the bypass are enabled by
-it, so the header changes no flow state and no later packet sees an update
-from it. The packet is then discarded whole.
+The flow state follows these rules, which the pipeline model checks.
 
-Each packet reserves an event entry when its header is taken, and each
-command reserves one before it is accepted, from the same count.
-``cmd_ready`` is low while no entry can be set aside. A command cannot take an
-entry that a credited flit may need, and no event is lost.
+- Reads happen only in read slots. Read to write-back is 3 cycles, so a
+  write-back always lands in a write slot and the macro is never read and
+  written in one cycle.
+- The update register is loaded at the end of every read slot and holds
+  for the two cycles to the next, so the next check always sees it. It is
+  valid only when its check writes back, and the bypass is taken whenever
+  it is valid and its flow matches.
+- A packet discarded for its CRC or a disabled flow writes nothing, and its
+  check leaves no valid update. A header with a bad length reads nothing.
+- A flow write and a flow read both load the update register and write back
+  in their write slot, the flow read with the state unchanged. Both complete
+  after the write-back, and the update register still holds the state in
+  that cycle, which is the result of a flow read.
+
+Commands and packets of a flow therefore take effect in pipeline order, and a
+write of single fields loses no update to a packet in flight.
+
+A token write stores the entry in a cycle in which no header in the port
+register reads its bank. In that cycle a fence enters the delay line on the
+entry of the port register, so it follows every packet whose header came
+before it or with it. These are the packets that may have read the old entry.
+A fence never passes a held flit. The fence is done when every host write of
+those packets has been accepted at the host port, their open lines flushed
+rather than waiting for a successor. Up to four fences wait in order, and
+more merge into the last. Only then is the completion event posted, because
+software may reuse the page as soon as it sees the event, and no write to the
+page may still be pending. With ``hw_ready`` low the fence waits, and
+``cmd_ready`` stays low meanwhile.
+
+A header with a bad CRC has no field trusted. Its CRC result must reach its
+own check, and both the load of the update register and the bypass are
+enabled by it, so the header changes no flow state and no later packet sees
+an update from it. The packet is then discarded whole. The RTL does not yet
+meet this rule after a two-cycle slot wait, where the check takes the CRC
+result of the next header (design review, U5).
+
+Register accesses cross from clk_div2 as a level request held in clk_div2
+registers. The core decodes the address in its first cycle and makes the
+access in the second. A read and a write taken at the same clk_div2 edge go
+through the same core steps, so the read returns the old value. An access
+takes about two clk_div2 cycles.
+
+Setup, restart and teardown
+---------------------------
+
+The flow protocol model showed that the block alone does not keep a flow in
+step. Software must follow these rules.
+
+- To set up or restart a flow with generation ``g``, software writes the
+  token (generation ``g``, the page) and waits for its completion, then
+  writes the flow (generation ``g - 1``, enabled, diverting) and waits for
+  its completion. The sender starts at generation ``g`` and sequence 0, so
+  its first packet is a rollover.
+- Software restarts a flow on reasons 1, 2 and 11 for its current
+  generation, and ignores notices from older generations. A packet that
+  fails the flow check and finds its ring full or disabled is reported only
+  as reason 11, and the flow is left diverting.
+- With this order, reasons 3 to 7 and reason 10 never occur for the running
+  generation in the model, which has no offsets, lengths or memory errors. In
+  the block, reasons 6 and 7 can still come from a bad offset or length and
+  from a corrupted entry.
+- To tear a flow down, software stops the sender, invalidates the token and
+  waits for its completion, and then disables the flow.
+- A generation may be used again only when none of its packets, notices or
+  sender state remain in flight.
+
+Events and counters
+-------------------
+
+Each header reserves an event entry in the port register, and each command
+reserves one before it is accepted, from the same count. With free entries
+counted as 64 less the queued and the reserved ones, credits are held while
+fewer than 20 are free, and a command entry is set aside only while more than
+20 are free. The margin over the 16 credits covers four more events.
+
+- Every outstanding credit can bring a header (16).
+- Two register stages lie between a reservation and ``events_low`` (2).
+- The credit return behind ``hold_credits`` is registered (1).
+- A command entry can be set aside in the same cycles (1).
+
+In the command unit's own bench, bursts of 16 headers with ``evt_ready`` low
+used at most 62 of the 64 entries. With a threshold of 16 free entries the
+same bursts needed 65.
+
+The queue holds 64 events, and the output register on ``evt_*`` holds one
+more. The clk_div4 read side uses the core write pointer directly, so an
+entry written at core edge ``n`` can be read at ``n + 1`` at the earliest.
+Packet events are never held back, and a completion waits for a cycle
+without one.
+
+- Eager event bits [95:80] carry the header's slot as ``RING_WRITE`` counts
+  it, a 16-bit index that is not reduced modulo the ring size.
+- A direct packet with a length error (reason 12) is placed, posts a discard
+  event and counts in both ``DIRECT_PACKETS`` and ``DISCARDS``. An eager
+  packet with a length error counts only in ``EAGER_PACKETS``, and a packet
+  discarded with reason 11 only in ``DISCARDS``.
 
 Floorplan
 ---------
@@ -526,19 +756,30 @@ on M4.
      - 13,411.72
      -
 
-The core area is ``A = (13,412 + cell area) / 0.54``, with width
-``sqrt(1.6 A)`` and height ``sqrt(A / 1.6)``. The first estimate of about
-6,830 um2 of cells gives 37,485 um2, a core of 245 x 153 um, with the macros
-taking 36% of it. The outline is fixed at RTL freeze. The floorplan script
-then computes it from the synthesized cell area in the same way, rounding the
-height to whole rows (0.27 um) and the width to whole sites (0.054 um), and
-the frozen outline joins the sign-off limits.
+The floorplan script computes the core from the synthesized area as
+``A = (13,412 + cell area) / 0.54``, with width ``sqrt(1.6 A)`` rounded to
+whole steps of 8 sites (0.432 um) and height 0.625 times the width rounded to
+whole steps of 8 rows (2.16 um). The plan's first estimate of about 6,830 um2
+of cells gave a core of 245 x 153 um. The first placement of the whole RTL
+had 10,191 um2 of cells as the floorplan script measures them.
+
+- ``A = (13,412 + 10,191) / 0.54 = 43,709`` um2.
+- Width ``sqrt(1.6 x 43,709) = 264.45`` um, which is 612 steps, or 264.384
+  um.
+- Height ``0.625 x 264.384 = 165.24`` um, which rounds to 77 steps, or
+  166.320 um.
+- ``264.384 x 166.320 = 43,972`` um2, so utilization is 53.7%, the aspect
+  ratio 1.59:1 and the macros take 30.5% of the core.
+
+The floorplan check measured 58.2% utilization after placement. The core is
+larger than the plan's 245 x 153 um because of the cell count. The outline is
+frozen at RTL freeze, when the flow computes it again from the synthesized
+area of the frozen RTL, and the frozen outline joins the sign-off limits.
 
 Coordinates below are lower-left corners in um from the south-west corner of
-the 245 x 153 um core. The token row and the eager column stand against the
-north edge, and the east token pairs and the event queue against the east
-edge, so they follow the outline when it is frozen. ``MY`` is mirrored about
-the vertical axis, which puts the pins on the east edge.
+the core of the first placement of the whole RTL. The die adds a margin of
+2.16 um on each side. ``MY`` is mirrored about the vertical axis, which puts
+the pins on the east edge.
 
 .. list-table::
    :header-rows: 1
@@ -548,29 +789,44 @@ the vertical axis, which puts the pins on the east edge.
      - Orientation
      - Pins face
    * - Staging A, B
-     - A (54.00, 38.00), B (115.00, 38.00)
+     - A (58.27, 41.33), B (119.52, 41.33)
      - A ``MY``, B ``R0``
-     - the 27.75 um gearbox channel between them
+     - the 28 um gearbox channel between them
    * - Eager buffer
-     - (0.00, 69.00), (26.72, 69.00)
+     - (0.00, 82.32), (26.72, 82.32)
      - both ``MY``
      - east, into 10 um channels
    * - Token banks, west pairs
-     - (53.44, 111.00), (80.16, 111.00), (96.88, 111.00), (123.60, 111.00)
+     - (53.44, 124.32), (80.16, 124.32), (96.88, 124.32), (123.60, 124.32)
      - ``MY``, ``R0``, ``MY``, ``R0``
      - the 10 um channel inside each pair
    * - Token banks, east pairs
-     - (158.12, 111.00), (184.84, 111.00), (201.56, 111.00), (228.28, 111.00)
+     - (150.32, 124.32), (177.04, 124.32), (193.76, 124.32),
+       (220.48, 124.32)
      - ``MY``, ``R0``, ``MY``, ``R0``
      - the 10 um channel inside each pair
    * - Flow state
-     - (160.00, 52.00), (186.72, 52.00)
+     - (172.66, 59.81), (199.38, 59.81)
      - ``MY``, ``R0``
      - the 10 um channel between them, which holds the flow checker
    * - Event queue
-     - (236.64, 38.00), (236.64, 66.00)
-     - both ``R0``
-     - west
+     - (237.56, 41.33), (255.92, 41.33)
+     - ``MY``, ``R0``
+     - the 10 um channel between them
+
+The flow places the macros as follows.
+
+- The eager column stands against the north edge at the west, and the token
+  row is packed from the west after it, with the clock channel between the
+  second and third pair.
+- Staging A and B are at the plan's places scaled to the core (x by
+  264.384 / 245, y by 166.32 / 153), with B 28 um east of A. The flow-state
+  pair is scaled in the same way from (160, 55).
+- The event queue pair stands side by side against the east edge, facing a
+  10 um channel. The plan's two macros, one above the other, would no longer
+  abut once scaled and would leave a gap under 10 um.
+
+The groups around them are arranged by the data flow.
 
 - The south band, 35 um high across the core, holds the host-write registers
   at the west, the link port registers and parser in the middle and the
@@ -580,19 +836,22 @@ the vertical axis, which puts the pins on the east edge.
 - Token results are 64 bits and flow results 128, so the token row can stand
   at the north edge. The flow-state pair stands in the middle, because the
   bypass loop runs through its read data.
-- The clock pin, root mux, dividers and divided-clock muxes sit in the gap
-  between the west and east token pairs, near the middle of the north edge.
-  The AXI4-Lite pins are east of it, routed over the token row on M5 to M7,
-  and the register logic sits below the row.
-- Along the north edge the eager column (43.44 um), its 10 um channel and four
-  token pairs of 43.44 um take 227.2 um. At 245 um this leaves 17.8 um for the
-  clock gap. The row needs at least a 10 um gap, so a width of 237.2 um, which
-  holds while synthesis gives at least about 5,580 um2 of cells.
-- Along the west edge the south band and the eager column take 35 + 84 =
-  119 um of 153, which leaves 34 um between them for the eager diverter.
-- In the middle the band, staging (38 to 84.8) and the token row (111 to 153)
-  leave a 26.2 um channel under the row. The flow-state pair (52 to 94) keeps
-  17 um to the row and the event queue (38 to 94) keeps 17 um.
+- The clock pin, root mux, dividers and divided-clock muxes sit in the clock
+  channel at x 140.32 to 150.32, near the middle of the north edge. The
+  AXI4-Lite pins are east of it, routed over the token row on M5 to M7, and
+  the register logic sits below the row.
+
+The sizes fit with room to spare.
+
+- Along the north edge the eager column (43.44 um), its 10 um channel, four
+  token pairs of 43.44 um and the 10 um clock channel take 237.2 um, which
+  leaves 27.18 um of the 264.384 um free at the east end of the row.
+- Along the west edge the eager column takes 84 um of 166.32, which leaves
+  82.32 um below it, 35 um for the south band and 47.32 um for the eager
+  diverter.
+- In the middle, staging (41.33 to 88.13) and the token row (from 124.32)
+  leave a 36.19 um channel under the row. The flow-state pair (59.81 to
+  101.81) keeps 22.51 um to the row.
 
 Macros are placed only as ``R0`` or ``MY``, since their pins are on M4 along a
 vertical edge. They block M1 to M4, so M5 to M7 route over them. A gap between
@@ -601,8 +860,8 @@ fails on a row segment beside a macro without a tap cell, because short rows
 beside macros can be left without taps.
 
 The south edge carries the hub's buses in its fixed order, west to east, on
-the vertical layers M3, M5 and M7 in turn. The spans below assume one pitch
-along the whole edge.
+the vertical layers M3, M5 and M7 in turn, one pin every 0.2 um, centred on
+the edge. The spans below are in core coordinates.
 
 .. list-table::
    :header-rows: 1
@@ -612,22 +871,21 @@ along the whole edge.
      - Span (um)
    * - Host write (``hw_*``)
      - 642
-     - 0 to 135.2
+     - 15.99 to 144.19
    * - Link receive (``rx_*``)
      - 261
-     - 135.2 to 190.2
+     - 144.39 to 196.39
    * - Command and event (``cmd_*``, ``evt_*``)
      - 260
-     - 190.2 to 245
+     - 196.59 to 248.39
    * - Total
      - 1,163
-     - pitch 0.211
+     - 232.4 um at pitch 0.2
 
-Each of the three layers then carries one pin per 0.63 um, which leaves at
-least 17 M3, 13 M5 or 9 M7 tracks per pin. The north edge carries the other
-138 pins. The scan pins (19) are at the west, clock, alignment and resets (5)
-at the clock gap and AXI4-Lite (114) east of it, on M5 and M7 where they cross
-the token row.
+Each of the three layers then carries one pin per 0.6 um, which leaves at
+least 16 M3, 12 M5 or 9 M7 tracks per pin. The north edge carries the other
+138 pins at 0.4 um on M5 and M7. The scan pins (19) are at the west, clock,
+alignment and resets (5) at the clock channel and AXI4-Lite (114) east of it.
 
 Clocks and timing
 -----------------
@@ -662,10 +920,10 @@ register within 40 ps of that mean is within 80 ps of any core register. The
 divider adds about 100 ps at SS (89 to 110 ps) on the divided side only, so
 the divided trees are built about that much shorter than the core tree below
 the divider. With the core tree at 350 ps, a divided tree of 420 ps would sit
-70 ps late and leave almost no hold margin on the 576-bit path from staging to
-the host-write register, so 420 ps is only a ceiling for registers that cross
-no domain. Our skew script measures skew within each clock and at each
-crossing pair, at SS and at FF.
+70 ps late and leave almost no hold margin on the 576-bit path from the
+staged beat to the host-write register, so 420 ps is only a ceiling for
+registers that cross no domain. Our skew script measures skew within each
+clock and at each crossing pair, at SS and at FF.
 
 All paths among clk, clk_div2 and clk_div4 are timed. No path is cut and no
 multicycle path is planned.
@@ -713,28 +971,15 @@ the workload run.
 Verification
 ------------
 
+Testbench
+~~~~~~~~~
+
 The self-checking testbench is written from this specification and the
-interface specification. It checks the bytes written to host memory, the
-events and the register reads against the reference model. It prints
-three figures, which the sign-off limits hold.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Limit
-     - Measured on
-   * - ``direct_rate_pct``
-     - at least 100
-     - back-to-back 64-byte packets to one flow at offset 48, ``hw_ready``
-       high, flits taken per core cycle over the run
-   * - ``eager_rate_pct``
-     - at least 50
-     - back-to-back eager packets, ``hw_ready`` and ``evt_ready`` high
-   * - ``first_write_cycles``
-     - at most 14
-     - the slowest pattern (late flow slot, first line needing the second
-       payload flit, missed write slot) in both relative phases
+interface specification. Every run checks each byte written to host memory,
+every event and register read against its own model of the block, and the
+control outputs (none unknown, divided-clock outputs changing only after
+their own clock's edges, no transfer taken in reset). It reads the context
+count from ``CONTEXTS``, so it runs at any count from 8 to 20.
 
 .. list-table::
    :header-rows: 1
@@ -742,50 +987,198 @@ three figures, which the sign-off limits hold.
    * - Run
      - What it does
    * - ``workload``
-     - sustained direct then eager traffic, the latency pattern, and the
-       activity for power
+     - 1,000 back-to-back 64-byte packets to one flow at offset 48, 600
+       two-flit eager packets, the latency probe (a 64-byte payload at line
+       offset 16 in both header phases, before and after a one-cycle phase
+       move), then mixed traffic for the power activity
    * - ``model``
-     - long random traffic against the reference model
+     - the reference model's scenario from ``tests/cases``, with
+       ``hw_ready`` and ``evt_ready`` high 90% of the time, its events and
+       memory image compared with the model's
    * - ``random``
-     - bad CRCs, bad lengths, early and late ``rx_eop``, disabled flows and
-       flipped token bits among good packets
+     - 600 packets on six flows with bad CRCs, lengths 0 and above 4,096,
+       out-of-sequence packets, rollovers, a disabled flow, bad token
+       entries (invalid, generation, context, page size, flipped bits),
+       missing, surplus and stray flits and early ``rx_eop``, with 10% idle
+       link cycles, and between batches ring releases, flow restarts by flow
+       write, token rewrites and a flow read
    * - ``commands``
-     - flow and token commands between packets of one flow, token writes with
-       ``hw_ready`` low, unknown opcodes
+     - a flow write among 40 back-to-back packets of its flow, a context
+       change on an eager stream with both ports stalled, a token write among
+       30 packets of its flow, a token invalidate with ``hw_ready`` low,
+       sequence and generation wrap, page size limits, register rules and
+       unknown opcodes
    * - ``events_full``
-     - ``evt_ready`` held low under error traffic and commands
-   * - ``core_reset``, ``host_reset``, ``cmd_reset``
-     - each domain reset alone in mid-traffic, then an access in the first
-       cycle after the port's ready (or ``rx_link_up`` and a credit) rises,
-       with credits counted by the link model
+     - ``evt_ready`` low under error traffic, with credits held, a flow
+       write issued while the queue is full and never more than 65 events
+       owed
+   * - ``core_reset``
+     - transfers in scan shift mode, a reset in mid-traffic with a beat held
+       at the host port, ``STATUS`` during the clear, exactly 16 credits, a
+       cleared token, and a header in the first cycle after the first credit
+   * - ``host_reset``
+     - a reset in mid-traffic with a read response waiting, credits held,
+       then register accesses
+   * - ``cmd_reset``
+     - 20 queued events and an accepted command when the reset comes,
+       packets during it, commands and events after it
    * - ``align``
-     - disagreeing alignment pulses in mid-traffic at each phase
+     - eight pulses in mid-traffic moving the phase by 1, 2, 3, 0, 3, 2, 1
+       and 0 cycles, with a flow read after each
    * - ``straddle``
-     - 96-byte packets of two flows at offset 48, and 64-byte packets of two
-       flows at offsets 48 and 16, with the rate reported against the bound
+     - 64- and 96-byte packets of two flows alternating at offset 48, two
+       interleaved contiguous flows from offsets 48 and 16, random offsets
+       with ``hw_ready`` at 60%, and open-line flushes at ``flush_cycles``
+       300 and 0
    * - ``ring_full``
-     - one ring full or disabled while other contexts run, and bad-CRC
-       headers between packets of two flows
+     - direct traffic beside a full ring, eager traffic of another context,
+       contexts without ring registers, three headers in consecutive cycles,
+       and bad-CRC and bad-length headers among packets of two flows
+
+The bench prints four figures. The sign-off limits hold the first three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+     - Run
+   * - ``direct_rate_pct``
+     - at least 100
+     - 100
+     - ``workload``
+   * - ``eager_rate_pct``
+     - at least 50
+     - 50
+     - ``workload``
+   * - ``first_write_cycles``
+     - at most 14
+     - 13
+     - ``workload``
+   * - ``interleaved_rate_pct``
+     - at least 50 in the bench
+     - 100
+     - ``straddle``
+
+The measured values come from ``make test`` on the current RTL, where all
+eleven runs pass. On the same bench, RTL coverage is 98.8% of lines and
+97.1% of branches. The mutant run killed 28 of 30 mutants (93.3%), and the
+command unit's own mutant run killed all 20 of its control mutants. The two
+survivors (a clock-mux select stuck at 0, and an event-queue read enable
+stuck at 1) have no test yet.
+
+A four-state reset check (``make xcheck``) simulates the block from unknown
+state through each reset and fails if a control output is unknown
+afterwards. It passes in ``make test``.
+
+Model checking
+~~~~~~~~~~~~~~
 
 The flow-sequence protocol and the flow-state pipeline are model-checked in
-Murphi before the flow checker's RTL is written, and ``make model`` runs both
-outside CI. The protocol model has the hub's packets, rollovers and flow
-commands as messages, and a message that a state does not expect is an error.
-The pipeline model steps cycle by cycle through the read slot, the update
-register, the bypass and the write-back, with pseudo-header commands and CRC
-failures, and with only the waits and the bypass described above. Both check
-ownership, data, order and deadlock at the smallest size where requests
-collide. Their findings and the choices made in writing them will be listed
-in this section, and each counterexample becomes a bench case.
+Murphi (``make model``, outside CI). In the protocol model the sender,
+software and the block exchange packets, commands, events and sender orders as
+messages, and a message that a state does not expect is an error. The pipeline
+model steps cycle by cycle through the read slot, the update register, the
+bypass and the write-back, with pseudo-header commands, disabled flows and
+only the waits and the bypass described above. The runs below come from
+``make model``.
 
-Short project scripts cover the rest.
+.. list-table::
+   :header-rows: 1
 
-- A short four-state simulation in which no control output is unknown after
-  each reset.
-- A scan shift simulation through each of the eight chains.
-- A crossing report listing all paths among the three functional clocks as
-  timed, with its worst slack.
+   * - Run
+     - What changes
+     - States
+     - Time
+   * - ``protocol``
+     - one flow, one token, with teardown
+     - 1,216,026
+     - 12 s
+   * - ``protocol_restarts``
+     - restarts only, strong liveness
+     - 19,936
+     - 1 s
+   * - ``protocol_two_flows``
+     - no teardown, sequence modulo 3, one host write per flow, no liveness
+     - 11,082,939
+     - 54 s
+   * - ``pipeline``
+     - two flows
+     - 8,361,310
+     - 158 to 189 s
+   * - six design-choice runs
+     - each choice turned off, each stops with its message
+     - 132 to 12,724
+     - under 1 s
+
+The models leave out the following.
+
+- The protocol model has no payload, offsets or lengths, no CRC or length
+  discards, no flow reads, counters or resets. Each eager packet takes one
+  ring slot, and there is one context. The token ECC, context and page checks
+  are folded into one reason. The link holds 2 packets, the event queue 2 and
+  the ring 1 slot, generations count modulo 3 and sequences modulo 4.
+- Two flows with teardown ran past 60 million states in 5 minutes, so the
+  two-flow run has no teardown, no token page changes and no liveness.
+- The pipeline model has no counters, no CRC or length discards (which take
+  the same path as a disabled flow), no reset or clear, no upper flow-state
+  macro, and nothing from token lookup and steer onward. It has 4 credits
+  instead of 16, generations modulo 2 and sequences modulo 3. A command may
+  arrive at any cycle boundary, because the clk_div4 crossing is not
+  modelled.
+
+The plan as written passes. Counterexamples came only from the six design
+choices turned off, and the rules that they support are stated under
+Commands and ordering and under Setup, restart and teardown. The pipeline
+model keeps its update register until the next check that writes, and its
+flow read writes nothing and completes at the check. The RTL reloads the
+register at every read slot and writes a flow read back unchanged (see Commands
+and ordering), which gives the same state at every check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Choice turned off
+     - Bench case
+     - In the bench
+   * - Token completion waits for the host writes
+     - ``commands``, token invalidate with ``hw_ready`` low
+     - Yes.
+   * - Restart writes the flow
+     - ``random``, restart
+     - Partly. Restarts write the flow with traffic drained, but not in the
+       order of the setup rule with a rollover as first packet.
+   * - Software restarts on reasons 1, 2 and 11
+     - ``ring_full``, an out-of-sequence packet with a full ring, reason 11
+       and the flow left diverting
+     - No. The ring is filled by flows that are already diverting.
+   * - Update register held to the next check
+     - ``commands``, a flow write followed by a header of its flow in the
+       next read slot
+     - Partly. The write lands among back-to-back packets of its flow, but
+       that spacing is neither forced nor recorded.
+   * - Header reads only in a read slot
+     - none of its own
+     - No. The RTL issues reads only in read slots by construction.
+   * - Credits held for a waiting command
+     - ``commands``, a command during continuous minimum-size packets
+     - No. The run also passes when the command completes after the stream.
+
+Scripts
+~~~~~~~
+
+The project's own checks run on the routed design
+(``make -f signoff/checks.mk own-checks``).
+
+- The clock tree check of insertion delay, skew within each clock and skew
+  at crossing pairs, at SS and FF.
+- The crossing report, listing all paths among the three functional clocks
+  as timed, with its worst slack.
+- The SLVT share and utilization.
 - A simulation of the routed netlist showing that both divided clocks rise on
   edge ``k + 8`` after reset and after every pulse.
-- The skew script, and the floorplan check in CI (utilization, keep-outs, pin
-  sides, macro orientation, tap cells, chains and routing layers).
+- A scan shift simulation through each of the eight chains.
+
+The floorplan check in CI covers utilization, keep-outs, pin sides, macro
+orientation, tap cells, chains and routing layers.
