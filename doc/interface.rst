@@ -433,7 +433,7 @@ Events
 ------
 
 Every packet posts at most one event, and each command exactly one (barring a
-reset). The queue holds 64 events. A packet in the block has an entry set
+reset). The queue holds 64 events, and one more can wait in the port's output register. A packet in the block has an entry set
 aside for it, and a command is accepted only when an entry can be set aside
 for its completion, so no event is ever lost.
 
@@ -474,7 +474,7 @@ for its completion, so no event is ever lost.
      - as eager, zero for reason 8
    * - [127:64]
      - flow read: state bits [127:64]; otherwise zero
-     - [79:64] length, [95:80] ring slot of the header, [106:96] token
+     - [79:64] length, [95:80] ring index of the header slot (16-bit, as ``RING_WRITE`` counts, not reduced modulo the size), [106:96] token
      - [79:64] length, [106:96] token, zero for reason 8
 
 Commands
@@ -616,7 +616,7 @@ register returns the old value.
      - 0
      - [15:0] next slot index to be reserved
 
-Counters are 32 bits and wrap. Ring indexes are 16-bit and wrap. A ring has
+Counters are 32 bits and wrap. A direct packet whose framing disagreed with its length counts in both ``DIRECT_PACKETS`` and ``DISCARDS``. Ring indexes are 16-bit and wrap. A ring has
 ``size - (RING_WRITE - RING_READ)`` free slots, in 16-bit arithmetic.
 Software changes a ring's base or size only while it is disabled and no
 packet of its context is in the block. Contexts from ``NUM_CONTEXTS`` to 31
@@ -650,3 +650,24 @@ Where requests meet
      - The read returns the old value
    * - Direct and eager beats at the host port
      - Either may go first; each stream keeps its own order
+
+Software sequences
+------------------
+
+These orders were model-checked against the rules above. Other orders are not
+wrong, but the checks do not cover them.
+
+- Setup and restart of a flow at generation ``g``: write the token entries
+  with generation ``g`` and wait for their completion events, then write the
+  flow with generation ``g - 1``, enabled and diverting, and wait for its
+  completion. The sender then starts at generation ``g``, sequence 0, so its
+  first packet is a rollover and no stale packet can disturb it.
+- Software restarts a flow on an eager or discard event with reason 1, 2 or
+  11 for its current generation, and ignores events of older generations. A
+  packet that fails its flow check and finds its ring full is reported with
+  reason 11 only.
+- Teardown: stop the sender, invalidate the token entries and wait for their
+  completion events (no write reaches the pages after that), then disable the
+  flow.
+- A generation is reused only when none of its packets, events or sender
+  state remain in flight.
