@@ -1,5 +1,7 @@
 include = "signoff/erx.limits.toml"
 design = "design.json"
+# The port audit of the timing checks takes about 75 minutes at this size, past the default time-out.
+patience = 2
 
 [files]
 synth = "build/flow/synth/erx.v"
