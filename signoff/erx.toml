@@ -52,3 +52,24 @@ reason = "bits that no command format of the interface specification defines"
 what = "constant_output"
 names = ["axil_bresp[0]", "axil_rresp[0]"]
 reason = "the block answers only OKAY and SLVERR, so bit 0 of each response is always 0"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clock_reset.u_core_reset_sync.first_stage", "u_clock_reset.u_core_reset_sync.rst_n_sync"]
+modes = ["func"]
+reason = "an asynchronous reset port; it reaches only its domain's two-stage synchronizer, which releases it on that domain's clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["host_rst_n"]
+to = ["u_clock_reset.u_host_reset_sync.first_stage", "u_clock_reset.u_host_reset_sync.rst_n_sync"]
+modes = ["func"]
+reason = "an asynchronous reset port; it reaches only its domain's two-stage synchronizer, which releases it on that domain's clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["cmd_rst_n"]
+to = ["u_clock_reset.u_cmd_reset_sync.first_stage", "u_clock_reset.u_cmd_reset_sync.rst_n_sync"]
+modes = ["func"]
+reason = "an asynchronous reset port; it reaches only its domain's two-stage synchronizer, which releases it on that domain's clock"
