@@ -7,8 +7,9 @@ PYTHON ?= python3
 NPROC  ?= 4
 
 -include tools/tools.mk
+-include signoff/checks.mk
 
-.PHONY: help test lint bench model-test xcheck model ci signoff clean
+.PHONY: help test lint bench model-test xcheck script-tests model ci signoff clean
 
 help:
 	@echo "make test      lint, reference model tests, testbench runs"
@@ -17,7 +18,7 @@ help:
 	@echo "make signoff   everything from a clean checkout to GDS, then the sign-off command and own scripts"
 
 # FUNCTION
-test: lint model-test bench xcheck
+test: lint model-test bench xcheck script-tests
 
 lint:
 	verilator --lint-only -Wno-fatal -Wno-MULTITOP -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module erx \
@@ -32,6 +33,10 @@ bench:
 
 xcheck:
 	scripts/xcheck_reset.sh
+
+# The project's own checks, each on its good and bad cases.
+script-tests:
+	$(PYTHON) -m pytest -q tests
 
 model:
 	command -v rumur >/dev/null || apt-get install -y rumur
