@@ -113,11 +113,17 @@ module erx_tb;
   int     seed = 1;
   real    period_ns = 1.0;
   real    drive_ns = 0.1;
-  longint cycle = 0;            // clk rising edges since time zero
+  longint cycle = 0;            // bench clock rising edges since time zero
   longint watchdog_cycles = 40000;
   bit     checks_on = 1'b0;
   bit     trace = 1'b0;
   event   tick;
+  bit     clock_hold = 1'b0;    // clk stopped high for shift mode
+  bit     shift_request = 1'b0;
+  longint shift_first = -1;     // bench edges from shift_first to shift_last come from scan_clk
+  longint shift_last = -1;
+  realtime clk_rise_ns = -1.0;
+  realtime scan_rise_ns = -1.0;
 
   // BENCH STATE SHARED BY THE AGENTS
   logic         s_rx_credit, s_rx_link_up, s_hw_valid, s_cmd_ready, s_evt_valid;
@@ -155,6 +161,10 @@ module erx_tb;
     drive_ns = period_ns / 10.0;
     forever begin
       #(period_ns / 2.0);
+      while (clk && clock_hold)
+        #(period_ns / 2.0);
+      if (!clk)
+        clk_rise_ns = $realtime;
       clk = ~clk;
     end
   end
@@ -162,7 +172,25 @@ module erx_tb;
   initial begin
     forever begin
       #5.0;
+      if (!scan_clk)
+        scan_rise_ns = $realtime;
       scan_clk = ~scan_clk;
+    end
+  end
+
+  // SHIFT MODE
+  // scan_mode rises while scan_clk is low and falls while it is high, with clk
+  // held high, so that no clock net of the block sees an extra rising edge.
+  initial begin
+    forever begin
+      @(scan_clk);
+      #2.5;
+      if (!scan_clk && !scan_mode && shift_request && clock_hold && clk)
+        scan_mode = 1'b1;
+      if (scan_clk && scan_mode && !shift_request) begin
+        scan_mode = 1'b0;
+        clock_hold = 1'b0;
+      end
     end
   end
 
@@ -369,6 +397,10 @@ module erx_tb;
       repeat (count) @(tick);
     endtask
 
+    static function bit shift_edge(input longint edge_number);
+      return shift_first >= 0 && edge_number >= shift_first && (shift_last < 0 || edge_number <= shift_last);
+    endfunction
+
     static function bit phase_base(input longint edge_number, output longint base);
       base = 0;
       if (anchor_valid && edge_number >= anchor) begin
@@ -385,6 +417,8 @@ module erx_tb;
     static function bit is_div_edge(input longint edge_number, input int ratio);
       longint base;
       longint distance;
+      if (shift_edge(edge_number))
+        return 1'b1;
       if (!phase_base(edge_number, base))
         return 1'b0;
       distance = edge_number - base;
@@ -393,7 +427,7 @@ module erx_tb;
 
     static function bit phase_known(input longint edge_number);
       longint base;
-      return phase_base(edge_number, base);
+      return shift_edge(edge_number) || phase_base(edge_number, base);
     endfunction
 
     static function void model_clear();
@@ -2506,6 +2540,82 @@ module erx_tb;
                        link_up_edge - release_edge));
     endtask
 
+    // SHIFT MODE WITH SCAN_EN LOW
+    // clk is stopped high one edge after a common rising edge of the divided
+    // clocks, where clk and clk_div4 are high, so a clock select that failed to
+    // switch would hold its net high instead of passing scan_clk. Note that the
+    // block's register reads and commands fail in shift mode if clk stops at any
+    // other phase.
+    static task shift_section();
+      Command command;
+      Packet packet;
+      longint start;
+      int read_cycles;
+      int command_cycles;
+      int packet_cycles;
+      int credits_before;
+      wait_idle();
+      wait_cycles(8);
+      while (!is_div_edge(cycle - 1, 4))
+        @(tick);
+      clock_hold = 1'b1;
+      shift_first = cycle + 1;
+      shift_last = -1;
+      shift_request = 1'b1;
+
+      // REGISTERS ON CLK_DIV2
+      start = cycle;
+      check_register(16'h0000, 32'h4552_5801);
+      read_cycles = int'(cycle - start);
+      write_register(16'h0004, 32'h0000_0123);
+      check_register(16'h0004, 32'h0000_0123);
+
+      // COMMANDS ON CLK_DIV4
+      start = cycle;
+      flow_setup(40, 3, 8'h21, 16'd7);
+      command_cycles = int'(cycle - start);
+      flow_read(40, command);
+
+      // LINK CREDITS AND EVENTS
+      credits_before = credits_since_up;
+      start = cycle;
+      packet = send(40, 5, 8'h21, 16'd7, 24'd0, 16'd40);
+      wait_idle();
+      packet_cycles = int'(cycle - start);
+      if (packet.route != ROUTE_DISCARD || packet.reason != REASON_RING)
+        fail("bench: expected the shift-mode packet to be discarded for its disabled ring");
+      wait_cycles(8);
+      if (credits_since_up - credits_before != packet.flits.size())
+        fail($sformatf("%0d credits returned in shift mode for a packet of %0d flits", credits_since_up - credits_before,
+                       packet.flits.size()));
+      if (credits != CREDITS)
+        fail($sformatf("the link model holds %0d credits after the shift-mode packet", credits));
+      check_counters();
+      if (clk !== 1'b1 || !scan_mode)
+        fail("bench: clk did not stay stopped in shift mode");
+      $display("shift mode: register read in %0d, flow write in %0d, packet to its event in %0d scan_clk cycles",
+               read_cycles, command_cycles, packet_cycles);
+      if (read_cycles > 16 || command_cycles > 40 || packet_cycles > 80)
+        fail("shift mode: transfers slower than the scan_clk domains allow");
+
+      // BACK TO FUNCTIONAL MODE
+      // The block is reset and the divided clocks aligned again before
+      // functional traffic resumes, as after a scan test.
+      next_core_rst_n = 1'b0;
+      next_host_rst_n = 1'b0;
+      next_cmd_rst_n = 1'b0;
+      wait_cycles(DIV4_GRACE + 2);
+      shift_last = cycle + 1;
+      shift_request = 1'b0;
+      anchor_valid = 1'b0;
+      anchor_before_valid = 1'b0;
+      @(tick);
+      @(tick);
+      if (scan_mode || clock_hold)
+        fail("bench: shift mode not left");
+      start_block();
+    endtask
+
     static task test_core_reset();
       Packet packet;
       Packet stream [$];
@@ -2516,6 +2626,7 @@ module erx_tb;
       int waited;
       watchdog_cycles = 30000;
       start_block();
+      shift_section();
       ring_setup(1, ring_alloc(10), 10, 1'b1);
       direct_flow(60, 320, 1, 4, 8'h03);
       eager_flow(61, 1);
@@ -2943,10 +3054,15 @@ module erx_tb;
 
   // PORT DRIVE
   // Inputs are driven from module code, because Verilator does not settle
-  // logic behind a signal that only class code writes.
+  // logic behind a signal that only class code writes. The bench steps on the
+  // clock that scan_mode selects, told apart by the time of its rising edge
+  // and not through a derived net, so that outputs are sampled before any
+  // register of the block updates.
   initial begin
     forever begin
-      @(posedge clk);
+      @(posedge clk or posedge scan_clk);
+      if ($realtime != (scan_mode ? scan_rise_ns : clk_rise_ns))
+        continue;
       Bench::on_edge();
       #(drive_ns);
       clk_align = next_clk_align;
