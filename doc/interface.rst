@@ -165,6 +165,10 @@ the boundary. A pulse may come at any time, also in mid-traffic, and no
 transfer or macro access is lost or corrupted by it.
 
 In shift mode (``scan_mode`` high) all three clock nets carry ``scan_clk``.
+Shift mode serves the scan chains only. The slot logic keeps following the
+stopped divider, so functional transfers in shift mode are defined only with
+``clk`` stopped high one edge after a common rising edge of the divided clocks,
+which the testbench uses to show that every clock net carries ``scan_clk``.
 
 Resets
 ------
