@@ -9,7 +9,7 @@ NPROC  ?= 4
 -include tools/tools.mk
 -include signoff/checks.mk
 
-.PHONY: help test lint bench model-test xcheck script-tests model ci signoff clean
+.PHONY: help test lint bench model-test xcheck script-tests model ci signoff readme-picture clean
 
 help:
 	@echo "make test      lint, reference model tests, testbench runs"
@@ -41,6 +41,10 @@ script-tests:
 model:
 	command -v rumur >/dev/null || apt-get install -y rumur
 	model/murphi/run.sh
+
+# The README's layout picture, scaled down from the routed picture.
+readme-picture:
+	convert build/flow/final.png -resize 480x -colors 64 PNG8:doc/images/erx_layout.png
 
 clean:
 	rm -rf build/*

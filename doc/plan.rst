@@ -1063,10 +1063,27 @@ The bench prints four figures. The sign-off limits hold the first three.
 
 The measured values come from ``make test`` on the current RTL, where all
 eleven runs pass. On the same bench, RTL coverage is 98.8% of lines and
-97.1% of branches. The mutant run killed 28 of 30 mutants (93.3%), and the
-command unit's own mutant run killed all 20 of its control mutants. The two
-survivors (a clock-mux select stuck at 0, and an event-queue read enable
-stuck at 1) have no test yet.
+97.1% of branches. The mutant run of the first whole sign-off run killed 29
+of 30 mutants (96.7%) and 18 of 20 control mutants (90%).
+
+The clock-select mutant that survived an earlier draw (the divide-by-4 mux
+never selecting ``scan_clk``) is now caught by the ``core_reset`` run, which
+stops ``clk`` and shows through the ports that every clock net carries
+``scan_clk`` in shift mode. Three survivors remain:
+
+- The event queue's read enable stuck at 1. No port can see it. The low
+  macro's read data is loaded into the event register only when the load
+  condition holds, and that condition needs a read issued at the previous
+  ``clk_div4`` edge, when the unchanged design reads the same address too.
+  Data read only by the mutant meets no load and is overwritten at the next
+  edge. Read addresses and pointers never depend on read data.
+- The register unit's write-error condition inverted. It looks equivalent,
+  because the AXI4-Lite slave samples the error only once the write is done,
+  when the mutant has reloaded it from the same held address, but this is not
+  proved and there is no test.
+- The open-line table's direct-header flag stuck at 1. It changes only how
+  an eager packet between contiguous direct packets of one flow splits the
+  beats, which the interface specification leaves free. There is no test.
 
 A four-state reset check (``make xcheck``) simulates the block from unknown
 state through each reset and fails if a control output is unknown
