@@ -772,9 +772,29 @@ had 10,191 um2 of cells as the floorplan script measures them.
   ratio 1.59:1 and the macros take 30.5% of the core.
 
 The floorplan check measured 58.2% utilization after placement. The core is
-larger than the plan's 245 x 153 um because of the cell count. The outline is
-frozen at RTL freeze, when the flow computes it again from the synthesized
-area of the frozen RTL, and the frozen outline joins the sign-off limits.
+larger than the plan's 245 x 153 um because of the cell count.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``a90ca39``, with ``NUM_CONTEXTS`` at 8. Later
+RTL changes need a reason from a report, a review or a failing test. The
+floorplan script computed the frozen outline from the synthesized area of
+that RTL (``build/flow/core.rpt`` of the run that the whole sign-off run
+judged).
+
+- Cell area 10,057.7 um2 and macro area 13,411.7 um2, so
+  ``A = 23,469.4 / 0.54 = 43,462`` um2.
+- Width ``sqrt(1.6 x 43,462) = 263.70`` um, which is 610 steps of 0.432 um,
+  or 263.520 um.
+- Height ``0.625 x 263.520 = 164.70`` um, which rounds to 76 steps of
+  2.16 um, or 164.160 um.
+- The core is ``263.520 x 164.160 = 43,259`` um2 at 54.3% utilization and an
+  aspect ratio of 1.605:1. The die adds 2.16 um on each side, so it is
+  ``267.840 x 168.480 = 45,126`` um2.
+
+The sign-off run measured 60.5% utilization on the routed block. The macro
+coordinates below are those of the first placement and scale with the core.
 
 Coordinates below are lower-left corners in um from the south-west corner of
 the core of the first placement of the whole RTL. The die adds a margin of

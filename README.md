@@ -14,7 +14,10 @@ The picture is the routed block (`make final-picture readme-picture`); macros
 are green, M5 to M7 wiring pink and blue.
 
 **Status: not signed off.** The first whole sign-off run on the routed GDS
-failed five checks (below). RTL is frozen at commit `a90ca39`.
+failed five checks (below). RTL is frozen at commit `a90ca39` (NUM_CONTEXTS
+8), with a core of 263.52 x 164.16 um (die 267.84 x 168.48 um, 45,126 um2) at
+54.3% starting utilization, computed by the floorplan script from the
+synthesized area (the specification, Floorplan, RTL freeze).
 
 ## Targets and results
 
