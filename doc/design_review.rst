@@ -195,7 +195,7 @@ Second review
        write-back.
      - ``ring_full`` (bad-CRC headers, one naming the other flow, among
        packets of two flows, then flow reads). Not after a two-cycle slot
-       wait, where the RTL fails (see U5).
+       wait (see U5).
    * - C6
      - Command completion events have no reserved entry, so a completion can
        be lost when the event queue is full.
@@ -292,6 +292,7 @@ models confirm the fixes of C1, R1 and R5.
        and a header with a bad CRC changes its flow. A directed simulation
        of the receive group showed both.
      - high
-     - Open. Each check must use the CRC result of its own header, which the
-       flow checker can delay by the header's wait, as steer already does.
-     - none yet
+     - Fixed in the flow checker: each check takes the CRC result delayed by
+       its own header's wait, as steer does.
+     - The directed receive-group simulation now passes in both orders and
+       both slot phases. The project bench has no such case yet
