@@ -104,6 +104,8 @@ LAYOUT_CORES  ?= 8
 SIGNOFF_JOBS  ?= 8
 # Make targets of the project's own sign-off scripts, run after the sign-off command.
 OWN_CHECKS    ?=
+# Options of the sign-off run, such as --record after a change that moves its figures.
+SIGNOFF_ARGS  ?=
 LAYOUT_COMMON := flow/read.tcl flow/corners.tcl flow/settings.mk $(FUNC_SDC)
 LAYOUT_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(foreach vt,$(subst VT,,$(ASAP7_USE_VT)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -173,7 +175,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
 # The whole sign-off run, then the project's own scripts; both run even if the first fails.
 signoff-run:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/erx || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/erx $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
