@@ -48,3 +48,43 @@ export SCAN_CHAIN_COUNT = 8
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MAX_SUPPLY_LAYER  = M9
+
+# CORNERS AND MODES
+# Repair times setup and hold at SS and FF in both modes; the macros have one view for both.
+export FAST_LIB_CORNER = FF
+export SHIFT_SDC_FILE  = constraints/erx_shift.sdc
+
+# CELLS AFTER PLACEMENT
+# The platform's weak cells stay barred, but for the delay cells that hold repair needs.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7*
+export HOLD_CELLS     = HB*xp67_ASAP7*
+
+# PORT BUFFERS
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
+
+# CLOCK TREE
+# Clock wires are estimated on M5 and trunks routed on M5 to M7. The divider register and
+# its inverter take fast cells, so that the divided trees can stay short.
+export CLOCK_WIRE_LAYER      = M5
+export MIN_CLK_ROUTING_LAYER = M5
+export CTS_BUF_LIST          = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+                               BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export DIVIDER_REGISTER      = DFFHQNx2_ASAP7_75t_SL
+export DIVIDER_INVERTER      = INVx2_ASAP7_75t_SL
+export DIVIDER_CLOCK_BUFFER  = BUFx4_ASAP7_75t_SL
+export SCAN_CLOCK_BUFFER     = BUFx6f_ASAP7_75t_SL
+export SCAN_CLOCK_INVERTER   = INVx4_ASAP7_75t_SL
+
+# TIMING REPAIR
+# Slack kept in hand, in ps, at every repair after the tree.
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN  = 5
+
+# GLOBAL ROUTE
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+
+# FILL AND GDS
+export FILL_CELLS      = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+                         FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+# The fakeram and fakeregfile macros have no layout.
+export GDS_ALLOW_EMPTY = fake.*

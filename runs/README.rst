@@ -1,0 +1,62 @@
+Layout runs
+===========
+
+Each run takes the placed block through clock trees, global and detailed routing and fill to
+the GDS (``make signoff`` runs the same stages from synthesis on). Timing figures are the
+flow's own after fill, on extracted parasitics: setup at SS in functional mode, and the worst
+hold of the FF scenes. Area is the standard cell and macro area; the core is 263.5 by 164.2 um
+in run 3 and the macros take 13,412 um2 of it. Clock figures are in the run notes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS clk / clk_div2 / clk_div4 (ps)
+     - TNS (ps)
+     - Hold at FF (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Notes
+   * - 1
+     - GDS
+     - +23.4 / +39.8 / +218.2
+     - 0
+     - +4.7 functional, -17.5 shift (sign-off)
+     - 0
+     - 0
+     - 26,370
+     - :doc:`clock-trees`, :doc:`run1-timing`
+   * - 2
+     - GDS
+     - +24.9 / +66.6 / +206.4
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 26,214
+     - :doc:`run1-timing`
+   * - 3
+     - GDS, whole sign-off
+     - +37.2 / +240.8 / +178.0
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 26,157
+     - :doc:`run3-sign-off`
+   * - 4
+     - GDS, whole sign-off started
+     - +36.3 worst of the three
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 26,111
+     - divider flops on a clock buffer of their own; sign-off not finished
+
+Runs 1 and 2 used the netlist of the first placement (60,797 cells after synthesis). Run 3
+was rebuilt from synthesis on the RTL with eight contexts (60,661 cells). Overflow is the
+global router's, and DRC counts the router's own check after fill. The antenna check ran
+clean in every run.
