@@ -22,8 +22,12 @@ synthesized area (the specification, Floorplan, RTL freeze).
 ## Targets and results
 
 Figures are from the whole sign-off run on the routed layout of the RTL at
-`a90ca39` (run 3 in [runs/](runs/README.rst)), unless the row names another
-run. Macro timing rests on typical-only views and is an estimate.
+`a90ca39` (run 3 in [runs/](runs/README.rst)); the rows marked "own script"
+come from the project's checks on that same layout. The committed flow is one
+step newer (run 4, which puts the divider flops on a clock buffer of their
+own); run 4 reached GDS with +36.3 ps setup and +5.8 ps hold by the flow's own
+timing, but its whole sign-off run had not finished. Macro timing rests on
+typical-only views and is an estimate.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
