@@ -147,6 +147,7 @@ module erx_tb;
   int           beat_packets [$];
   int           first_write_latency = 0;
   int           model_missing = 0;
+  int           headers_after_write = 0;
 
   int           flow_beat_packet [256];    // latest packet of each flow seen in a direct beat
   logic [7:0]   model_memory [longint];
@@ -285,6 +286,8 @@ module erx_tb;
   int     credits = 0;
   int     link_gap_percent = 0;
   bit     link_stop = 1'b0;
+  Command link_gate = null;     // flits wait until this command is accepted
+  longint link_gate_delay = 0;  // header edge after the accepting edge
   longint flits_taken = 0;
   longint link_up_edge = -1;
   bit     link_was_up = 1'b0;
@@ -798,7 +801,7 @@ module erx_tb;
       next_rx_valid = 1'b0;
       next_rx_sop = $urandom_range(1);
       next_rx_eop = $urandom_range(1);
-      if (link_was_up && credits > 0 && link_queue.size() > 0 && !link_stop &&
+      if (link_was_up && credits > 0 && link_queue.size() > 0 && !link_stop && link_gate_open() &&
           (link_gap_percent == 0 || $urandom_range(99) >= link_gap_percent)) begin
         flit = link_queue.pop_front();
         if (flit.sop && flit.packet >= 0)
@@ -810,6 +813,13 @@ module erx_tb;
         credits--;
         flits_since_up++;
       end
+    endfunction
+
+    // A flit sent at this edge is taken at the next one.
+    static function bit link_gate_open();
+      if (link_gate == null)
+        return 1'b1;
+      return link_gate.accepted && cycle >= link_gate.accept_edge + link_gate_delay - 1;
     endfunction
 
     static function int ring_of(input logic [63:0] address);
@@ -2417,6 +2427,34 @@ module erx_tb;
       packet = send_next(46, 305, 24'd4095, 16'd2);
       wait_idle();
 
+      // FLOW WRITE DURING A STREAM OF ANOTHER FLOW
+      // Two-flit packets use every flow slot, so the write gets one only if the
+      // block holds back credits for it. Its event must come while the stream runs.
+      direct_flow(47, 306, 1, 4, 8'h05);
+      stream.delete();
+      for (int index = 0; index < 300; index++)
+        stream.push_back(send_direct(47, 306, 32));
+      wait_header(stream[20]);
+      run_command(flow_command(48, 5'h1F, 16'd7, 8'h33, 1, 1'b1, 1'b0), command, 1'b0);
+      wait_command(command);
+      flow_counts_known[48] = 1'b1;
+      wait_idle();
+      if (command.done_edge >= stream[stream.size() - 1].header_edge)
+        fail($sformatf("flow write accepted at edge %0d during a stream of two-flit packets completed at edge %0d, not before the last header at edge %0d",
+                       command.accept_edge, command.done_edge, stream[stream.size() - 1].header_edge));
+      $display("flow write during a two-flit stream completed %0d cycles after acceptance, %0d before the last header",
+               command.done_edge - command.accept_edge, stream[stream.size() - 1].header_edge - command.done_edge);
+      flow_read(48, read);
+
+      // FLOW WRITE JUST AHEAD OF A HEADER OF ITS FLOW
+      // The header delays cover the command's way into the core, so that some
+      // headers come one to three cycles after the core takes the write.
+      headers_after_write = 0;
+      for (int delay = 1; delay <= 12; delay++)
+        write_then_header(50 + delay, 310 + delay, delay);
+      if (headers_after_write == 0)
+        fail("bench: no header was checked after the flow write, so the delays missed the core's acceptance");
+
       register_rules();
 
       // OTHER OPCODES
@@ -2428,6 +2466,56 @@ module erx_tb;
       flow_read(99, read);
       flow_read(40, read);
       finish_run();
+    endtask
+
+    // The write moves the flow to context 2 while its token stays in context 1.
+    // Both orders are allowed for a header taken this close after the accepting
+    // edge, and the ring write index shows which one the block took.
+    static task write_then_header(input int flow, input int token, input int delay);
+      Packet packet;
+      Command command;
+      Command read;
+      logic [31:0] ring_index;
+      logic [15:0] start;
+      logic [1:0] response;
+      int moved;
+      direct_flow(flow, token, 1, 4, 8'h05);
+      wait_idle();
+      hw_ready_percent = 0;
+      start = ring_write[2];
+      defer_flow = flow;
+      packet = send_direct(flow, token, 32);
+      run_command(flow_command(flow, 5'b00100, 16'd0, 8'd0, 2, 1'b0, 1'b0), command, 1'b0);
+      link_gate = command;
+      link_gate_delay = delay;
+      wait_sent();
+      link_gate = null;
+      if (packet.header_edge != command.accept_edge + longint'(delay))
+        fail($sformatf("bench: header taken at edge %0d for a command accepted at edge %0d, expected %0d later",
+                       packet.header_edge, command.accept_edge, delay));
+      wait_cycles(60);
+      axil_read(ring_register(2, 16), ring_index, response);
+      if (response !== 2'b00)
+        fail("RING_WRITE read failed");
+      moved = int'(16'(ring_index[15:0] - start));
+      if (moved != 0 && moved != 2)
+        fail($sformatf("a packet taken %0d cycles after a context write moved RING_WRITE by %0d", delay, moved));
+      if (moved == 0) begin
+        $display("header %0d cycles after a flow write was checked before it", delay);
+      end else begin
+        $display("header %0d cycles after a flow write was checked after it", delay);
+        headers_after_write++;
+      end
+      resolve_deferred(moved == 0 ? 1 : 0, 5'd1, 5'd2);
+      hw_ready_percent = 100;
+      wait_command(command);
+      wait_idle();
+      packet = send_direct(flow, token, 32);
+      packet = send_direct(flow, token, 32);
+      wait_idle();
+      if (packet.route != ROUTE_EAGER || packet.reason != REASON_CONTEXT)
+        fail("bench: expected packets after the context write to go eager");
+      flow_read(flow, read);
     endtask
 
     // EVENT QUEUE FULL
@@ -2931,6 +3019,56 @@ module erx_tb;
     endtask
 
     // RING FULL AND BAD CRC
+    // A one-flit packet of flow 85, then two-flit packets of flows 86 and 87,
+    // one of them with a wrong CRC, all back to back.
+    static task crc_behind_short(input int bad, input bit shift);
+      Packet short_packet;
+      Packet middle;
+      Packet last;
+      Packet packet;
+      Command read;
+      wait_idle();
+      wait_cycles(4);
+      while (cycle % 2 != 0)
+        @(tick);
+      if (shift)
+        send_stray();
+      short_packet = packet_new(85, 360, shadow_gen[85], shadow_seq[85], 24'(token_cursor[360]), 16'd32);
+      void'(short_packet.flits.pop_back());
+      void'(flow_rule(shadow_seq[85], shadow_gen[85], shadow_diverting[85], shadow_gen[85], shadow_seq[85]));
+      token_cursor[360] += 32;
+      middle = packet_new(86, 361, shadow_gen[86], shadow_seq[86], 24'(token_cursor[361]), 16'd32);
+      last = packet_new(87, 362, shadow_gen[87], shadow_seq[87], 24'(token_cursor[362]), 16'd32);
+      if (bad == 0)
+        middle.flits[0][230] = ~middle.flits[0][230];
+      else
+        last.flits[0][230] = ~last.flits[0][230];
+      if (bad != 0) begin
+        void'(flow_rule(shadow_seq[86], shadow_gen[86], shadow_diverting[86], shadow_gen[86], shadow_seq[86]));
+        token_cursor[361] += 32;
+      end
+      if (bad == 0) begin
+        void'(flow_rule(shadow_seq[87], shadow_gen[87], shadow_diverting[87], shadow_gen[87], shadow_seq[87]));
+        token_cursor[362] += 32;
+      end
+      packet_queue(short_packet);
+      packet_queue(middle);
+      packet_queue(last);
+      wait_idle();
+      if (middle.header_edge != short_packet.header_edge + 1 || last.header_edge != short_packet.header_edge + 3)
+        fail($sformatf("bench: headers at edges %0d, %0d and %0d are not back to back",
+                       short_packet.header_edge, middle.header_edge, last.header_edge));
+      if ((bad == 0 ? middle.route : last.route) != ROUTE_DISCARD || (bad == 0 ? last.route : middle.route) != ROUTE_DIRECT)
+        fail("bench: expected the bad-CRC packet discarded and the other placed");
+      flow_read(86, read);
+      flow_read(87, read);
+      packet = send_direct(86, 361, 64);
+      packet = send_direct(87, 362, 64);
+      wait_idle();
+      if (packet.route != ROUTE_DIRECT)
+        fail("bench: expected the packets after the bad CRC to be placed");
+    endtask
+
     static task test_ring_full();
       Packet stream [$];
       Packet packet;
@@ -3021,6 +3159,16 @@ module erx_tb;
       if (packet.route != ROUTE_DIRECT)
         fail("bench: expected the third header to pass its flow check");
       flow_read(95, command);
+
+      // BAD CRC BEHIND A ONE-FLIT PACKET
+      // The stray flit shifts the stream by one cycle against the flow slot.
+      direct_flow(85, 360, 1, 4);
+      direct_flow(86, 361, 1, 4);
+      direct_flow(87, 362, 1, 4);
+      crc_behind_short(0, 1'b0);
+      crc_behind_short(1, 1'b0);
+      crc_behind_short(0, 1'b1);
+      crc_behind_short(1, 1'b1);
 
       // BAD CRC CHANGES NO FLOW
       direct_flow(93, 351, 1, 4);
