@@ -194,7 +194,7 @@ Second review
        and it blocks the flow update before both the bypass and the
        write-back.
      - ``ring_full`` (bad-CRC headers, one naming the other flow, among
-       packets of two flows, then flow reads). Not after a two-cycle slot
+       packets of two flows, then flow reads), also after a two-cycle slot
        wait (see U5).
    * - C6
      - Command completion events have no reserved entry, so a completion can
@@ -295,4 +295,5 @@ models confirm the fixes of C1, R1 and R5.
      - Fixed in the flow checker: each check takes the CRC result delayed by
        its own header's wait, as steer does.
      - The directed receive-group simulation now passes in both orders and
-       both slot phases. The project bench has no such case yet
+       both slot phases, and the ``ring_full`` run now sends a bad-CRC header
+       after a two-cycle wait in both phases
