@@ -9,7 +9,7 @@ NPROC  ?= 4
 -include tools/tools.mk
 -include signoff/checks.mk
 
-.PHONY: help test lint bench model-test xcheck script-tests model ci signoff readme-picture clean
+.PHONY: help test lint bench model-test xcheck script-tests layout-tests model ci signoff readme-picture clean
 
 help:
 	@echo "make test      lint, reference model tests, testbench runs"
@@ -34,9 +34,17 @@ bench:
 xcheck:
 	scripts/xcheck_reset.sh
 
-# The project's own checks, each on its good and bad cases.
+# The project's own checks, each on its good and bad cases. The netlist
+# simulations need the routed netlist, so their tests run after the layout.
+LAYOUT_TESTS := tests/test_check_alignment.py tests/test_check_scan_shift.py
+
 script-tests:
-	$(PYTHON) -m pytest -q tests
+	$(PYTHON) -m pytest -q $(filter-out $(LAYOUT_TESTS),$(wildcard tests/test_*.py))
+
+layout-tests:
+	$(PYTHON) -m pytest -q $(LAYOUT_TESTS)
+
+OWN_CHECKS += layout-tests
 
 model:
 	command -v rumur >/dev/null || apt-get install -y rumur
