@@ -90,7 +90,7 @@ KLayout.
 
 CI (`.ci/run`) runs `make test`, the sign-off command's function checks with
 mutants and coverage, `make ci-flow`, and the early check on the placed DEF.
-It took 19 to 27 minutes on clean clones with an empty HOME. The placed design in that flow has a clk WNS of -5.1 ps at SS, within 5% of the period.
+It took about 20 minutes on clean clones with an empty HOME. The placed design in that flow has a clk WNS of -5.1 ps at SS, within 5% of the period.
 
 ## Documents
 
