@@ -172,19 +172,14 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
 	tail -n 1 $(FLOW_DIR)/gds.log
 
 # SIGN-OFF
-# The whole sign-off run, then the project's own scripts; both run even if the first fails.
-signoff-run:
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/erx $(SIGNOFF_ARGS) || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+# The whole sign-off run on the current layout, then the project's own scripts; both run
+# even if the first fails. The own scripts are called as plain make, so that make -n shows
+# this recipe without starting the sign-off command.
+signoff-run: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/erx $(SIGNOFF_ARGS); \
+	    echo $$? > $(FLOW_DIR)/signoff.status
+	status=$$(cat $(FLOW_DIR)/signoff.status); \
+	for check in $(OWN_CHECKS); do make --no-print-directory $$check || status=1; done; \
 	exit $$status
 
-signoff: gds final-picture
-	$(MAKE) signoff-run
-
-# SIMULATOR FOR THE OWN NETLIST CHECKS
-# signoff/checks.mk runs the alignment and scan shift checks with this command, which takes a
-# file list (-f), a top (--top) and plusargs. Every flop starts from a random state drawn from
-# the seed that the check puts in place of {seed}, because the dividers have no reset.
-NETLIST_SIM = poppy sim -nospecify --threads 1 -initreg random:{seed}
-export NETLIST_SIM
+signoff: signoff-run
