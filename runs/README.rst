@@ -4,8 +4,8 @@ Layout runs
 Each run takes the placed block through clock trees, global and detailed routing and fill to
 the GDS (``make signoff`` runs the same stages from synthesis on). Timing figures are the
 flow's own after fill, on extracted parasitics: setup at SS in functional mode, and the worst
-hold of the FF scenes. Area is the standard cell and macro area; the core is 263.5 by 164.2 um
-in run 3 and the macros take 13,412 um2 of it. Clock figures are in the run notes.
+hold of the FF scenes. Area is the standard cell and macro area. The core is 263.5 by 164.2 um
+in runs 3 and 4 and the macros take 13,412 um2 of it. Clock figures are in the run notes.
 
 .. list-table::
    :header-rows: 1
@@ -47,16 +47,21 @@ in run 3 and the macros take 13,412 um2 of it. Clock figures are in the run note
      - 26,157
      - :doc:`run3-sign-off`
    * - 4
-     - GDS, whole sign-off started
-     - +36.3 worst of the three
+     - GDS, whole sign-off
+     - +36.3 / +300.1 / +187.8
      - 0
      - +5.8
      - 0
      - 0
      - 26,111
-     - divider flops on a clock buffer of their own; sign-off not finished
+     - :doc:`run4-sign-off`
 
-Runs 1 and 2 used the netlist of the first placement (60,797 cells after synthesis). Run 3
-was rebuilt from synthesis on the RTL with eight contexts (60,661 cells). Overflow is the
+Runs 1 and 2 used the netlist of the first placement (60,797 cells after synthesis). Runs 3
+and 4 were rebuilt from synthesis on the RTL with eight contexts (60,661 cells). Overflow is the
 global router's, and DRC counts the router's own check after fill. The antenna check ran
 clean in every run.
+
+The GDS merge stops when a placed cell has no layout, unless its name is allowed to be empty.
+It failed as it should on run 4's DEF with the platform's usual pattern ``fakeram.*``, which
+leaves out ``fakeregfile_64x64``, and with only the RVT cell library given (184 cells
+without layout). The flow allows ``fake.*``.

@@ -61,13 +61,10 @@ Diagnosis and what followed:
   root clock reaches it 223 ps before the mean of the other port registers.
   The flow now takes the two divider flops off the root net onto a clock
   buffer of their own and leaves the other seven root registers, the sampling
-  flop among them, to the core tree (run 4). Whether that clears both items
-  is not yet known.
+  flop among them, to the core tree. Both items passed in run 4.
 - ``ir``: the worst drop is at the event queue macros against the east edge.
-  The cause is not yet diagnosed.
+  The run 4 record gives the cause.
 - ``record``: no row exists until a whole run is recorded.
 
 Not run in this record: the project's own checks ran on this layout
-separately (all passed; figures in the README). Run 4 (the divider buffer)
-reached GDS, and its whole sign-off run had not finished when this record was
-written.
+separately (all passed; figures in the README). Run 4 has a record of its own.
