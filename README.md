@@ -26,7 +26,7 @@ Figures are from the whole sign-off run on the routed layout of the RTL at
 come from the project's checks on that same layout. The committed flow is one
 step newer (run 4, which puts the divider flops on a clock buffer of their
 own); run 4 reached GDS with +36.3 ps setup and +5.8 ps hold by the flow's own
-timing, but its whole sign-off run had not finished. Macro timing rests on
+timing, and its whole sign-off run (runs/run4-sign-off.rst) passed every check but the IR drop, with clock trees on every register and port register skew of 10.1 ps. Macro timing rests on
 typical-only views and is an estimate.
 
 | Target | Limit | Measured | State |
