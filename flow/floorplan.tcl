@@ -7,9 +7,11 @@ link_design $::env(DESIGN_NAME)
 read_constraints
 check_constraints
 
-# CORE SIZE
-# The core holds the synthesized cells and the macros at the planned utilization, as a
-# rectangle of the planned aspect ratio, in whole steps of 8 sites by 8 rows.
+# OUTLINE
+initialize_floorplan -site $::env(PLACE_SITE) -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# STARTING UTILIZATION
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -23,11 +25,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_width [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
-set core_width [expr {round($core_width / 0.432) * 0.432}]
-set core_height [expr {round($core_width * $::env(CORE_ASPECT_RATIO) / 2.16) * 2.16}]
-set margin $::env(CORE_MARGIN)
+set core [$block getCoreArea]
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
 set report [open $results/core.rpt w]
 puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "macro_area_um2 %.1f" $macro_area]
@@ -35,13 +35,8 @@ puts $report [format "core_width_um %.3f" $core_width]
 puts $report [format "core_height_um %.3f" $core_height]
 puts $report [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}]]
 close $report
-puts [format "core %.3f x %.3f um for %.1f um2 of cells and %.1f um2 of macros" \
+puts [format "core %.3f x %.3f um, %.1f um2 of cells and %.1f um2 of macros" \
     $core_width $core_height $cell_area $macro_area]
-
-initialize_floorplan -site $::env(PLACE_SITE) \
-    -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
-    -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
-source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # MACROS AND PINS
 source [file join [file dirname [info script]] macros.tcl]

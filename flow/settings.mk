@@ -10,11 +10,11 @@ export MACRO_NAMES   = fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeregfil
 export SLVT_MAX_PERCENT = 32
 
 # FLOORPLAN
-# Cells and macros over the core, in percent, and the core's height over its width (1.6:1).
-export CORE_UTILIZATION  = 54
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN       = 2.16
-export PLACE_SITE        = asap7sc7p5t
+# The outline was fixed at the RTL freeze, in um (specification, RTL freeze). The floorplan
+# only reports the utilization that the synthesized cells and macros give in it.
+export DIE_AREA   = 0 0 267.84 168.48
+export CORE_AREA  = 2.16 2.16 265.68 166.32
+export PLACE_SITE = asap7sc7p5t
 
 # MACROS
 # Channels between macros are closed or at least this wide, so that every row piece gets a tap.

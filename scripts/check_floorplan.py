@@ -16,8 +16,7 @@ CLOCK_MUXES = {
 }
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 # Scan flops, buffers and repair add area after the core is sized from the synthesized netlist.
-UTILIZATION_GROWTH = 10.0
-ASPECT_TOLERANCE = 0.02
+OUTLINE_TOLERANCE = 0.001
 
 
 class Unreadable(Exception):
@@ -136,13 +135,15 @@ def check_area(design, settings, sizes, sites, faults):
             continue
         used += size[0] * size[1]
     utilization = 100.0 * used / (width * height)
-    target = float(settings["CORE_UTILIZATION"])
-    print(f"core {width:.2f} x {height:.2f} um, utilization {utilization:.1f}% (target {target:g}% at the floorplan)")
-    if not target <= utilization <= target + UTILIZATION_GROWTH:
-        faults.append(f"utilization {utilization:.1f}% is outside {target:g}% to {target + UTILIZATION_GROWTH:g}%")
-    aspect = float(settings["CORE_ASPECT_RATIO"])
-    if abs(height / width - aspect) > ASPECT_TOLERANCE * aspect:
-        faults.append(f"core height over width is {height / width:.3f}, not {aspect:g}")
+    print(f"core {width:.2f} x {height:.2f} um, utilization {utilization:.1f}%")
+    # The outline is fixed in the settings; rows may stop short of the core's top edge by
+    # less than a row.
+    expected_core = [float(value) for value in settings["CORE_AREA"].split()]
+    expected_die = [float(value) for value in settings["DIE_AREA"].split()]
+    if any(abs(a - b) > OUTLINE_TOLERANCE for a, b in zip(design["die"], expected_die)):
+        faults.append(f"the die is {design['die']}, not the settings' {expected_die}")
+    if any(abs(a - b) > height_of_row for a, b in zip(core, expected_core)):
+        faults.append(f"the rows span {[round(value, 3) for value in core]}, not the settings' core {expected_core}")
     design["core"] = core
 
 

@@ -133,8 +133,7 @@ def main():
     print(f"core {width:.3f} x {height:.3f} um, {core:.1f} um2")
     for kind in ("cells", "taps", "macros"):
         print(f"{kind} {areas[kind]:.1f} um2, {100.0 * areas[kind] / core:.1f}% of the core")
-    print(f"utilization {utilization:.1f}% (the floorplan started at {start['utilization_pct']:.1f}%, "
-          f"sized for {settings.get('CORE_UTILIZATION', '?')}%)")
+    print(f"utilization {utilization:.1f}% (the floorplan started at {start['utilization_pct']:.1f}%)")
 
     if abs(width - start["core_width_um"]) > SIZE_TOLERANCE_UM or abs(height - start["core_height_um"]) > SIZE_TOLERANCE_UM:
         faults.append(f"the core is {width:.3f} x {height:.3f} um, but the floorplan sized it "

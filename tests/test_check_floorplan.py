@@ -35,3 +35,10 @@ def test_missing_input_cannot_pass():
     result = run_check("missing.def")
     assert result.returncode == 2
     assert "cannot check the floorplan" in result.stdout
+
+
+def test_outline_other_than_the_settings_fails():
+    result = run_check("outline.def")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "the die is" in result.stdout
+    assert "not the settings' core" in result.stdout

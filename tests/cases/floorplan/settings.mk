@@ -1,7 +1,7 @@
 export PLATFORM            = asap7
 export MACRO_NAMES         = fakeregfile_64x64
-export CORE_UTILIZATION    = 12
-export CORE_ASPECT_RATIO   = 0.625
+export DIE_AREA            = 0 0 58.32 38.07
+export CORE_AREA           = 2.16 2.16 56.16 35.91
 export MACRO_PLACE_CHANNEL = 10 10
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
