@@ -183,3 +183,10 @@ signoff-run: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 	exit $$status
 
 signoff: signoff-run
+
+# SIMULATOR FOR THE OWN NETLIST CHECKS
+# signoff/checks.mk runs the alignment and scan shift checks with this command, which takes a
+# file list (-f), a top (--top) and plusargs. Every flop starts from a random state drawn from
+# the seed that the check puts in place of {seed}, because the dividers have no reset.
+NETLIST_SIM = poppy sim -nospecify --threads 1 -initreg random:{seed}
+export NETLIST_SIM
