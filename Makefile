@@ -9,7 +9,7 @@ NPROC  ?= 4
 -include tools/tools.mk
 -include signoff/checks.mk
 
-.PHONY: help test lint bench model-test xcheck script-tests layout-tests model ci signoff readme-picture clean
+.PHONY: help test lint bench model-test xcheck script-tests layout-tests model ci signoff readme-picture plan-picture clean
 
 help:
 	@echo "make test      lint, reference model tests, testbench runs"
@@ -53,6 +53,12 @@ model:
 # The README's layout picture, scaled down from the routed picture.
 readme-picture:
 	convert build/flow/final.png -resize 480x -colors 64 PNG8:doc/images/erx_layout.png
+
+# The specification's floorplan picture, from the routed DEF and the synthesized netlist.
+plan-picture:
+	$(PYTHON) -c "import matplotlib" 2>/dev/null || $(PYTHON) -m pip install matplotlib
+	$(PYTHON) scripts/floorplan_picture.py --def $(FLOW_DIR)/final.def --netlist $(SYNTH_DIR)/erx.v \
+	    -o doc/images/erx_floorplan.png
 
 clean:
 	rm -rf build/*
