@@ -8,6 +8,7 @@ NPROC  ?= 4
 
 -include tools/tools.mk
 -include signoff/checks.mk
+include tb/formal/formal.mk
 
 .PHONY: help test lint bench model-test xcheck script-tests layout-tests model ci signoff readme-picture plan-picture clean
 

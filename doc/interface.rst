@@ -395,7 +395,10 @@ since the block keeps a packet's last partial line open for the next
 contiguous packet of the flow and writes it together with the first line of
 that packet, when another packet needs the table entry, on a token write's
 fence, or after ``CONTROL.flush_cycles`` core cycles. A packet's first line is never held. Beats of one flow are
-issued in packet order; the order among flows is free.
+issued in packet order; the order among flows is free. An eager or discarded
+packet of the flow that arrives between two contiguous direct packets may
+cause the open line to be written on its own, so that the shared line takes
+two beats, but it never holds the line past ``CONTROL.flush_cycles``.
 
 If ``rx_eop`` comes before the length is reached, the bytes received are
 placed and the rest are not written. If the length is reached before

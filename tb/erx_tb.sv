@@ -2950,6 +2950,7 @@ module erx_tb;
       Packet packet;
       Packet first;
       Packet last;
+      Packet trailing;
       int rate;
       int flow;
       int elapsed;
@@ -3014,6 +3015,24 @@ module erx_tb;
       elapsed = int'(packet.done_edge - (packet.header_edge + 4));
       if (elapsed > 40)
         fail($sformatf("an open line was written %0d cycles after its packet ended, with flush_cycles at 0", elapsed));
+
+      // EAGER PACKET BEHIND AN OPEN LINE
+      // The eager packet is out of sequence but its offset continues the open
+      // line, and no direct packet follows, so only the timer can write the line.
+      ring_setup(1, ring_alloc(6), 6, 1'b1);
+      write_register(16'h0004, 32'd300);
+      wait_cycles(20);
+      token_cursor[342] = next_line(token_cursor[342], 0);
+      packet = send_direct(87, 342, 100);
+      trailing = send(87, 342, shadow_gen[87], shadow_seq[87] + 16'd7, 24'(token_cursor[342]), 16'd40);
+      void'(flow_rule(shadow_seq[87], shadow_gen[87], shadow_diverting[87], shadow_gen[87], shadow_seq[87] + 16'd7));
+      wait_idle();
+      if (trailing.route != ROUTE_EAGER)
+        fail($sformatf("bench: the packet behind the open line took route %0d, not eager", trailing.route));
+      elapsed = int'(packet.done_edge - (packet.header_edge + 4));
+      if (elapsed < 280 || elapsed > 360)
+        fail($sformatf("an open line with an eager packet of its flow behind it was written %0d cycles %s",
+                       elapsed, "after its packet ended, with flush_cycles at 300"));
       write_register(16'h0004, 32'h0000_0040);
       finish_run();
     endtask
