@@ -190,3 +190,4 @@ signoff: signoff-run
 # the seed that the check puts in place of {seed}, because the dividers have no reset.
 NETLIST_SIM = poppy sim -nospecify --threads 1 -initreg random:{seed}
 export NETLIST_SIM
+include tools/handoff.mk
