@@ -1,9 +1,13 @@
 # Times in ps and loads in fF, the units of the ASAP7 Liberty.
 
 # CLOCKS
-# All three clock nets carry the scan clock through the clock muxes in this mode. The root
-# clock port also takes it: there it clocks only the dividers and the alignment flops, which
-# the muxes bypass, and would otherwise leave them unclocked.
+# All three clock nets carry the scan clock through the clock muxes in this mode. The chip
+# must drive clk from the scan clock's source while scan_mode is high, or hold it at either
+# level. clk then clocks only the nine divider and alignment flops, whose outputs reach the
+# muxes' deselected inputs and scan flops that scan_en holds on their scan inputs. The scan
+# clock is put on clk as well, so that those flops are timed for the first case and the
+# second only adds pessimism. A free-running functional clock on clk is not allowed in this
+# mode, because nothing here times it.
 create_clock -name scan_clk -period 10000 [get_ports {scan_clk clk}]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]

@@ -32,13 +32,23 @@ pulse, so all three sides see one phase. After a pulse sampled at ``clk`` edge
 ``clk_align`` at least once while the block is in reset, and may pulse it
 again at any time.
 
-The divided-clock ports are timed against the block's own divided clocks. The
-chip times them with the same budgets as the specification's port delays, from
-the mean clock arrival at the block's port registers. The Liberty model in
-the hand-off covers all three functional clocks.
+Inside the block the divided-clock ports are timed against the block's own
+divided clocks, with the specification's port budgets counted from the mean
+clock arrival at the port registers. The Liberty models show only ``clk``, so
+the top relates those ports to the hub's divided clocks as described under
+timing the divided-clock ports at the top, below.
 
 ``scan_clk`` is used only in shift mode, with ``scan_mode`` and ``scan_en``
-high. Both must be low in functional mode.
+high. Both must be low in functional mode. While ``scan_mode`` is high the
+chip must either drive ``clk`` from the same source as ``scan_clk`` or hold
+it at a constant level. In shift mode ``clk`` clocks only the nine divider and
+alignment flops, whose outputs reach the clock muxes' deselected inputs and
+scan flops that ``scan_en`` holds on their scan inputs. The shift constraints
+put the scan clock on both ports, which times those flops for the first case
+and is pessimistic for the second. A free-running functional clock on ``clk``
+during shift is not timed and not allowed. After shift the divider phase is
+free, so the chip must pulse ``clk_align`` before functional traffic, as after
+reset.
 
 Resets
 ------
@@ -60,7 +70,137 @@ budget.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the signed-off database: GDS, LEF, a
-Liberty timing model for each corner written from the block's SDC without its
-driving-cell lines, the SDC of each mode, the gate-level netlist, SPEF, and
-the pin file as built.
+``make handoff`` writes the views into ``build/handoff`` from the layout that
+the last sign-off run judged. It reads the flow's DEF and GDS from
+``build/flow`` and the sign-off extraction from ``build/signoff/erx``, and
+runs no layout stage. ``HANDOFF_FROM`` and ``HANDOFF_SIGNOFF`` point it at a
+saved copy instead. The whole target, the checks below included, took about a
+minute on run 4 with two jobs of four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``erx.gds``
+     - the routed layout merged with the cells' layouts, as the flow wrote it
+   * - ``erx.lef``
+     - abstract: the 267.84 x 168.48 um outline, the 1,301 signal pins on
+       their layer and place as built, ``VDD`` and ``VSS`` on their M9 straps
+       and on the eight M8 straps of each, and obstructions over the whole
+       die on M1 to M7
+   * - ``erx_SS.lib``, ``erx_TT.lib``, ``erx_FF.lib``
+     - timing models of functional mode, cell ``erx`` in library
+       ``erx_SS`` and so on
+   * - ``erx_func.sdc``, ``erx_shift.sdc``
+     - the constraints of each mode, standalone
+   * - ``erx.v``
+     - the gate netlist of the layout, without fill and tap cells
+   * - ``erx_SS.spef``, ``erx_TT.spef``, ``erx_FF.spef``
+     - the sign-off extraction of each corner
+   * - ``erx_pins.csv``
+     - every signal port with its direction, edge, layer, x and y in um
+       (centre of the pin), bus and bit, in order along each edge
+
+Each Liberty model is written in a session of its own, with only that
+corner's cell libraries and that corner's parasitics loaded. With several
+corners in one session the fast model would take the slow clock-to-output
+delays and hide hold misses at the top. The models are written from the
+functional constraints without ``set_driving_cell``, because the writer would
+otherwise add the clock port's driver to every arc. Every arc of a model is
+related to ``clk``, the only clock port, and each output has a late and an
+early clock-to-output arc. The macros have a typical view only, so the macro
+paths inside every model carry the constraints' 10% derate.
+
+The mode constraints are those of ``constraints/``, but the port budgets are
+plain numbers and no file outside the repository is read. In the block each
+budget counts from the clock arrival at a reference register near the mean of
+its tree. The hand-off constraints take that arrival at SS for max delays and
+at FF for min delays, since setup is judged at SS and hold at FF. The
+reference registers and their arrivals are listed in the file. On run 4 the
+input slacks of the hand-off constraints equal those of the block's own within
+0.05 ps. Output slacks are 5 to 18 ps lower, because a plain number cannot
+take the common clock path of the launching and the reference register into
+account.
+
+The LEF and the Liberty models carry no date and no path, and two builds from
+the run 4 database gave the same files, the constraints and the pin file
+included. They may therefore be committed as generated views.
+
+Two checks run in ``make handoff``, each with failing cases in
+``tests/cases/``:
+
+- ``scripts/check_lef.py`` compares the abstract with the DEF: the outline,
+  every signal pin's direction, layer and rectangle, the M8 and M9 supply
+  shapes, obstructions covering the die on each of M1 to M7 and none above.
+- ``scripts/check_pins.py`` reads the pin file and fails unless the south edge
+  holds host write, link receive, and command and event from west to east,
+  the north edge holds scan, then clock, alignment and resets, then
+  AXI4-Lite, and every bus is in monotonic bit order along its edge.
+
+Timing the divided-clock ports at the top
+-----------------------------------------
+
+The model shows the block as the chip sees it, with ``clk`` as the only clock.
+A host-write, AXI4-Lite, command or event port is therefore a ``clk`` arc in
+the model, although ``clk_div2`` or ``clk_div4`` launches or captures it
+inside. The hub makes its own divided clocks from the same ``clk`` and aligns
+them with the same ``clk_align`` pulse, so the block's and the hub's divided
+clocks rise on the same ``clk`` edges. The alignment simulation of run 4's
+routed netlist (``make check-alignment``, three seeds at zero delay) saw
+every divided rise at edge ``k + 8`` after a pulse sampled at edge ``k``, then
+every second or fourth edge.
+
+The top defines the hub's divided clocks as generated clocks at its dividers
+and relates them to the model's ``clk`` arcs by multicycle paths. Without them
+the timer takes the nearest ``clk`` edge, one cycle after the launch, as the
+capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Exceptions
+     - Reason
+   * - hub ``clk_div2`` registers to ``hw_ready`` and the AXI4-Lite inputs
+     - ``-setup -end 2``, ``-hold -end 1``
+     - the block captures at the next common ``clk_div2`` edge, two ``clk``
+       cycles after the launch, and holds against the launching edge
+   * - ``hw_*`` and AXI4-Lite outputs to hub ``clk_div2`` registers
+     - ``-setup -start 2``, ``-hold -start 1``
+     - the block launches on a common ``clk_div2`` edge, and the hub captures
+       at the next one and holds against the launching edge
+   * - hub ``clk_div4`` registers to ``cmd_valid``, ``cmd_data``,
+       ``evt_ready``
+     - ``-setup -end 4``, ``-hold -end 3``
+     - as above, four ``clk`` cycles apart
+   * - ``cmd_ready``, ``evt_*`` outputs to hub ``clk_div4`` registers
+     - ``-setup -start 4``, ``-hold -start 3``
+     - as above, four ``clk`` cycles apart
+
+The link receive ports and ``clk_align`` are ``clk`` paths and need no
+exception. The top applies its own uncertainty and derates to the model as to
+its own cells. A path from a hub divided clock into the model is captured by
+``clk``, so the uncertainty meant for the divided clock must be set between
+the two clocks.
+
+``tests/cases/top_timing`` holds an example: a top netlist that places the
+model between hub registers on ``clk``, ``clk_div2`` and ``clk_div4`` (22
+ports, ``clk`` and ``clk_align`` among them), its constraints with the
+exceptions above, and the script that reports the slack through each port.
+``make top-timing`` runs it with the model and again flat, with the block's
+netlist and extraction, in which the block's own divided clocks are defined
+and need no exception. Setup is taken at SS and hold at FF, each corner in a
+session of its own, and the target fails where a port's slacks differ by more
+than 3 ps. The error allowed is a tenth of the ``clk`` setup uncertainty. It
+covers the interpolation of the model's tables in load and slew, which is all
+that separates the two runs, since both read the same extraction and the top
+nets have no parasitics. A model with one clock-to-output arc moved by 10 ps
+fails it.
+
+On the run 4 layout the model and flat slacks agreed within 1.6 ps for setup
+(worst at ``axil_rdata[0]``, 1,768.8 against 1,770.4 ps) and within 1.4 ps
+for hold (``axil_rdata[0]``, 29.2 against 27.8 ps, the model the more
+optimistic). The example's hub clock tree is a chain of buffers, so its slacks
+show the agreement and not a budget. Its hold slacks at ``evt_valid`` and
+``hw_be[63]`` are below zero by up to 10 ps for that reason.
