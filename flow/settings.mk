@@ -76,9 +76,10 @@ export SCAN_CLOCK_BUFFER     = BUFx6f_ASAP7_75t_SL
 export SCAN_CLOCK_INVERTER   = INVx4_ASAP7_75t_SL
 
 # TIMING REPAIR
-# Slack kept in hand, in ps, at every repair after the tree.
+# Slack kept in hand, in ps, at every repair after the tree. Routing and sign-off's own
+# extraction take 5 to 8 ps of hold, and the block keeps 10 ps at sign-off for the top.
 export SETUP_SLACK_MARGIN = 15
-export HOLD_SLACK_MARGIN  = 5
+export HOLD_SLACK_MARGIN  = 20
 
 # GLOBAL ROUTE
 export ROUTING_LAYER_ADJUSTMENT = 0.25

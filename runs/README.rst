@@ -55,6 +55,15 @@ in runs 3 and 4 and the macros take 13,412 um2 of it. Clock figures are in the r
      - 0
      - 26,111
      - :doc:`run4-sign-off`
+   * - 5
+     - GDS, sign-off ``ir`` and ``slack``
+     - +45.3 / +186.1 / +186.5
+     - 0
+     - +12.6 (+14.3 sign-off)
+     - 0
+     - 0
+     - 26,409
+     - :doc:`run5-ir-hold`
 
 Runs 1 and 2 used the netlist of the first placement (60,797 cells after synthesis). Runs 3
 and 4 were rebuilt from synthesis on the RTL with eight contexts (60,661 cells). Overflow is the

@@ -236,7 +236,11 @@ def analyse(segments, grid, ohms, start_xy, top_layer):
     candidates = [node for node in adjacency if node[0] != top_layer]
     if not candidates:
         raise Unparsed(f"no node below {top_layer}")
-    start = min(candidates, key=lambda node: math.hypot(node[1] - start_xy[0], node[2] - start_xy[1]))
+    def distance_to(node):
+        return math.hypot(node[1] - start_xy[0], node[2] - start_xy[1])
+    nearest = min(distance_to(node) for node in candidates)
+    start = min((node for node in candidates if distance_to(node) <= nearest + 1.0),
+                key=lambda node: (LAYERS.index(node[0]), distance_to(node)))
     distance = {start: 0.0}
     previous = {}
     queue = [(0.0, start)]

@@ -3,10 +3,14 @@ design = "design.json"
 # The port audit of the timing checks takes about 75 minutes at this size, past the default time-out.
 patience = 2
 
+# A trial layout in another build folder can be judged with -D flow=build/FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/erx.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$flow/synth/erx.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
