@@ -86,6 +86,60 @@ The levels that carry the drop are changed, each where the table points:
   runs to the next via level are at most 5.4 um, and a VDD M9 strap lies 2 um from the
   east edge. M8 and M9 carry no signals. M7 straps now take 10% of M7 instead of 5%.
 
+The trial layout (margin 15, below) was judged by the sign-off ``ir`` check:
+
+.. code-block:: text
+
+    VDD  Worstcase IR drop: 9.38e-03 V   Percentage drop  : 1.34 %
+    VSS  Worstcase IR drop: 5.48e-03 V   Percentage drop  : 0.78 %
+
+.. list-table:: Trial, drop along the path to the worst node (estimate, mV)
+   :header-rows: 1
+
+   * - Level
+     - VDD, ``u_queue_high``
+     - VSS, ``u_queue_low``
+   * - M4 bar in the macro
+     - 1.07
+     - 1.21
+   * - V4
+     - 0.30
+     - 0.66
+   * - M5
+     - 0.11
+     - 0.00
+   * - V5
+     - 0.38
+     - 1.24
+   * - M6
+     - 1.29
+     - 2.17
+   * - V6
+     - 0.15
+     - 0.27
+   * - M7
+     - 1.56
+     - 0.51
+   * - V7
+     - 0.14
+     - 0.15
+   * - M8
+     - 4.16
+     - 0.08
+   * - V8
+     - 0.08
+     - 0.07
+   * - Path estimate
+     - 9.24
+     - 6.38
+   * - Reported
+     - 9.38 (1.34%)
+     - 5.48 (0.78%)
+
+The V4 to M7 stack over the regfiles now carries about a third of what it did. On VDD
+the largest share is M8, because the M9 strap nearest the east regfile is a VSS strap and
+the VDD one lies 7.5 um west. Every other macro reads at most 0.56% on VDD and 0.49% on VSS.
+
 Hold margin
 -----------
 
