@@ -103,3 +103,9 @@ min = 50
 [[goal]]
 figure = "bench_first_write_cycles"
 max = 14
+
+# OUTLINE AT RTL FREEZE
+# Die 267.84 x 168.48 um around a 263.52 x 164.16 um core, 1.6:1 at 54% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 45126
