@@ -185,9 +185,11 @@ signoff-run: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 signoff: signoff-run
 
 # SIMULATOR FOR THE OWN NETLIST CHECKS
-# signoff/checks.mk runs the alignment and scan shift checks with this command, which takes a
-# file list (-f), a top (--top) and plusargs. Every flop starts from a random state drawn from
-# the seed that the check puts in place of {seed}, because the dividers have no reset.
+# signoff/checks.mk runs the alignment and scan shift checks with these commands, which take
+# a file list (-f), a top (--top) and plusargs. Every flop starts from a random state drawn
+# from the seed that the check puts in place of {seed}, because the dividers have no reset.
+# The timed one applies the layout's SDF and leaves setup and hold to the timer.
 NETLIST_SIM = poppy sim -nospecify --threads 1 -initreg random:{seed}
-export NETLIST_SIM
+NETLIST_TIMED_SIM = poppy sim --threads 1 -initreg random:{seed} -notimingchecks
+export NETLIST_SIM NETLIST_TIMED_SIM
 include tools/handoff.mk
