@@ -9,8 +9,12 @@ import sys
 import timing_run
 
 CLOCKS = ("clk", "clk_div2", "clk_div4")
+CROSSINGS = [(launch, capture) for launch in CLOCKS for capture in CLOCKS if launch != capture]
 CHECKS = {"SS": "max", "FF": "min"}
 OBJECT = re.compile(r"\[(get_\w+)\s+(?:-\w+\s+)*\{?([^\]\}]*)\}?\]")
+# Functional mode holds the scan clock select and the shift enable low, and nothing else.
+MODE_CONSTANTS = {"scan_mode": "0", "scan_en": "0"}
+OCV = {"-early": 0.95, "-late": 1.05}
 
 
 class Unparsed(Exception):
@@ -18,7 +22,8 @@ class Unparsed(Exception):
 
 
 def read_records(corner, records):
-    figures = {"clocks": None, "parasitics": None, "sdc": [], "timed": {}, "untimed": [], "done": False}
+    figures = {"clocks": None, "parasitics": None, "sdc": [], "timed": {}, "untimed": [], "capture_pins": {},
+               "reached": {}, "done": False}
     for record in records:
         kind, values = record[0], record[1:]
         try:
@@ -31,9 +36,13 @@ def read_records(corner, records):
             elif kind == "sdc" and len(values) == 1:
                 figures["sdc"].append(values[0])
             elif kind == "timed" and len(values) == 3 and values[2] == "0":
-                figures["timed"][(values[0], values[1])] = (0, None, None)
-            elif kind == "timed" and len(values) == 5:
-                figures["timed"][(values[0], values[1])] = (int(values[2]), float(values[3]), values[4])
+                figures["timed"][(values[0], values[1])] = (0, None, None, None)
+            elif kind == "timed" and len(values) == 6:
+                figures["timed"][(values[0], values[1])] = (int(values[2]), float(values[3]), values[4], values[5])
+            elif kind == "capture_pins" and len(values) == 3:
+                figures["capture_pins"][values[0]] = (int(values[1]), int(values[2]))
+            elif kind == "reached" and len(values) == 2:
+                figures["reached"][values[0]] = int(values[1])
             elif kind == "untimed" and len(values) == 4:
                 figures["untimed"].append((values[0], values[1], int(values[2]), values[3]))
             elif kind == "done" and not values:
@@ -101,6 +110,11 @@ def multicycle_reasons(sdc_files):
     return found
 
 
+def instance(pin):
+    """The register or port at which a path starts or ends."""
+    return pin.rsplit("/", 1)[0] if "/" in pin else f"port {pin}"
+
+
 def rst_table(figures, design, sdc_files):
     setup = figures["SS"]["timed"]
     hold = figures["FF"]["timed"]
@@ -114,21 +128,66 @@ def rst_table(figures, design, sdc_files):
              "",
              "   * - Launch",
              "     - Capture",
-             "     - Setup endpoints (SS)",
-             "     - Worst setup slack (ps)",
-             "     - Hold endpoints (FF)",
-             "     - Worst hold slack (ps)"]
-    for launch in CLOCKS:
-        for capture in CLOCKS:
-            setup_count, setup_slack, _ = setup[(launch, capture)]
-            hold_count, hold_slack, _ = hold[(launch, capture)]
-            lines += [f"   * - {launch}",
-                      f"     - {capture}",
-                      f"     - {setup_count}",
-                      f"     - {'none' if setup_slack is None else f'{setup_slack:.1f}'}",
-                      f"     - {hold_count}",
-                      f"     - {'none' if hold_slack is None else f'{hold_slack:.1f}'}"]
+             "     - Endpoints (SS / FF)",
+             "     - Worst setup slack, SS (ps)",
+             "     - Worst setup path",
+             "     - Worst hold slack, FF (ps)",
+             "     - Worst hold path"]
+    for launch, capture in CROSSINGS:
+        setup_count, setup_slack, setup_start, setup_end = setup[(launch, capture)]
+        hold_count, hold_slack, hold_start, hold_end = hold[(launch, capture)]
+        lines += [f"   * - {launch}",
+                  f"     - {capture}",
+                  f"     - {setup_count} / {hold_count}",
+                  f"     - {'none' if setup_slack is None else f'{setup_slack:.1f}'}",
+                  f"     - {'no path' if setup_start is None else f'``{instance(setup_start)}`` to ``{instance(setup_end)}``'}",
+                  f"     - {'none' if hold_slack is None else f'{hold_slack:.1f}'}",
+                  f"     - {'no path' if hold_start is None else f'``{instance(hold_start)}`` to ``{instance(hold_end)}``'}"]
     return "\n".join(lines) + "\n"
+
+
+def constraint_faults(commands):
+    """Commands that leave functional mode, drop the 5% OCV derate or can cut a path among the clocks."""
+    faults = []
+    constants = {}
+    derates = {}
+    clocked = clocked_ports(commands)
+    for command in commands:
+        kind = command.split()[0]
+        clocks = {name for query, names in OBJECT.findall(command) if query == "get_clocks" for name in names.split()}
+        if kind == "set_clock_groups" and clocks & set(CLOCKS):
+            faults.append(f"a clock group separates the functional clocks: {command}")
+        elif kind == "set_disable_timing":
+            faults.append(f"a disabled arc can cut paths among the clocks: {command}")
+        elif kind in ("set_false_path", "set_max_delay", "set_min_delay") and not outside_clocks(command, clocked):
+            what = "false path" if kind == "set_false_path" else "delay bound"
+            faults.append(f"a {what} can cut or override paths among the clocks: {command}")
+        elif kind == "set_case_analysis":
+            words = command.split()
+            objects = OBJECT.findall(command)
+            names = [name for query, group in objects for name in group.split()]
+            ports = all(query == "get_ports" for query, _ in objects)
+            for name in names:
+                constants[name] = words[1]
+            if not ports or not set(names) <= set(MODE_CONSTANTS) or words[1] != "0":
+                faults.append(f"a constant other than the mode ports can cut paths among the clocks: {command}")
+        elif kind == "set_timing_derate" and not OBJECT.findall(command):
+            words = command.split()
+            number = next((word for word in words[1:] if re.fullmatch(r"[0-9.]+", word)), None)
+            kinds = [delay for delay in ("-cell_delay", "-net_delay") if delay in words] or ["-cell_delay", "-net_delay"]
+            for sense in OCV:
+                for delay in kinds:
+                    if sense in words and number is not None:
+                        derates[(sense, delay)] = float(number)
+    for port, value in MODE_CONSTANTS.items():
+        if constants.get(port) != value:
+            faults.append(f"not functional mode: {port} is not held at {value}")
+    for sense, value in OCV.items():
+        for delay in ("-cell_delay", "-net_delay"):
+            if abs(derates.get((sense, delay), 1.0) - value) > 1e-6:
+                faults.append(f"the {sense[1:]} {delay[1:].replace('_', ' ')} derate is "
+                              f"{derates.get((sense, delay), 'missing')}, not {value} (5% OCV)")
+    return faults
 
 
 def main():
@@ -136,6 +195,8 @@ def main():
     timing_run.add_design_arguments(parser, "build/flow/final.def")
     parser.add_argument("--build-dir", default="build/checks/crossings")
     parser.add_argument("--out", default="build/checks/crossings/crossings.rst", help="the table as reStructuredText")
+    parser.add_argument("--routed", action="store_true",
+                        help="fail unless the clocks are propagated and the parasitics extracted")
     args = parser.parse_args()
 
     try:
@@ -152,25 +213,29 @@ def main():
     pathlib.Path(args.out).write_text(table)
     print(table)
 
+    for corner, figure in figures.items():
+        check = "setup" if CHECKS[corner] == "max" else "hold"
+        pins = ", ".join(f"{clock} {count} ({macro} on macros)" for clock, (count, macro)
+                         in figure["capture_pins"].items() if clock != "none")
+        reached = ", ".join(f"{clock} {count}" for clock, count in figure["reached"].items())
+        print(f"{corner} {check}: capture pins {pins}; endpoints reached from each clock's registers {reached}")
+        for clock in CLOCKS:
+            count, slack, start, end = figure["timed"][(clock, clock)]
+            if count:
+                print(f"{corner} {check} within {clock}: {count} endpoints, worst {slack:.1f} ps from "
+                      f"{instance(start)} to {instance(end)}")
+
     faults = []
     for corner, figure in figures.items():
         check = "setup" if CHECKS[corner] == "max" else "hold"
+        if args.routed and (figure["clocks"] != "propagated" or not figure["parasitics"].startswith("extracted")):
+            faults.append(f"{corner}: not the routed timing: clocks {figure['clocks']}, parasitics {figure['parasitics']}")
         for launch, clocks, count, example in figure["untimed"]:
             faults.append(f"{corner} {check}: {count} endpoints reached from {launch} registers are not timed from it "
                           f"(capture clock {clocks}), such as {example}")
 
     commands = figures["SS"]["sdc"]
-    clocked = clocked_ports(commands)
-    for command in commands:
-        kind = command.split()[0]
-        clocks = {name for query, names in OBJECT.findall(command) if query == "get_clocks" for name in names.split()}
-        if kind == "set_clock_groups" and clocks & set(CLOCKS):
-            faults.append(f"a clock group separates the functional clocks: {command}")
-        elif kind == "set_disable_timing":
-            faults.append(f"a disabled arc can cut paths among the clocks: {command}")
-        elif kind in ("set_false_path", "set_max_delay", "set_min_delay") and not outside_clocks(command, clocked):
-            what = "false path" if kind == "set_false_path" else "delay bound"
-            faults.append(f"a {what} can cut or override paths among the clocks: {command}")
+    faults += constraint_faults(commands)
 
     multicycles = [command for command in commands if command.startswith("set_multicycle_path")]
     reasons = multicycle_reasons(args.sdc)
@@ -186,7 +251,8 @@ def main():
         print(f"FAIL: {fault}")
     if faults:
         return 1
-    print("PASS: every path among the three clocks is timed, and no exception cuts one")
+    print("PASS: every path among the three clocks is timed in functional mode with 5% OCV, and no exception "
+          "cuts one")
     return 0
 
 

@@ -54,18 +54,19 @@ def prepare_netlist(source, target):
     return target
 
 
-def write_file_list(sources, directory):
+def write_file_list(sources, directory, include_dirs=()):
     path = pathlib.Path(directory) / "files.f"
-    lines = [str(pathlib.Path(source).resolve()) for source in sources]
+    lines = [f"+incdir+{pathlib.Path(folder).resolve()}" for folder in include_dirs]
+    lines += [str(pathlib.Path(source).resolve()) for source in sources]
     lines += [str(model) for model in MACRO_MODELS]
     lines += [f"-v {model}" for model in cell_models()]
     path.write_text("\n".join(lines) + "\n")
     return path
 
 
-def simulator(command):
+def simulator(command, variable="NETLIST_SIM"):
     if not command:
-        raise CannotRun("no simulator command: give --simulator or set NETLIST_SIM (tools/tools.mk)")
+        raise CannotRun(f"no simulator command: give it as an option or set {variable} (tools/tools.mk)")
     words = shlex.split(command)
     if shutil.which(words[0]) is None:
         raise CannotRun(f"{words[0]} is not on PATH")

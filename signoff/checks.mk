@@ -38,7 +38,7 @@ check-clock-tree:
 # CROSSINGS
 # The table for the documents lands in $(CHECKS_DIR)/crossings/crossings.rst.
 check-crossings:
-	$(call checked,$(PYTHON) scripts/crossing_report.py --def $(FINAL_DEF) $(PARASITICS) \
+	$(call checked,$(PYTHON) scripts/crossing_report.py --routed --def $(FINAL_DEF) $(PARASITICS) \
 	    --build-dir $(CHECKS_DIR)/crossings --out $(CHECKS_DIR)/crossings/crossings.rst,crossings)
 
 # SLVT SHARE AND UTILIZATION
@@ -52,9 +52,12 @@ check-slvt-utilization:
 	cat $(CHECKS_DIR)/cell_mix.rpt $(CHECKS_DIR)/utilization.rpt; exit $$status
 
 # NETLIST SIMULATIONS
+# The alignment check runs the netlist at zero delay and once more with the layout's delays
+# at SS, with the simulator commands that the tool settings export (NETLIST_SIM and
+# NETLIST_TIMED_SIM).
 check-alignment:
-	$(call checked,$(PYTHON) scripts/check_alignment.py --netlist $(FINAL_NETLIST) \
-	    --build-dir $(CHECKS_DIR)/alignment,alignment)
+	$(call checked,$(PYTHON) scripts/check_alignment.py --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) \
+	    $(PARASITICS) --build-dir $(CHECKS_DIR)/alignment,alignment)
 
 check-scan-shift:
 	$(call checked,$(PYTHON) scripts/check_scan_shift.py --netlist $(FINAL_NETLIST) \

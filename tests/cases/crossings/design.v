@@ -1,7 +1,8 @@
-module erx (clk, scan_clk, scan_mode, rst_n, data_in, data_out);
+module erx (clk, scan_clk, scan_mode, scan_en, rst_n, data_in, data_out);
   input clk;
   input scan_clk;
   input scan_mode;
+  input scan_en;
   input rst_n;
   input data_in;
   output data_out;

@@ -9,6 +9,11 @@ set_clock_uncertainty -hold 10 [get_clocks {clk clk_div2 clk_div4}]
 
 # MODE
 set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
 
 # PORTS
 set_input_delay -clock clk 100 [get_ports data_in]
