@@ -9,9 +9,9 @@ check goes whole to the eager ring of its receive context, where software
 handles it. The adapter has two instances, one per port.
 
 The block is one flat level, ``erx``, in ASAP7 at 1.0 GHz, with 16 macros.
-The plan estimated about 48,000 cells, and the RTL synthesizes to about
-61,000 (see Size). Ports, formats, reason codes and registers are given in the
-interface specification and are not repeated here.
+The RTL synthesizes to 60,663 cells, which is the planned size (see Size).
+Ports, formats, reason codes and registers are given in the interface
+specification and are not repeated here.
 
 Function
 --------
@@ -125,26 +125,172 @@ width, pipeline stage or rate depends on it.
 Size
 ----
 
-We set ``NUM_CONTEXTS`` to 8 because it is the accepted value nearest the
-plan's estimate of 48,000 cells. Synthesis at SS of the same RTL gives the
-following counts.
+The planned size is the measured one, 60,663 standard cells and 16 macros at
+``NUM_CONTEXTS`` = 8 in the synthesis of run 4. This is 26% over the plan's
+estimate of about 48,000 cells, and the 10,057.7 um2 of cell area is 47% over
+the estimated 6,830 um2. The design was neither padded nor cut to meet the
+estimate. We set ``NUM_CONTEXTS`` to 8 because it is the accepted value
+nearest that estimate.
+
+The sign-off limits lock 96,000 cells. This figure is a ceiling and not a
+plan. It was set at twice the estimate, because synthesis settings alone move
+the count by half, and the size check allows 1.5 times it (144,000
+synthesized cells). The block stands at 63% of the locked figure.
+
+The table gives the count by unit from the synthesized netlist of run 4
+(``scripts/cells_by_unit.py``). Registers, macros and clock gates keep their
+hierarchical names in the netlist, so their counts are exact. The logic
+between them is flat, and the script gives each logic cell the unit of the
+registers or macros that it feeds, so the split of logic cells is an
+estimate. A group's own row holds its registers and the glue between its
+units. The plan gave no estimate by unit, only the totals above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - Cell area (um2)
+     - Macros
+   * - ``erx_link_rx``
+     - 334
+     - 275
+     - 85.8
+     -
+   * - ``erx_header_parser``
+     - 1,880
+     - 186
+     - 291.3
+     -
+   * - ``erx_flow_checker``
+     - 1,686
+     - 405
+     - 237.2
+     - 2
+   * - ``erx_token_lookup``
+     - 2,643
+     - 648
+     - 390.7
+     - 8
+   * - ``erx_steer``
+     - 5,682
+     - 2,271
+     - 934.2
+     -
+   * - ``erx_receive``, own
+     - 277
+     - 91
+     - 41.6
+     -
+   * - Receive group
+     - 12,502
+     - 3,876
+     - 1,980.8
+     - 10
+   * - ``erx_payload_aligner``
+     - 2,720
+     - 577
+     - 404.2
+     -
+   * - ``erx_open_lines``
+     - 7,088
+     - 3,020
+     - 1,312.1
+     -
+   * - ``erx_host_gearbox``
+     - 15,737
+     - 6,247
+     - 2,910.7
+     - 2
+   * - ``erx_eager_diverter``
+     - 13,024
+     - 3,833
+     - 2,049.1
+     - 2
+   * - ``erx_host_port``
+     - 2,415
+     - 649
+     - 362.7
+     -
+   * - ``erx_place``, own
+     - 1,420
+     - 134
+     - 206.9
+     -
+   * - Placement group
+     - 42,404
+     - 14,460
+     - 7,245.7
+     - 4
+   * - ``erx_command_port``
+     - 693
+     - 200
+     - 98.8
+     -
+   * - ``erx_event_queue``
+     - 790
+     - 155
+     - 101.9
+     - 2
+   * - ``erx_axil_slave``
+     - 372
+     - 106
+     - 50.7
+     -
+   * - ``erx_registers``
+     - 3,853
+     - 918
+     - 571.5
+     -
+   * - Command and event group
+     - 5,708
+     - 1,379
+     - 822.9
+     - 2
+   * - ``erx_clock_reset``
+     - 49
+     - 19
+     - 8.3
+     -
+   * - Total
+     - 60,663
+     - 19,734
+     - 10,057.7
+     - 16
+
+With no estimate by unit the excess cannot be split exactly, but it lies
+mostly in the placement group, which holds 70% of the cells and 14,460 of the
+19,734 registers. Most of these registers are tables with one entry per line
+or packet, held in flip-flops. The gearbox keeps the host address and byte
+range of each of the 64 staging lines (4,480 registers), the open-line table
+keeps five 512-bit lines (2,560), and the eager diverter keeps 64 packet
+records of slot, context, reason and count (2,112). In the receive group the
+largest part is the steer unit's five-stage delay line of 256-bit flits.
+Registers take 57% of the cell area, so the area ran further over the
+estimate than the count did.
+
+The count grows with ``NUM_CONTEXTS`` through the ring registers in
+``erx_registers`` and the ring state in the eager diverter. The counts at 16
+and 20 come from the same synthesis script and settings as run 4, which gave
+run 4's netlist again at 8, and were not laid out.
 
 .. list-table::
    :header-rows: 1
 
    * - ``NUM_CONTEXTS``
      - Cells
-   * - 8
-     - 60,801
+     - Registers
+   * - 8 (run 4)
+     - 60,663
+     - 19,734
    * - 16
-     - 65,760
+     - 65,929
+     - 20,510
    * - 20
-     - 67,014
+     - 67,858
+     - 20,898
 
-The design is therefore about 27% over the plan's estimate, and well inside
-the locked limit of 96,000 planned cells. Most of the excess is in the
-placement group, which alone has about 44,000 cells and 14,500 registers
-(staging metadata, open lines, eager packet records and the write queues).
 The first synthesis of the whole block, with 16 contexts and an earlier RTL,
 gave 60,797 cells, and the floorplan figures below come from it.
 
@@ -643,9 +789,9 @@ page may still be pending. With ``hw_ready`` low the fence waits, and
 A header with a bad CRC has no field trusted. Its CRC result must reach its
 own check, and both the load of the update register and the bypass are
 enabled by it, so the header changes no flow state and no later packet sees
-an update from it. The packet is then discarded whole. The RTL does not yet
-meet this rule after a two-cycle slot wait, where the check takes the CRC
-result of the next header (design review, U5).
+an update from it. The packet is then discarded whole. This also holds after a
+two-cycle slot wait, where each check takes the CRC result delayed by its own
+header's wait (design review, U5).
 
 Register accesses cross from clk_div2 as a level request held in clk_div2
 registers. The core decodes the address in its first cycle and makes the
@@ -861,6 +1007,19 @@ The groups around them are arranged by the data flow.
   AXI4-Lite pins are east of it, routed over the token row on M5 to M7, and
   the register logic sits below the row.
 
+.. figure:: images/erx_floorplan.png
+   :width: 100%
+   :alt: Routed block of run 4 with macros and standard cells by group
+
+   The routed block of run 4 (``make plan-picture``). Link flits enter at the
+   middle of the south edge into the receive group (blue). The placement group
+   (orange) fills the west half around the staging macros, and host writes
+   leave at the west part of the south edge. The orange block at the east edge
+   is mostly the eager diverter's packet records, placed beside the event
+   logic rather than the eager macros. Each square of 1.08 um takes the
+   colour of the group with most cell area in it. The bars outside the die
+   mark the pin groups.
+
 The sizes fit with room to spare.
 
 - Along the north edge the eager column (43.44 um), its 10 um channel, four
@@ -948,13 +1107,73 @@ clock and at each crossing pair, at SS and at FF.
 All paths among clk, clk_div2 and clk_div4 are timed. No path is cut and no
 multicycle path is planned.
 
+Our crossing report checks this on the routed layout in functional mode, with
+the sign-off extraction and 5% OCV. It counts the register and macro inputs
+that registers of one clock reach in another, and it fails on any of them that
+the timer does not time from the launch clock. Paths from and to ports belong
+to the port budgets and are not counted. Run 4 gave the following, setup at
+SS and hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Launch
+     - Capture
+     - Endpoints
+     - Worst setup slack (ps)
+     - Worst hold slack (ps)
+   * - clk
+     - clk_div2
+     - 683
+     - +311.8
+     - +17.2
+   * - clk
+     - clk_div4
+     - 13
+     - +219.4
+     - +21.8
+   * - clk_div2
+     - clk
+     - 3,003
+     - +145.0
+     - +42.1
+   * - clk_div2
+     - clk_div4
+     - 0
+     -
+     -
+   * - clk_div4
+     - clk
+     - 206
+     - +126.7
+     - +20.0
+   * - clk_div4
+     - clk_div2
+     - 0
+     -
+     -
+
+clk_div2 and clk_div4 have no paths between them. The worst path of each pair
+is named in the run record "Run 4: crossing report and divided-clock
+alignment".
+
 Power grid
 ----------
 
 Signals route on M1 to M7, and M8 and M9 carry only power. The grid runs from
-the M1 rails through M5 and M6 straps to an M8 and M9 mesh, with the supply
-pins of the block on M9. The M4 supply stripes of the macros join the M5
-straps. Static IR drop must stay within 2% of the supply on each rail.
+the M1 and M2 rails through M5 and M6 straps at a 5.4 um pitch and M7 straps at
+10.8 um to an M8 and M9 mesh at 10.8 um, with the supply pins of the block on
+M9. The M4 supply stripes of the macros join the M5 straps. Static IR drop must
+stay within 2% of the supply on each rail, and we aim at 1.8% so that an ECO
+does not reopen it.
+
+The two event queue regfiles draw about 5.5 mW each in the workload on a
+width of only 8.36 um, so the core pitch left one M5 strap of each supply over
+the one at the east edge. They have a grid of their own, with M5 and M6 straps
+at a 2.7 um pitch that reach M7 inside the macro's halo, where the core M5 and
+M6 straps stop. With it the worst drop fell from 3.30% to 1.34% on VDD and
+from 1.75% to 0.78% on VSS (runs 4 and 5). The record of run 5 gives the drop
+by layer along the path to the worst node.
 
 .. list-table::
    :header-rows: 1
@@ -1048,8 +1267,9 @@ count from ``CONTEXTS``, so it runs at any count from 8 to 20.
    * - ``straddle``
      - 64- and 96-byte packets of two flows alternating at offset 48, two
        interleaved contiguous flows from offsets 48 and 16, random offsets
-       with ``hw_ready`` at 60%, and open-line flushes at ``flush_cycles``
-       300 and 0
+       with ``hw_ready`` at 60%, open-line flushes at ``flush_cycles``
+       300 and 0, and an out-of-sequence packet behind an open line at
+       ``flush_cycles`` 300
    * - ``ring_full``
      - direct traffic beside a full ring, eager traffic of another context,
        contexts without ring registers, three headers in consecutive cycles,
@@ -1083,13 +1303,14 @@ The bench prints four figures. The sign-off limits hold the first three.
 
 The measured values come from ``make test`` on the current RTL, where all
 eleven runs pass. On the same bench, RTL coverage is 98.8% of lines and
-97.1% of branches. The mutant run of the first whole sign-off run killed 29
-of 30 mutants (96.7%) and 18 of 20 control mutants (90%).
+97.1% of branches. The mutants check, run on its own on the current bench
+(``signoff run --only mutants``), killed 29 of 30 mutants (96.7%) and 19 of
+20 control mutants (95%).
 
 The clock-select mutant that survived an earlier draw (the divide-by-4 mux
 never selecting ``scan_clk``) is now caught by the ``core_reset`` run, which
 stops ``clk`` and shows through the ports that every clock net carries
-``scan_clk`` in shift mode. Three survivors remain:
+``scan_clk`` in shift mode. Two survivors remain:
 
 - The event queue's read enable stuck at 1. No port can see it. The low
   macro's read data is loaded into the event register only when the load
@@ -1097,13 +1318,23 @@ stops ``clk`` and shows through the ports that every clock net carries
   ``clk_div4`` edge, when the unchanged design reads the same address too.
   Data read only by the mutant meets no load and is overwritten at the next
   edge. Read addresses and pointers never depend on read data.
-- The register unit's write-error condition inverted. It looks equivalent,
-  because the AXI4-Lite slave samples the error only once the write is done,
-  when the mutant has reloaded it from the same held address, but this is not
-  proved and there is no test.
-- The open-line table's direct-header flag stuck at 1. It changes only how
-  an eager packet between contiguous direct packets of one flow splits the
-  beats, which the interface specification leaves free. There is no test.
+- The register unit's write-error condition inverted. The mutant reloads the
+  error flag in every cycle but the decode cycle, and the slave samples it
+  only once the write is done, from the same held address. It is proved
+  equivalent by ``make mutant-proof``. The planted mutant and the frozen
+  register unit, each behind its own AXI4-Lite slave and fed by the block's
+  clock divider and reset synchronizers, give equal values on every slave
+  output and every register unit output in every step, from a start of
+  zeros, under any AXI4-Lite traffic, resets, scan enable and alignment
+  pulses in functional mode (87 s). The mutants check cannot decide it on the
+  whole block within its time, so it stays a survivor there.
+
+The open-line table's direct-header flag stuck at 1, a survivor of the first
+run, is caught by the ``straddle`` run. With it, the header of an eager packet
+opens a packet in the table. An out-of-sequence packet whose offset continues
+its flow's open line then holds that line past ``CONTROL.flush_cycles`` until
+the next direct packet ends. The run sends such a packet with no direct
+traffic behind it and checks that the line is written on its timer.
 
 A four-state reset check (``make xcheck``) simulates the block from unknown
 state through each reset and fails if a control output is unknown
