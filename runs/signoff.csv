@@ -3,16 +3,16 @@ erx,bench_direct_rate_pct,100
 erx,bench_eager_rate_pct,50
 erx,bench_first_write_cycles,13
 erx,bench_interleaved_rate_pct,100
-erx,cell_area_um2,12498.4
+erx,cell_area_um2,12796.4
 erx,core_area_um2,43259.4
 erx,die_area_um2,45125.7
 erx,excepted_endpoints,24
 erx,exceptions,8
-erx,hold_slack_ns,0.00498
+erx,hold_slack_ns,0.014264
 erx,max_delays_ns,1
 erx,period_ns,1
-erx,power_mw,111.162
-erx,setup_slack_ns,0.047925
+erx,power_mw,111.14
+erx,setup_slack_ns,0.056169
 erx,synth_cells,60663
 erx,timed_endpoints,84116
-erx,wire_length_um,762436
+erx,wire_length_um,746172
