@@ -77,3 +77,13 @@ from = ["cmd_rst_n"]
 to = ["u_clock_reset.u_cmd_reset_sync.first_stage", "u_clock_reset.u_cmd_reset_sync.rst_n_sync"]
 modes = ["func"]
 reason = "an asynchronous reset port; it reaches only its domain's two-stage synchronizer, which releases it on that domain's clock"
+
+# HAND-OFF VIEWS
+# The committed abstract and timing models of the release equal the ones make handoff builds.
+[[rebuilt]]
+committed = "views/erx.lef"
+built = "build/handoff/erx.lef"
+
+[[rebuilt]]
+committed = "views/erx_*.lib"
+built = "build/handoff/erx_*.lib"
