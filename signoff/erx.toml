@@ -85,5 +85,13 @@ committed = "views/erx.lef"
 built = "build/handoff/erx.lef"
 
 [[rebuilt]]
-committed = "views/erx_*.lib"
-built = "build/handoff/erx_*.lib"
+committed = "views/erx_SS.lib"
+built = "build/handoff/erx_SS.lib"
+
+[[rebuilt]]
+committed = "views/erx_TT.lib"
+built = "build/handoff/erx_TT.lib"
+
+[[rebuilt]]
+committed = "views/erx_FF.lib"
+built = "build/handoff/erx_FF.lib"
