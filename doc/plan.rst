@@ -1009,9 +1009,9 @@ The groups around them are arranged by the data flow.
 
 .. figure:: images/erx_floorplan.png
    :width: 100%
-   :alt: Routed block of run 4 with macros and standard cells by group
+   :alt: Routed block of run 6 with macros and standard cells by group
 
-   The routed block of run 4 (``make plan-picture``). Link flits enter at the
+   The routed block of run 6 (``make plan-picture``). Link flits enter at the
    middle of the south edge into the receive group (blue). The placement group
    (orange) fills the west half around the staging macros, and host writes
    leave at the west part of the south edge. The orange block at the east edge
