@@ -19,7 +19,11 @@ middle, and the scan ports to the west. The pin file written by the flow is
 part of the hand-off and is the reference for the hub's own pin order.
 
 Signals use M1 to M7 inside the block. M8 and M9 carry the block's power mesh,
-and its supply pins are on M9. The chip joins them from its own M9 or above.
+and its supply pins are on M9, 1.6 um straps at a 10.8 um pitch for each rail.
+The abstract obstructs M1 to M7 over the whole die, so the chip routes nothing
+across the block below M8. The chip joins the supply pins from its own M9 or
+above and may lay its own M9 straps on them, but must not cut or narrow them.
+The block needs no keep-out outside its die.
 
 Clocks
 ------
@@ -31,6 +35,34 @@ pulse, so all three sides see one phase. After a pulse sampled at ``clk`` edge
 ``k``, both divided clocks rise at edge ``k + 8``. The chip must pulse
 ``clk_align`` at least once while the block is in reset, and may pulse it
 again at any time.
+
+The clock trees of run 6, from the ``clk`` port to the register clock pins
+with extracted parasitics and the late derate, and the mean arrival at the
+port registers that the port budgets count from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Insertion at SS, min to max (ps)
+     - Insertion at FF, min to max (ps)
+     - Mean at port registers, SS / TT / FF (ps)
+   * - ``clk``
+     - 260.0 to 303.5
+     - 158.8 to 193.9
+     - 251.0 / 191.5 / 159.6
+   * - ``clk_div2``
+     - 279.5 to 290.2
+     - 171.6 to 184.4
+     - 265.9 / 201.5 / 167.5
+   * - ``clk_div4``
+     - 263.1 to 286.5
+     - 161.2 to 180.8
+     - 254.6 / 192.9 / 160.3
+
+The divided trees include the divider register, which sits on a buffer of its
+own at the root, and the clock mux. The timing models carry these arrivals in
+their arcs, so the chip's tree can be balanced against them.
 
 Inside the block the divided-clock ports are timed against the block's own
 divided clocks, with the specification's port budgets counted from the mean
@@ -62,10 +94,18 @@ cycles before ``rx_link_up`` rises. The hub must clear its credit count while
 Power
 -----
 
-The static IR-drop limit of 2% per rail holds for the block alone, fed at its
-M9 pins. In the chip the drops of the chip grid and of the block add, so the
-chip's own share must leave the block's measured drop inside the chip's total
-budget.
+The block draws 111.1 mW on the sustained workload of the sign-off run (TT,
+run 6): 82.9 mW in the macros, 6.7 mW in the clock trees and 2.2 mW of
+leakage. The macros' share is what their views and the specification's
+per-access figures state, so it is an estimate.
+
+The static IR-drop limit of 2% per rail holds for the block alone, fed ideally
+at its M9 pins. Run 6 measured 1.34% (9.4 mV) on VDD and 0.78% (5.5 mV) on
+VSS, both at the event queue regfiles near the east edge. In the chip the drops
+of the chip grid and of the block add. Against a 2% budget for each rail at the
+block's cells, the chip's grid may therefore drop at most 0.66% (4.6 mV) on VDD
+and 1.22% (8.5 mV) on VSS up to the block's M9 pins, at the block's full
+workload current.
 
 Hand-off views
 --------------
