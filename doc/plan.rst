@@ -1111,7 +1111,7 @@ Our crossing report checks this on the routed layout in functional mode, with
 the sign-off extraction and 5% OCV. It counts the register and macro inputs
 that registers of one clock reach in another, and it fails on any of them that
 the timer does not time from the launch clock. Paths from and to ports belong
-to the port budgets and are not counted. Run 4 gave the following, setup at
+to the port budgets and are not counted. Run 6 gave the following, setup at
 SS and hold at FF.
 
 .. list-table::
@@ -1125,18 +1125,18 @@ SS and hold at FF.
    * - clk
      - clk_div2
      - 683
-     - +311.8
-     - +17.2
+     - +204.5
+     - +19.6
    * - clk
      - clk_div4
      - 13
-     - +219.4
-     - +21.8
+     - +291.5
+     - +19.0
    * - clk_div2
      - clk
      - 3,003
-     - +145.0
-     - +42.1
+     - +181.1
+     - +40.3
    * - clk_div2
      - clk_div4
      - 0
@@ -1145,8 +1145,8 @@ SS and hold at FF.
    * - clk_div4
      - clk
      - 206
-     - +126.7
-     - +20.0
+     - +135.0
+     - +35.4
    * - clk_div4
      - clk_div2
      - 0
@@ -1154,8 +1154,8 @@ SS and hold at FF.
      -
 
 clk_div2 and clk_div4 have no paths between them. The worst path of each pair
-is named in the run record "Run 4: crossing report and divided-clock
-alignment".
+is named in the record of run 6, and the record of run 4's crossing report
+describes what the report checks.
 
 Power grid
 ----------

@@ -5,7 +5,7 @@ Each run takes the placed block through clock trees, global and detailed routing
 the GDS (``make signoff`` runs the same stages from synthesis on). Timing figures are the
 flow's own after fill, on extracted parasitics: setup at SS in functional mode, and the worst
 hold of the FF scenes. Area is the standard cell and macro area. The core is 263.5 by 164.2 um
-in runs 3 and 4 and the macros take 13,412 um2 of it. Clock figures are in the run notes.
+in runs 3 to 6 and the macros take 13,412 um2 of it. Clock figures are in the run notes.
 
 .. list-table::
    :header-rows: 1
@@ -64,9 +64,20 @@ in runs 3 and 4 and the macros take 13,412 um2 of it. Clock figures are in the r
      - 0
      - 26,409
      - :doc:`run5-ir-hold`
+   * - 6
+     - GDS, whole sign-off, release
+     - +45.3 / +186.1 / +186.5
+     - 0
+     - +12.6 (+14.3 sign-off)
+     - 0
+     - 0
+     - 26,409
+     - :doc:`run6-release`
 
 Runs 1 and 2 used the netlist of the first placement (60,797 cells after synthesis). Runs 3
-and 4 were rebuilt from synthesis on the RTL with eight contexts (60,661 cells). Overflow is the
+to 6 were rebuilt from synthesis on the RTL with eight contexts (60,663 cells, with the two
+tie cells). Run 6 is run 5's flow, built from a clean checkout with ``build/`` empty, and gave
+the same layout. Overflow is the
 global router's, and DRC counts the router's own check after fill. The antenna check ran
 clean in every run.
 
