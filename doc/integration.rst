@@ -114,8 +114,8 @@ Hand-off views
 the last sign-off run judged. It reads the flow's DEF and GDS from
 ``build/flow`` and the sign-off extraction from ``build/signoff/erx``, and
 runs no layout stage. ``HANDOFF_FROM`` and ``HANDOFF_SIGNOFF`` point it at a
-saved copy instead. The whole target, the checks below included, took about a
-minute on run 4 with two jobs of four threads.
+saved copy instead. The whole target, the checks below included, took about two
+minutes on run 6 with four threads.
 
 .. list-table::
    :header-rows: 1
@@ -186,10 +186,10 @@ A host-write, AXI4-Lite, command or event port is therefore a ``clk`` arc in
 the model, although ``clk_div2`` or ``clk_div4`` launches or captures it
 inside. The hub makes its own divided clocks from the same ``clk`` and aligns
 them with the same ``clk_align`` pulse, so the block's and the hub's divided
-clocks rise on the same ``clk`` edges. The alignment simulation of run 4's
-routed netlist (``make check-alignment``, three seeds at zero delay) saw
-every divided rise at edge ``k + 8`` after a pulse sampled at edge ``k``, then
-every second or fourth edge.
+clocks rise on the same ``clk`` edges. The alignment simulation of run 6's
+routed netlist (``make check-alignment``, three seeds at zero delay and one
+with the routed SS delays and traffic) saw every divided rise at edge ``k + 8``
+after a pulse sampled at edge ``k``, then every second or fourth edge.
 
 The top defines the hub's divided clocks as generated clocks at its dividers
 and relates them to the model's ``clk`` arcs by multicycle paths. Without them
@@ -238,9 +238,10 @@ that separates the two runs, since both read the same extraction and the top
 nets have no parasitics. A model with one clock-to-output arc moved by 10 ps
 fails it.
 
-On the run 4 layout the model and flat slacks agreed within 1.6 ps for setup
-(worst at ``axil_rdata[0]``, 1,768.8 against 1,770.4 ps) and within 1.4 ps
-for hold (``axil_rdata[0]``, 29.2 against 27.8 ps, the model the more
-optimistic). The example's hub clock tree is a chain of buffers, so its slacks
-show the agreement and not a budget. Its hold slacks at ``evt_valid`` and
-``hw_be[63]`` are below zero by up to 10 ps for that reason.
+On the run 6 layout the model and flat slacks agreed within 1.83 ps for setup
+(worst at ``axil_rdata[0]``, 1,806.0 against 1,807.8 ps) and within 1.24 ps
+for hold (``axil_rdata[0]``, 17.1 against 15.9 ps, the model the more
+optimistic). On run 4 they agreed within 1.6 and 1.4 ps. The example's hub
+clock tree is a chain of buffers, so its slacks show the agreement and not a
+budget. Its hold slacks at ``evt_valid`` and ``hw_be[63]`` are below zero by
+up to 4 ps for that reason.
