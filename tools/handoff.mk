@@ -1,7 +1,8 @@
 # HAND-OFF VIEWS
-# Every view comes from the signed-off layout and its extraction; no layout stage runs again.
+# Every view comes from the routed layout and the hand-off extraction; no layout stage runs
+# again, and nothing is read from the sign-off run, which compares these views with the
+# committed ones.
 HANDOFF_FROM    ?= $(FLOW_DIR)
-HANDOFF_SIGNOFF ?= build/signoff/erx
 HANDOFF_DIR     ?= build/handoff
 HANDOFF_CORES   ?= 4
 HANDOFF_DEF     := $(HANDOFF_FROM)/final.def
@@ -20,27 +21,36 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/erx.gds $(HANDOFF_DIR)/erx.lef $(HANDOFF_DIR)/er
 .SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(HANDOFF_DIR)/arrivals_$(mode)_$(corner).tsv)) \
             $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/erx_$(corner).raw.lib)
 
-.PHONY: handoff handoff-inputs check-handoff-lef check-handoff-pins top-timing handoff-tests
+.PHONY: handoff handoff-views handoff-checks handoff-inputs check-handoff-lef check-handoff-pins top-timing \
+        handoff-tests
 
-handoff: $(HANDOFF_VIEWS) check-handoff-lef check-handoff-pins top-timing handoff-tests
+handoff: handoff-views
+	$(MAKE) --no-print-directory handoff-checks
+
+# Every view is made again from the layout as it stands.
+handoff-views:
+	rm -rf $(HANDOFF_DIR)
+	$(MAKE) --no-print-directory $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
+
+handoff-checks: check-handoff-lef check-handoff-pins top-timing handoff-tests
 
 # The inputs are read where they stand and never remade here, so that a layout stage cannot run.
 handoff-inputs:
-	@for file in $(HANDOFF_DEF) $(HANDOFF_FROM)/final.gds \
-	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/parasitics/$(corner).spef); do \
+	@for file in $(HANDOFF_DEF) $(HANDOFF_FROM)/final.gds $(HANDOFF_FROM)/rcx.spef; do \
 	    test -f $$file || { echo "missing hand-off input $$file"; exit 1; }; done
 	@mkdir -p $(HANDOFF_DIR)
 
 # GDS AND PARASITICS
-$(HANDOFF_DIR)/erx.gds: handoff-inputs
+# One set of extraction rules serves every corner.
+$(HANDOFF_DIR)/erx.gds: | handoff-inputs
 	cp $(HANDOFF_FROM)/final.gds $@
 
-$(HANDOFF_DIR)/erx_%.spef: handoff-inputs
-	cp $(HANDOFF_SIGNOFF)/parasitics/$*.spef $@
+$(HANDOFF_DIR)/erx_%.spef: | handoff-inputs
+	cp $(HANDOFF_FROM)/rcx.spef $@
 
 # NETLIST AND ABSTRACT
-$(HANDOFF_DIR)/erx.v $(HANDOFF_DIR)/erx.raw.lef &: handoff-inputs flow/handoff_views.tcl
+$(HANDOFF_DIR)/erx.v $(HANDOFF_DIR)/erx.raw.lef &: flow/handoff_views.tcl | handoff-inputs
 	$(call logged,NUM_CORES=$(HANDOFF_CORES) HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_DIR=$(HANDOFF_DIR) \
 	    laypnr -exit flow/handoff_views.tcl,$(HANDOFF_DIR)/views.log)
 
@@ -83,7 +93,7 @@ $(HANDOFF_DIR)/erx_%.lib: $(HANDOFF_DIR)/erx_%.raw.lib scripts/handoff_view.py
 	python3 scripts/handoff_view.py lib $< $@
 
 # PIN FILE
-$(HANDOFF_DIR)/erx_pins.csv: handoff-inputs scripts/pin_file.py scripts/def_pins.py
+$(HANDOFF_DIR)/erx_pins.csv: scripts/pin_file.py scripts/def_pins.py | handoff-inputs
 	python3 scripts/pin_file.py --def $(HANDOFF_DEF) -o $@
 
 check-handoff-pins: $(HANDOFF_DIR)/erx_pins.csv

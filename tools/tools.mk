@@ -38,7 +38,7 @@ define logged
 	$(1) > $(2) 2>&1 || { tail -n 40 $(2); echo "failed: see $(2)"; exit 1; }
 endef
 
-.PHONY: synth floorplan place place-picture check-floorplan eqcheck ci-flow early
+.PHONY: synth floorplan place place-picture check-floorplan eqcheck ci-flow early extract
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/erx.v
@@ -171,15 +171,25 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
 	    -rd allow_empty='$(GDS_ALLOW_EMPTY)',$(FLOW_DIR)/gds.log)
 	tail -n 1 $(FLOW_DIR)/gds.log
 
+# EXTRACTION FOR THE HAND-OFF
+# The router's own extraction (final.spef) takes no via resistance and guesses the wires'
+# resistance, and its capacitance was 8% above that of the platform's rules; the hand-off
+# views take the open extractor's, which uses the platform's rules.
+extract: $(FLOW_DIR)/rcx.spef
+
+$(FLOW_DIR)/rcx.spef: $(FLOW_DIR)/final.def flow/extract.tcl flow/read.tcl
+	$(call logged,NUM_CORES=$(LAYOUT_CORES) EXTRACT_DEF=$< EXTRACT_SPEF=$@ openroad -exit flow/extract.tcl,$(FLOW_DIR)/extract.log)
+
 # SIGN-OFF
-# The whole sign-off run on the current layout, then the project's own scripts; both run
-# even if the first fails. The own scripts are called as plain make, so that make -n shows
-# this recipe without starting the sign-off command.
-signoff-run: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/erx $(SIGNOFF_ARGS); \
-	    echo $$? > $(FLOW_DIR)/signoff.status
-	status=$$(cat $(FLOW_DIR)/signoff.status); \
-	for check in $(OWN_CHECKS); do make --no-print-directory $$check || status=1; done; \
+# The layout to GDS and its hand-off views, then the whole sign-off run, which compares those
+# views with the committed ones, then the project's own scripts and the hand-off checks. All
+# run even if one fails. The later steps are called as plain make, so that make -n shows
+# this recipe without starting them.
+signoff-run: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png $(FLOW_DIR)/rcx.spef
+	status=0; \
+	make --no-print-directory handoff-views || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/erx $(SIGNOFF_ARGS) || status=1; \
+	for check in $(OWN_CHECKS) handoff-checks; do make --no-print-directory $$check || status=1; done; \
 	exit $$status
 
 signoff: signoff-run
