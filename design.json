@@ -82,7 +82,8 @@
       "+test=cmd_reset",
       "+test=align",
       "+test=straddle",
-      "+test=ring_full"
+      "+test=ring_full",
+      "+test=restart,command_stream,burst_no_eop,axil_reset,straddle_rate"
     ]
   },
   "spec": "doc/plan.rst",

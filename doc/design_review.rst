@@ -99,9 +99,11 @@ First review
        for straddling payloads with no contiguous successor.
      - ``workload`` (``direct_rate_pct`` 100 on one flow at offset 48),
        ``straddle`` (``interleaved_rate_pct`` 100 on two contiguous flows
-       from offsets 48 and 16). The straddling patterns without a successor
-       are checked byte by byte, but their rate is not reported against the
-       bound.
+       from offsets 48 and 16), ``straddle_rate`` (the straddling patterns
+       without a successor, one beat per line touched, with
+       ``straddle_rate_pct`` 50 against the bound of 50 when all payloads
+       straddle and ``straddle_mixed_rate_pct`` 67 against 66 at offsets 48
+       and 16)
    * - R8
      - Merging the first line of a packet with the next packet delayed the
        first ``hw_valid`` by two cycles, and the flow slot wait was not
@@ -231,18 +233,22 @@ models confirm the fixes of C1, R1 and R5.
      - The specification, Setup, restart and teardown. The token is written
        first, then the flow at ``g - 1`` and diverting, the first packet is a
        rollover, and software restarts on reasons 1, 2 and 11.
-     - ``protocol`` and ``protocol_restarts`` model runs. ``random``
-       restarts flows by flow write but not in this order, and no run
-       restarts on reason 11.
+     - ``protocol`` and ``protocol_restarts`` model runs, ``restart``
+       (restarts on reason 11 with the ring full and with it disabled, in
+       this order, a stale packet of the old generation just ahead of the
+       rollover, each first packet placed with no event, and the generation
+       wrapping to 0)
    * - M2
      - Under continuous minimum-size packets every read slot holds a header,
        and a flow command waits for ever.
      - medium
      - Credits are held from the cycle after a command first loses a read
        slot. The longest wait in the model was 7 cycles at 4 credits.
-     - ``pipeline`` model run. ``commands`` sends a flow write among
-       back-to-back packets, but also passes when it completes after the
-       stream.
+     - ``pipeline`` model run, ``command_stream`` (flow writes and reads
+       among back-to-back two-flit packets of their flow, each complete
+       while the stream runs and within its idle latency plus 19 cycles of
+       wait and 3 for the clk_div4 edge). The longest took 36 cycles against
+       a bound of 42.
    * - U1
      - Three headers that need a flow check in consecutive cycles, possible
        only with one-flit packets, need more read slots than a header can
@@ -262,7 +268,12 @@ models confirm the fixes of C1, R1 and R5.
        its event outstanding, until the link sends again (interface
        specification, Direct placement).
      - ``random`` (missing, early and surplus ``rx_eop`` with idle link
-       cycles). No run ends a burst on such a packet.
+       cycles), ``burst_no_eop`` (bursts that end on a missing ``rx_eop``, a
+       cut payload or an early ``rx_eop``, direct and eager, then an idle
+       link longer than ``flush_cycles`` and the next packet). The open line
+       of the packet ahead of a held packet waits past ``flush_cycles`` when
+       the held packet's first line needs the held flit. ``burst_open_line``
+       fails on it, and the miss is listed for sign-off.
    * - U3
      - The specification did not say what a core reset alone does to an
        AXI4-Lite access, whose slave runs on clk_div2 while the registers
@@ -271,9 +282,13 @@ models confirm the fixes of C1, R1 and R5.
      - Readies are low while the core is in reset, an access taken before
        the reset completes after it, and a response already presented stays
        until it is taken (interface specification, Resets).
-     - Every run fails on a transfer taken while the core is in reset, and
-       ``core_reset`` reads ``STATUS`` during the clear. No run holds an
-       access across a core reset.
+     - Every run fails on a transfer taken or an AXI4-Lite ready high while
+       the core is in reset, and on a response that changes before it is
+       taken. ``core_reset`` reads ``STATUS`` during the clear.
+       ``axil_reset`` holds write and read responses, a write whose data
+       comes after the reset, accesses taken just before it and accesses
+       presented during it across core resets asserted in both clk_div2
+       phases.
    * - U4
      - With credits held below 16 free event entries, bursts of 16 headers
        with ``evt_ready`` low needed 65 entries of 64, because a reservation

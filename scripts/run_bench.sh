@@ -2,23 +2,29 @@
 set -u
 cd "$(dirname "$0")/.."
 
-RUNS=(workload model random commands events_full core_reset host_reset cmd_reset align straddle ring_full)
+RUNS=(workload model random commands events_full core_reset host_reset cmd_reset align straddle ring_full restart command_stream burst_no_eop burst_open_line axil_reset straddle_rate)
 if [ $# -gt 0 ]; then
   RUNS=("$@")
 fi
 
 BUILD=${BENCH_BUILD:-build/bench/verilator}
 RTL=${BENCH_RTL:-rtl}
+TB=${BENCH_TB:-tb}
+CASES=${BENCH_CASES:-tests/cases}
 CELLS=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 mkdir -p "$BUILD"
 
 # BUILD
-# The file list names rtl/, so another RTL folder gets a copy of the list.
+# The file list names rtl/ and tb/, so other folders get a copy of the list.
 if [ ! -f "$RTL/erx.sv" ]; then
   echo "run_bench: no erx.sv in $RTL" >&2
   exit 2
 fi
-sed -e "s#^rtl/#$RTL/#" -e "s#^-y rtl\$#-y $RTL#" tb/files.f > "$BUILD/files.f"
+if [ ! -f "$TB/erx_tb.sv" ] || [ ! -f "$TB/files.f" ]; then
+  echo "run_bench: no erx_tb.sv or files.f in $TB" >&2
+  exit 2
+fi
+sed -e "s#^rtl/#$RTL/#" -e "s#^-y rtl\$#-y $RTL#" -e "s#^tb/#$TB/#" -e "s#^-y tb/#-y $TB/#" "$TB/files.f" > "$BUILD/files.f"
 
 CELL_FILES=()
 for cell in AO INVBUF SEQ; do
@@ -44,12 +50,12 @@ fi
 # RUNS
 failed=0
 total=0
-printf '%-14s %-6s %8s  %s\n' run result seconds "last line"
+printf '%-16s %-6s %8s  %s\n' run result seconds "last line"
 for run in "${RUNS[@]}"; do
   log="$BUILD/$run.log"
   rm -f "$log"
   start=$(date +%s.%N)
-  timeout 120 "$BUILD/obj/Verx_tb" "+test=$run" +period_ns=1 > "$log" 2>&1
+  timeout 120 "$BUILD/obj/Verx_tb" "+test=$run" "+cases=$CASES" +period_ns=1 > "$log" 2>&1
   status=$?
   seconds=$(awk -v start="$start" -v end="$(date +%s.%N)" 'BEGIN { printf "%.2f", end - start }')
   total=$(awk -v total="$total" -v seconds="$seconds" 'BEGIN { printf "%.2f", total + seconds }')
@@ -60,7 +66,7 @@ for run in "${RUNS[@]}"; do
     failed=$((failed + 1))
     last=$(grep -m1 'BENCH FAIL' "$log" || echo "$last")
   fi
-  printf '%-14s %-6s %8.2f  %s\n' "$run" "$result" "$seconds" "${last:0:150}"
+  printf '%-16s %-6s %8.2f  %s\n' "$run" "$result" "$seconds" "${last:0:150}"
 done
 for run in "${RUNS[@]}"; do
   grep -h '^FIGURE' "$BUILD/$run.log"

@@ -9,6 +9,7 @@ module erx_tb;
   localparam int CREDITS         = 16;
   localparam int EVENT_SLOTS     = 64;
   localparam int SETTLE          = 16;  // cycles for a register write or a packet to reach the core
+  localparam logic [31:0] BLOCK_ID = 32'h4552_5801;
 
   // Resets act synchronously, so a divided-clock output may stay high until the
   // second edge of its clock after the reset is asserted.
@@ -110,11 +111,18 @@ module erx_tb;
 
   // RUN SETTINGS
   string  test_name = "workload";
+  string  cases = "tests/cases";  // folder of the reference model's scenario
   int     seed = 1;
   real    period_ns = 1.0;
   real    drive_ns = 0.1;
   longint cycle = 0;            // bench clock rising edges since time zero
   longint watchdog_cycles = 40000;
+  longint section_start = 0;    // first edge of the current run when one simulation runs several
+  int     section_packets = 0;
+  int     section_beats = 0;
+  longint section_events = 0;
+  int     section_commands = 0;
+  string  sections [$];         // runs still to come in this simulation
   bit     checks_on = 1'b0;
   bit     trace = 1'b0;
   event   tick;
@@ -232,8 +240,8 @@ module erx_tb;
   logic [15:0] last_slot [ALL_CONTEXTS];
   bit          last_slot_valid [ALL_CONTEXTS];
   int          eager_order [ALL_CONTEXTS][$];
-  int          count_low [6];
-  int          count_high [6];
+  int          count_low [COUNTERS];
+  int          count_high [COUNTERS];
   int          context_count;           // CONTEXTS register, read after reset
 
   // EXPECTATIONS
@@ -341,6 +349,13 @@ module erx_tb;
   logic [31:0]  read_value = '0;
   logic [1:0]   read_response = '0;
   bit           read_hold_ready = 1'b0;
+  bit           write_data_hold = 1'b0;    // W withheld after AW
+  bit           write_hold_ready = 1'b0;   // bready withheld
+  bit           axil_reset_seen = 1'b0;
+  bit           b_pending = 1'b0;          // response presented at the last clk_div2 edge and not taken
+  bit           r_pending = 1'b0;
+  logic [1:0]   b_last;
+  logic [33:0]  r_last;
   bit           axil_aborted = 1'b0;
   logic         next_awvalid = 1'b0;
   logic         next_wvalid = 1'b0;
@@ -366,6 +381,22 @@ module erx_tb;
   int           link_low_run = 0;
   longint       host_changes = 0;
   longint       command_changes = 0;
+
+  // REVIEW RUNS
+  Packet        stream_packets [$];
+  Packet        burst_packets [$];
+  Packet        burst_last;
+  int           burst_kind = 0;
+  longint       burst_sent_edge = 0;
+  int           stream_before = 0;
+  int           stream_after = 0;
+  int           stream_gaps = 0;
+  int           flush_setting = 64;
+  bit           held_write_done = 1'b0;
+  bit           held_read_done = 1'b0;
+  logic [1:0]   held_write_response;
+  logic [1:0]   held_read_response;
+  logic [31:0]  held_read_value;
 
   // LATENCY PROBE
   int     probe_packet = -1;
@@ -461,7 +492,7 @@ module erx_tb;
         ring_read_changing[context_id] = 1'b0;
         eager_order[context_id].delete();
       end
-      for (int index = 0; index < 6; index++) begin
+      for (int index = 0; index < COUNTERS; index++) begin
         count_low[index] = 0;
         count_high[index] = 0;
       end
@@ -1100,7 +1131,8 @@ module erx_tb;
       for (int index = 0; index < command_pending.size(); index++) begin
         command = command_pending[index];
         if (command.tag === value[23:16]) begin
-          if (!collect_events && (command.check_payload ? value !== command.expected : value[63:0] !== command.expected[63:0]))
+          if (!collect_events && !command.own_check &&
+              (command.check_payload ? value !== command.expected : value[63:0] !== command.expected[63:0]))
             fail($sformatf("command completion 0x%032h, expected 0x%032h", value, command.expected));
           if (command.data[3:0] == 4'd1) begin
             foreach (command.fence[fence_index]) begin
@@ -1159,6 +1191,20 @@ module erx_tb;
     endfunction
 
     static function void axil_edge();
+      // A presented response stays until it is taken, also through a core reset.
+      if (axil_reset_seen) begin
+        b_pending = 1'b0;
+        r_pending = 1'b0;
+        axil_reset_seen = 1'b0;
+      end
+      if (b_pending && (s_bvalid !== 1'b1 || s_bresp !== b_last))
+        fail("axil_bvalid fell or axil_bresp changed before the write response was taken");
+      if (r_pending && (s_rvalid !== 1'b1 || {s_rdata, s_rresp} !== r_last))
+        fail("axil_rvalid fell or axil_rdata changed before the read response was taken");
+      b_pending = s_bvalid === 1'b1 && !axil_bready;
+      r_pending = s_rvalid === 1'b1 && !axil_rready;
+      b_last = s_bresp;
+      r_last = {s_rdata, s_rresp};
       if (!host_rst_n) begin
         if (write_busy || read_busy)
           axil_aborted = 1'b1;
@@ -1213,8 +1259,8 @@ module erx_tb;
         read_address_done = 1'b0;
       end
       next_awvalid = write_busy && !write_address_done;
-      next_wvalid = write_busy && !write_data_done;
-      next_bready = write_busy && write_address_done && write_data_done;
+      next_wvalid = write_busy && !write_data_done && !write_data_hold;
+      next_bready = write_busy && write_address_done && write_data_done && !write_hold_ready;
       next_awaddr = write_address;
       next_wdata = write_value;
       next_wstrb = write_strobe;
@@ -1253,8 +1299,10 @@ module erx_tb;
       host_held = host_rst_n ? 0 : host_held + 1;
       cmd_held = cmd_rst_n ? 0 : cmd_held + 1;
       link_low_run = s_rx_link_up === 1'b1 ? 0 : link_low_run + 1;
-      if (!host_rst_n)
+      if (!host_rst_n) begin
         host_reset_seen = 1'b1;
+        axil_reset_seen = 1'b1;
+      end
       if (!cmd_rst_n || !core_rst_n)
         event_reset_seen = 1'b1;
       if (!checks_on)
@@ -1272,6 +1320,9 @@ module erx_tb;
         fail("rx_link_up still high three cycles after core_rst_n was asserted");
       if (host_held > DIV2_GRACE && {s_hw_valid, s_awready, s_wready, s_bvalid, s_arready, s_rvalid} != 6'd0)
         fail("hw_valid or an AXI4-Lite ready or valid output is high while host_rst_n is asserted");
+      if (core_held > DIV2_GRACE && {s_awready, s_wready, s_arready} != 3'd0)
+        fail($sformatf("AXI4-Lite ready high while core_rst_n is asserted: awready %b wready %b arready %b",
+                       s_awready, s_wready, s_arready));
       if (cmd_held > DIV4_GRACE && {s_cmd_ready, s_evt_valid} != 2'd0)
         fail("cmd_ready or evt_valid is high while cmd_rst_n is asserted");
       if (s_cmd_ready && (core_held > DIV4_GRACE || link_low_run > DIV4_GRACE))
@@ -1337,7 +1388,7 @@ module erx_tb;
       host_group_before = host_group;
       command_group_before = command_group;
       groups_valid = 1'b1;
-      if (cycle > watchdog_cycles)
+      if (cycle - section_start > watchdog_cycles)
         fail($sformatf("watchdog: the run did not finish in %0d cycles", watchdog_cycles));
     endfunction
 
@@ -1474,7 +1525,7 @@ module erx_tb;
     static task check_counters();
       logic [31:0] value;
       logic [1:0] response;
-      for (int index = 0; index < 6; index++) begin
+      for (int index = 0; index < COUNTERS; index++) begin
         axil_read(16'h0010 + 16'(4 * index), value, response);
         if (response !== 2'b00 || $isunknown(value) || int'(value) < count_low[index] || int'(value) > count_high[index])
           fail($sformatf("counter at 0x%04h reads %0d, expected %0d to %0d", 16'h0010 + 16'(4 * index), value,
@@ -1690,9 +1741,36 @@ module erx_tb;
         fail($sformatf("the link model holds %0d credits when idle, expected exactly %0d", credits, CREDITS));
       check_counters();
       $display("run %s: %0d contexts, %0d packets, %0d beats, %0d events, %0d commands, %0d cycles", test_name,
-               context_count, packets.size(), beats_accepted, events_received, commands_done, cycle);
-      $display("BENCH PASS");
-      $finish;
+               context_count, packets.size() - section_packets, beats_accepted - section_beats,
+               events_received - section_events, commands_done - section_commands, cycle - section_start);
+      end_section();
+    endtask
+
+    // The last run of the simulation passes the bench; any other resets the
+    // block for the next, which starts again with start_block.
+    static task end_section();
+      if (sections.size() == 0) begin
+        $display("BENCH PASS");
+        $finish;
+      end
+      next_core_rst_n = 1'b0;
+      next_host_rst_n = 1'b0;
+      next_cmd_rst_n = 1'b0;
+      wait_cycles(DIV4_GRACE + 2);
+      hw_ready_percent = 100;
+      evt_ready_percent = 100;
+      link_gap_percent = 0;
+      link_stop = 1'b0;
+      collect_events = 1'b0;
+      collect_writes = 1'b0;
+      defer_flow = -1;
+      read_hold_ready = 1'b0;
+      write_data_hold = 1'b0;
+      write_hold_ready = 1'b0;
+      axil_aborted = 1'b0;
+      probe_packet = -1;
+      owed_watch = 1'b0;
+      core_reset_edge = -1;
     endtask
 
     // RESETS
@@ -1729,7 +1807,7 @@ module erx_tb;
         fail($sformatf("rx_link_up rose %0d cycles after core reset release, before the 256-cycle memory clear",
                        cycle - release_edge));
       checks_on = 1'b1;
-      check_register(16'h0000, 32'h4552_5801);
+      check_register(16'h0000, BLOCK_ID);
 
       // The runs use contexts below the count and treat the rest as missing.
       axil_read(16'h000C, value, response);
@@ -1964,11 +2042,11 @@ module erx_tb;
         model_events[index] = '0;
       for (int index = 0; index < 2048; index++)
         model_image[index] = '0;
-      $readmemh("tests/cases/model_stimulus.hex", model_stimulus);
-      $readmemh("tests/cases/model_events.hex", model_events);
-      $readmemh("tests/cases/model_image.hex", model_image);
+      $readmemh({cases, "/model_stimulus.hex"}, model_stimulus);
+      $readmemh({cases, "/model_events.hex"}, model_events);
+      $readmemh({cases, "/model_image.hex"}, model_image);
       if (model_stimulus[0][263:256] === 8'h00 || model_image[0] === '0)
-        fail("the model scenario files in tests/cases could not be read");
+        fail($sformatf("the model scenario files in %s could not be read", cases));
       start_block();
       collect_events = 1'b1;
       collect_writes = 1'b1;
@@ -2073,9 +2151,8 @@ module erx_tb;
       if (credits != CREDITS)
         fail($sformatf("the link model holds %0d credits when idle, expected %0d", credits, CREDITS));
       $display("run %s: %0d contexts, %0d beats, %0d events, %0d bytes, %0d cycles", test_name, context_count,
-               beats_accepted, events_received, model_bytes, cycle);
-      $display("BENCH PASS");
-      $finish;
+               beats_accepted, events_received, model_bytes, cycle - section_start);
+      end_section();
     endtask
 
     // RANDOM TRAFFIC
@@ -2251,7 +2328,7 @@ module erx_tb;
       // read-only registers keep their value
       write_register(16'h0000, 32'hFFFF_FFFF);
       write_register(16'h000C, 32'h0000_0000);
-      check_register(16'h0000, 32'h4552_5801);
+      check_register(16'h0000, BLOCK_ID);
       check_register(16'h000C, 32'(context_count));
 
       // byte strobes and the ring base low bits
@@ -2593,6 +2670,13 @@ module erx_tb;
 
     // CORE RESET
     static task core_reset_pulse(input int length);
+      core_reset_begin();
+      wait_cycles(length - DIV4_GRACE - 1);
+      core_reset_end();
+    endtask
+
+    // Asserts core_rst_n at the next edge and returns DIV4_GRACE + 1 edges later.
+    static task core_reset_begin();
       next_core_rst_n = 1'b0;
       @(tick);
       link_stop = 1'b1;
@@ -2609,7 +2693,9 @@ module erx_tb;
         if (command_pending[index].optional)
           command_pending.delete(index);
       purge_expired();
-      wait_cycles(length - DIV4_GRACE - 1);
+    endtask
+
+    static task core_reset_end();
       next_core_rst_n = 1'b1;
       @(tick);
     endtask
@@ -2653,7 +2739,7 @@ module erx_tb;
 
       // REGISTERS ON CLK_DIV2
       start = cycle;
-      check_register(16'h0000, 32'h4552_5801);
+      check_register(16'h0000, BLOCK_ID);
       read_cycles = int'(cycle - start);
       write_register(16'h0004, 32'h0000_0123);
       check_register(16'h0004, 32'h0000_0123);
@@ -3217,6 +3303,649 @@ module erx_tb;
       finish_run();
     endtask
 
+    // RESTART
+    // Software's order for a setup or a restart at generation gen: the token
+    // first, then the flow at gen - 1, enabled and diverting, each waited for.
+    static task restart_flow(input int flow, input int token, input int context_id, input logic [7:0] gen,
+                             input int page_code);
+      Command token_write;
+      Command flow_write;
+      run_command(token_command(token, page_alloc(page_code), page_code, gen, context_id, 1'b1), token_write);
+      run_command(flow_command(flow, 5'b01110, 16'd0, gen - 8'd1, context_id, 1'b1, 1'b1), flow_write);
+      if (flow_write.accept_edge <= token_write.done_edge)
+        fail("bench: the flow write of a restart was accepted before the token write completed");
+      token_cursor[token] = 0;
+    endtask
+
+    // The sender's first packet of a generation, a rollover.
+    static function Packet send_rollover(input int flow, input int token, input logic [7:0] gen, input int length);
+      Packet packet;
+      packet = send(flow, token, gen, 16'd0, 24'(token_cursor[token]), 16'(length));
+      token_cursor[token] += length;
+      void'(flow_rule(shadow_seq[flow], shadow_gen[flow], shadow_diverting[flow], gen, 16'd0));
+      return packet;
+    endfunction
+
+    static function logic [63:0] token_page(input int token);
+      return 64'(token_word[token][35:0]) << 12;
+    endfunction
+
+    static function void check_placed(input Packet packet, input logic [63:0] page, input string what);
+      if (packet.route != ROUTE_DIRECT || packet.event_expected)
+        fail($sformatf("%s: route %0d reason %0d, expected direct placement with no event", what, packet.route,
+                       packet.reason));
+      if (packet.address != page + 64'(packet.offset))
+        fail($sformatf("%s: placed at 0x%0h, not in the page at 0x%0h", what, packet.address, page));
+      if (packet.bytes_left != 0 || packet.done_edge == 0)
+        fail($sformatf("%s: %0d of %0d bytes never written", what, packet.bytes_left, packet.length));
+    endfunction
+
+    static function void check_ring_discard(input Packet packet, input logic [7:0] gen, input string what);
+      logic [127:0] value;
+      value = packet.event_value;
+      if (packet.route != ROUTE_DISCARD || packet.reason != REASON_RING || !packet.event_seen)
+        fail($sformatf("%s: route %0d reason %0d event seen %0d, expected a discard with reason 11", what,
+                       packet.route, packet.reason, packet.event_seen));
+      if (value[3:0] != 4'(KIND_DISCARD) || value[7:4] != 4'(REASON_RING) || value[23:16] != packet.flow ||
+          value[28:24] != packet.context_id || value[39:32] != gen || value[55:40] != packet.seq)
+        fail($sformatf("%s: event %s", what, describe_event(value)));
+    endfunction
+
+    static function void check_flow_result(input Command read, input logic [7:0] gen, input bit diverting,
+                                           input string what);
+      if (!read.result[61] || read.result[62] != diverting || read.result[55:48] != gen)
+        fail($sformatf("%s: flow reads enabled %0d diverting %0d generation 0x%02h, expected 1, %0d, 0x%02h", what,
+                       read.result[61], read.result[62], read.result[55:48], diverting, gen));
+    endfunction
+
+    static task test_restart();
+      Packet packet;
+      Packet trigger;
+      Packet stale;
+      Packet first;
+      Command read;
+      logic [7:0] gen;
+      logic [63:0] page;
+      watchdog_cycles = 20000;
+      start_block();
+      ring_setup(3, ring_alloc(4), 4, 1'b1);
+      eager_flow(101, 3);
+
+      // SETUP IN THE RESTART ORDER
+      gen = 8'hFE;
+      restart_flow(100, 400, 3, gen, 4);
+      page = token_page(400);
+      first = send_rollover(100, 400, gen, 64);
+      for (int index = 0; index < 12; index++)
+        packet = send_direct(100, 400, $urandom_range(1, 200));
+      wait_idle();
+      check_placed(first, page, "first packet after setup");
+      check_placed(packet, page, "last packet after setup");
+
+      // REASON 11 FROM A FULL RING
+      // The out-of-sequence packet fails its check and finds the ring full, and
+      // the packets behind it fail as diverting.
+      for (int index = 0; index < 8; index++)
+        packet = send_eager(101, 32);
+      wait_idle();
+      if (ring_free(3) != 0)
+        fail("bench: ring 3 is not full");
+      trigger = send(100, 400, gen, shadow_seq[100] + 16'd5, 24'(token_cursor[400]), 16'd40);
+      void'(flow_rule(shadow_seq[100], shadow_gen[100], shadow_diverting[100], gen, shadow_seq[100] + 16'd5));
+      for (int index = 0; index < 3; index++)
+        packet = send_next(100, 400, 24'(token_cursor[400]), 16'd40);
+      wait_idle();
+      check_ring_discard(trigger, gen, "out-of-sequence packet with its ring full");
+      check_ring_discard(packet, gen, "in-order packet of the diverting flow with its ring full");
+      flow_read(100, read);
+      check_flow_result(read, gen, 1'b1, "after reason 11");
+
+      // RESTART ON REASON 11
+      // The event is of the flow's current generation, so software restarts it.
+      // A stale packet of the old generation arrives just ahead of the rollover.
+      if (trigger.event_value[39:32] != gen)
+        fail("bench: the reason 11 event is not of the current generation");
+      gen = gen + 8'd1;
+      restart_flow(100, 400, 3, gen, 4);
+      page = token_page(400);
+      stale = send(100, 400, gen - 8'd1, 16'd3, 24'(token_cursor[400]), 16'd40);
+      first = send_rollover(100, 400, gen, 100);
+      for (int index = 0; index < 10; index++)
+        packet = send_direct(100, 400, $urandom_range(1, 200));
+      wait_idle();
+      if (stale.header_edge + longint'(stale.flits.size()) != first.header_edge)
+        fail("bench: the stale packet and the rollover are not back to back");
+      check_ring_discard(stale, gen - 8'd1, "stale packet of the old generation");
+      check_placed(first, page, "first packet of the new generation");
+      check_placed(packet, page, "last packet of the new generation");
+      flow_read(100, read);
+      check_flow_result(read, gen, 1'b0, "after the restart");
+      if (read.result[47:32] != 16'd11)
+        fail($sformatf("after the restart the flow expects sequence %0d, not 11", read.result[47:32]));
+
+      // RESTART ON REASON 11 FROM A DISABLED RING
+      // The generation wraps from 0xFF to 0x00, so the flow is written at 0xFF.
+      write_register(ring_register(3, 8), 32'h0000_0004);
+      ring_config[3] = 32'h0000_0004;
+      wait_cycles(2 * SETTLE);
+      trigger = send(100, 400, gen, shadow_seq[100] + 16'd9, 24'(token_cursor[400]), 16'd64);
+      void'(flow_rule(shadow_seq[100], shadow_gen[100], shadow_diverting[100], gen, shadow_seq[100] + 16'd9));
+      packet = send_next(100, 400, 24'(token_cursor[400]), 16'd64);
+      wait_idle();
+      check_ring_discard(trigger, gen, "out-of-sequence packet with its ring disabled");
+      check_ring_discard(packet, gen, "in-order packet of the diverting flow with its ring disabled");
+      gen = gen + 8'd1;
+      restart_flow(100, 400, 3, gen, 4);
+      page = token_page(400);
+      first = send_rollover(100, 400, gen, 32);
+      for (int index = 0; index < 10; index++)
+        packet = send_direct(100, 400, $urandom_range(1, 200));
+      wait_idle();
+      check_placed(first, page, "first packet after the restart at generation 0");
+      check_placed(packet, page, "last packet after the restart at generation 0");
+      flow_read(100, read);
+      check_flow_result(read, gen, 1'b0, "after the restart at generation 0");
+      finish_run();
+    endtask
+
+    // FLOW COMMANDS AMONG MINIMUM-SIZE PACKETS OF THEIR FLOW
+    // Back-to-back two-flit packets give a header to every read slot, so a
+    // command gets one only because credits are held back once it has lost one.
+    static task stream_command(input logic [127:0] data, input int start, input bit own_check, output Command command);
+      wait_header(stream_packets[start]);
+      run_command(data, command, 1'b0);
+      command.own_check = own_check;
+      wait_command(command);
+    endtask
+
+    // The wait for a read slot is at most the credits plus three cycles, on top
+    // of the command's latency on an idle link and up to three cycles for the
+    // completion event to meet a clk_div4 edge.
+    static function void check_stream_command(input Command command, input int idle, input string what);
+      int bound;
+      stream_before = 0;
+      stream_after = 0;
+      stream_gaps = 0;
+      foreach (stream_packets[index]) begin
+        if (stream_packets[index].header_edge < command.accept_edge)
+          stream_before++;
+        if (stream_packets[index].header_edge > command.done_edge)
+          stream_after++;
+        if (index > 0 && stream_packets[index].header_edge <= command.accept_edge &&
+            stream_packets[index].header_edge > command.accept_edge - 24 &&
+            stream_packets[index].header_edge != stream_packets[index - 1].header_edge + 2)
+          stream_gaps++;
+      end
+      bound = idle + CREDITS + 3 + 3;
+      $display("%s: accepted at edge %0d after %0d headers, completed %0d cycles later with %0d headers still to come (idle %0d, bound %0d)",
+               what, command.accept_edge, stream_before, command.done_edge - command.accept_edge, stream_after, idle,
+               bound);
+      if (stream_before < 20 || stream_gaps != 0)
+        fail($sformatf("bench: %s was not accepted among back-to-back headers (%0d before, %0d gaps)", what,
+                       stream_before, stream_gaps));
+      if (stream_after == 0)
+        fail($sformatf("%s completed at edge %0d, only after the stream of its flow ended at edge %0d", what,
+                       command.done_edge, stream_packets[stream_packets.size() - 1].header_edge));
+      if (command.done_edge - command.accept_edge > longint'(bound))
+        fail($sformatf("%s completed %0d cycles after acceptance among back-to-back packets, more than %0d",
+                       what, command.done_edge - command.accept_edge, bound));
+    endfunction
+
+    // A flow read in the stream returns the state after exactly the packets
+    // checked before it, k of them, with before <= k <= all - after.
+    static function int stream_read_count(input Command read, input logic [15:0] start_seq, input string what);
+      int checked;
+      check_flow_result(read, 8'h05, 1'b0, what);
+      checked = int'(16'(read.result[47:32] - start_seq));
+      if (checked < stream_before || checked > stream_packets.size() - stream_after || read.result[127:96] != 32'd0 ||
+          read.result[60:56] != 5'd1)
+        fail($sformatf("%s: sequence %0d is %0d packets into the stream, %0d failed, context %0d, with %0d headers before and %0d after it",
+                       what, read.result[47:32], checked, read.result[127:96], read.result[60:56], stream_before,
+                       stream_after));
+      return checked;
+    endfunction
+
+    static task test_command_stream();
+      Command command;
+      Command clear;
+      Command read;
+      logic [15:0] start_seq;
+      int idle_write;
+      int idle_read;
+      int cleared_before;
+      int checked;
+      int total;
+      watchdog_cycles = 20000;
+      start_block();
+      direct_flow(110, 410, 1, 6, 8'h05);
+
+      // LATENCY ON AN IDLE LINK
+      run_command(flow_command(110, 5'b10000, 16'd0, 8'd0, 0, 1'b0, 1'b0), command);
+      idle_write = int'(command.done_edge - command.accept_edge);
+      flow_read(110, read);
+      idle_read = int'(read.done_edge - read.accept_edge);
+      start_seq = flow_seq[110];
+
+      // STREAM
+      // The clear lands somewhere in the stream, so counts are checked here.
+      flow_counts_known[110] = 1'b0;
+      stream_packets.delete();
+      total = 600;
+      for (int index = 0; index < total; index++)
+        stream_packets.push_back(send_direct(110, 410, 32));
+      stream_command(flow_command(110, 5'b10000, 16'd0, 8'd0, 0, 1'b0, 1'b0), 40, 1'b0, clear);
+      stream_command({104'd0, 8'd110, 8'd0, 4'd0, 4'd3}, 100, 1'b1, read);
+      stream_command(flow_command(110, 5'b01000, 16'd0, 8'd0, 0, 1'b1, 1'b0), 160, 1'b0, command);
+      wait_idle();
+
+      check_stream_command(clear, idle_write, "flow write clearing the counts");
+      cleared_before = stream_before;
+      check_stream_command(read, idle_read, "flow read");
+      checked = stream_read_count(read, start_seq, "flow read in the stream");
+      if (checked - int'(read.result[95:64]) < cleared_before)
+        fail($sformatf("the flow read counts %0d packets since the clear, but only %0d were checked after it",
+                       read.result[95:64], checked - cleared_before));
+      cleared_before = checked - int'(read.result[95:64]);
+      check_stream_command(command, idle_write, "flow write of enabled and diverting");
+
+      // A second stream for a read that is checked against the clear above.
+      stream_packets.delete();
+      for (int index = 0; index < 200; index++)
+        stream_packets.push_back(send_direct(110, 410, $urandom_range(1, 32)));
+      stream_command({104'd0, 8'd110, 8'd0, 4'd0, 4'd3}, 60, 1'b1, read);
+      wait_idle();
+      check_stream_command(read, idle_read, "flow read in a stream of 1- to 32-byte packets");
+      checked = stream_read_count(read, start_seq + 16'(total), "flow read in the second stream");
+      if (int'(read.result[95:64]) != total - cleared_before + checked)
+        fail($sformatf("the second flow read counts %0d packets, expected %0d", read.result[95:64],
+                       total - cleared_before + checked));
+      flow_packets[110] = 32'(total - cleared_before + stream_packets.size());
+      flow_counts_known[110] = 1'b1;
+      flow_read(110, read);
+      finish_run();
+    endtask
+
+    // BURSTS THAT END WITHOUT THEIR RX_EOP
+    // kind 0: every payload flit, no rx_eop; 1: payload cut by two flits, no
+    // rx_eop; 2: payload cut by two flits with rx_eop on the last one sent.
+    static task burst_case(input int kind, input int length, input int flow, input int token, input int next_flow,
+                           input int next_token, input int idle_cycles);
+      burst_held(kind, length, flow, token, -1);
+      burst_resume(next_flow, next_token, idle_cycles);
+    endtask
+
+    // The burst of six packets and the packet that ends it, with the held
+    // packet's first byte at line offset line_offset when that is not -1.
+    static task burst_held(input int kind, input int length, input int flow, input int token, input int line_offset);
+      int cut;
+      int last_length;
+      bit eager;
+      eager = token == 0;
+      wait_idle();
+      burst_packets.delete();
+      for (int index = 0; index < 6; index++) begin
+        last_length = $urandom_range(1, 120);
+        if (index == 5 && line_offset >= 0)
+          last_length = 64 + ((line_offset - token_cursor[token] % 64) + 64) % 64;
+        burst_packets.push_back(eager ? send_eager(flow, last_length) : send_direct(flow, token, last_length));
+      end
+      if (eager) begin
+        burst_last = packet_new(flow, 0, 8'h5A, 16'($urandom_range(65535)), 24'd0, 16'(length));
+      end else begin
+        burst_last = packet_new(flow, token, shadow_gen[flow], shadow_seq[flow], 24'(token_cursor[token]), 16'(length));
+        void'(flow_rule(shadow_seq[flow], shadow_gen[flow], shadow_diverting[flow], shadow_gen[flow], shadow_seq[flow]));
+        token_cursor[token] += length;
+      end
+      cut = kind == 0 ? 0 : (burst_last.flits.size() > 2 ? 2 : 1);
+      for (int index = 0; index < cut; index++)
+        void'(burst_last.flits.pop_back());
+      burst_last.last_eop = kind == 2;
+      burst_kind = kind;
+      packet_queue(burst_last);
+      wait_sent();
+      burst_sent_edge = cycle;
+    endtask
+
+    // The idle link, then the next packet.
+    static task burst_resume(input int next_flow, input int next_token, input int idle_cycles);
+      Packet held;
+      Packet next;
+      bit eager;
+      bit done_in_idle;
+      int kind;
+      string route_name;
+      held = burst_last;
+      kind = burst_kind;
+      eager = held.route == ROUTE_EAGER;
+      wait_cycles(idle_cycles);
+      done_in_idle = held.complete();
+
+      if (next_token == 0)
+        next = send_eager(next_flow, 40);
+      else
+        next = send_direct(next_flow, next_token, 64);
+      wait_idle();
+      if (held.route != (eager ? ROUTE_EAGER : ROUTE_DIRECT) || !held.event_seen ||
+          held.event_value[7:4] != 4'(REASON_MISMATCH) || held.event_value[3:0] != 4'(eager ? KIND_EAGER : KIND_DISCARD))
+        fail($sformatf("packet ending a burst without rx_eop (case %0d): %s, event %s", kind, packet_state(held),
+                       describe_event(held.event_value)));
+      if (!held.complete() || (!done_in_idle && held.done_edge > next.header_edge + longint'(flush_setting) + 40))
+        fail($sformatf("packet ending a burst without rx_eop (case %0d) finished at edge %0d, %0d cycles after the link sent again",
+                       kind, held.done_edge, held.done_edge - next.header_edge));
+      if (next.route != (next_token == 0 ? ROUTE_EAGER : ROUTE_DIRECT) || !next.complete() ||
+          (next_token != 0 && next.event_expected))
+        fail($sformatf("packet after the idle link: %s", packet_state(next)));
+      route_name = eager ? "eager" : "direct";
+      if (done_in_idle)
+        $display("burst ending on case %0d, %0d bytes in %0d flits, %s: finished during the idle link, %0d cycles after its last flit",
+                 kind, held.length, held.flits.size(), route_name, held.done_edge - burst_sent_edge);
+      else
+        $display("burst ending on case %0d, %0d bytes in %0d flits, %s: held until the link sent again, finished %0d cycles after that",
+                 kind, held.length, held.flits.size(), route_name, held.done_edge - next.header_edge);
+    endtask
+
+    static task test_burst_no_eop();
+      watchdog_cycles = 20000;
+      start_block();
+      flush_setting = 100;
+      write_register(16'h0004, 32'(flush_setting));
+      ring_setup(1, ring_alloc(10), 10, 1'b1);
+      direct_flow(120, 420, 1, 6);
+      direct_flow(121, 421, 1, 6);
+      eager_flow(122, 1);
+
+      // NEXT PACKET OF THE SAME FLOW
+      burst_case(0, 100, 120, 420, 120, 420, 300);
+      burst_case(1, 100, 120, 420, 120, 420, 300);
+      burst_case(2, 100, 120, 420, 120, 420, 300);
+      burst_case(0, 20, 120, 420, 120, 420, 300);
+      burst_case(1, 20, 120, 420, 120, 420, 300);
+
+      // NEXT PACKET OF ANOTHER FLOW
+      burst_case(0, 100, 120, 420, 121, 421, 300);
+      burst_case(1, 100, 120, 420, 121, 421, 300);
+      burst_case(2, 70, 121, 421, 120, 420, 300);
+
+      // EAGER PACKETS
+      burst_case(0, 100, 122, 0, 122, 0, 300);
+      burst_case(1, 100, 122, 0, 120, 420, 300);
+      write_register(16'h0004, 32'h0000_0040);
+      finish_run();
+    endtask
+
+    // OPEN LINE AHEAD OF A HELD PACKET
+    // The packet before the held one ends with its rx_eop, and its last partial
+    // line waits for the held packet's first line. That line needs the held flit
+    // when it starts below line offset 32, and the open line must still be
+    // written within flush_cycles.
+    static task open_line_case(input int line_offset, input int idle_cycles);
+      Packet previous;
+      burst_held(1, 100, 126, 426, line_offset);
+      previous = burst_packets[burst_packets.size() - 1];
+      wait_cycles(idle_cycles);
+      if (previous.complete())
+        $display("held packet at line offset %0d: the packet ahead of it finished within %0d cycles of idle link",
+                 line_offset, idle_cycles);
+      else
+        $display("held packet at line offset %0d: the packet ahead of it not finished after %0d cycles of idle link",
+                 line_offset, idle_cycles);
+      if (!previous.complete())
+        fail($sformatf("packet %0d ended with its rx_eop %0d cycles before, but %0d bytes of its last line are unwritten, past flush_cycles %0d, while the next packet's first line waits for a held flit",
+                       previous.id, cycle - previous.header_edge - longint'(previous.flits.size()) + 1, previous.bytes_left,
+                       flush_setting));
+      burst_resume(126, 426, 0);
+    endtask
+
+    static task test_burst_open_line();
+      watchdog_cycles = 20000;
+      start_block();
+      flush_setting = 100;
+      write_register(16'h0004, 32'(flush_setting));
+      direct_flow(126, 426, 1, 6);
+      open_line_case(40, 300);
+      open_line_case(48, 300);
+      open_line_case(16, 300);
+      write_register(16'h0004, 32'h0000_0040);
+      finish_run();
+    endtask
+
+    // AXI4-LITE ACCESSES ACROSS A CORE RESET
+    static task held_write(input logic [15:0] address, input logic [31:0] value);
+      axil_write(address, value, 4'hF, held_write_response);
+      held_write_done = 1'b1;
+    endtask
+
+    static task held_read(input logic [15:0] address);
+      axil_read(address, held_read_value, held_read_response);
+      held_read_done = 1'b1;
+    endtask
+
+    static function bit flag_value(input int which);
+      case (which)
+        0: return s_bvalid === 1'b1;
+        1: return s_rvalid === 1'b1;
+        2: return write_address_done;
+        3: return read_address_done;
+        4: return held_write_done;
+        5: return held_read_done;
+        default: return write_address_done && write_data_done;
+      endcase
+    endfunction
+
+    static task wait_flag(input int which, input string what);
+      int waited;
+      waited = 0;
+      while (!flag_value(which)) begin
+        @(tick);
+        if (++waited > 1000)
+          fail($sformatf("%s: not seen in 1000 cycles", what));
+      end
+    endtask
+
+    // Returns so that core_rst_n, set now, is first sampled at a clk_div2 edge
+    // (phase 0) or at the edge between two (phase 1).
+    static task reset_phase(input int phase);
+      while (is_div_edge(cycle + 2, 2) != (phase == 0))
+        @(tick);
+      if (phase == 0)
+        $display("core_rst_n first sampled at edge %0d, a clk_div2 edge", cycle + 2);
+      else
+        $display("core_rst_n first sampled at edge %0d, between two clk_div2 edges", cycle + 2);
+    endtask
+
+    static task link_back(input longint release_edge);
+      wait_link_up(release_edge);
+      link_stop = 1'b0;
+      wait_cycles(20);
+    endtask
+
+    static task test_axil_reset();
+      Packet packet;
+      longint release_edge;
+      logic [31:0] value;
+      logic [1:0] response;
+      watchdog_cycles = 30000;
+      start_block();
+      for (int phase = 0; phase < 2; phase++) begin
+        // RESPONSES PRESENTED BEFORE THE RESET, TAKEN AFTER IT
+        write_hold_ready = 1'b1;
+        read_hold_ready = 1'b1;
+        held_write_done = 1'b0;
+        held_read_done = 1'b0;
+        fork
+          held_write(16'h0004, 32'h0000_0110 + 32'(phase));
+          held_read(16'h0000);
+        join_none
+        wait_flag(0, "write response before the reset");
+        wait_flag(1, "read response before the reset");
+        wait_cycles(4);
+        reset_phase(phase);
+        core_reset_begin();
+        wait_cycles(24);
+        core_reset_end();
+        release_edge = cycle;
+        wait_cycles(12);
+        write_hold_ready = 1'b0;
+        read_hold_ready = 1'b0;
+        wait_flag(4, "write response held across the reset");
+        wait_flag(5, "read response held across the reset");
+        if (held_write_response !== 2'b00 || held_read_response !== 2'b00 || held_read_value !== BLOCK_ID)
+          fail($sformatf("responses held across a core reset (phase %0d): write %0d, read 0x%08h response %0d",
+                         phase, held_write_response, held_read_value, held_read_response));
+        check_register(16'h0004, 32'h0000_0040);
+        link_back(release_edge);
+
+        // WRITE ADDRESS BEFORE THE RESET, DATA DURING AND AFTER IT
+        write_data_hold = 1'b1;
+        held_write_done = 1'b0;
+        fork
+          held_write(16'h0004, 32'h0000_0120 + 32'(phase));
+        join_none
+        wait_flag(2, "write address before the reset");
+        wait_cycles(4);
+        reset_phase(phase);
+        core_reset_begin();
+        write_data_hold = 1'b0;
+        wait_cycles(24);
+        if (write_data_done)
+          fail("AXI4-Lite write data taken while core_rst_n is asserted");
+        core_reset_end();
+        release_edge = cycle;
+        wait_flag(4, "write whose data came after the reset");
+        if (held_write_response !== 2'b00)
+          fail($sformatf("write with its address taken before a core reset answered %0d", held_write_response));
+        check_register(16'h0004, 32'h0000_0120 + 32'(phase));
+        write_register(16'h0004, 32'h0000_0040);
+        link_back(release_edge);
+
+        // ACCESSES TAKEN JUST BEFORE THE RESET
+        // The reset is sampled one or two edges after the edge that took the
+        // access, before or as the core makes it.
+        held_read_done = 1'b0;
+        fork
+          held_read(16'h000C);
+        join_none
+        wait_flag(3, "read address before the reset");
+        if (phase == 1)
+          @(tick);
+        core_reset_begin();
+        wait_cycles(24);
+        core_reset_end();
+        release_edge = cycle;
+        wait_flag(5, "read taken just before the reset");
+        if (held_read_response !== 2'b00 || held_read_value !== 32'(context_count))
+          fail($sformatf("CONTEXTS read taken just before a core reset returned 0x%08h response %0d",
+                         held_read_value, held_read_response));
+        link_back(release_edge);
+        held_write_done = 1'b0;
+        fork
+          held_write(16'h0004, 32'h0000_0130 + 32'(phase));
+        join_none
+        wait_flag(6, "write address and data before the reset");
+        if (phase == 1)
+          @(tick);
+        core_reset_begin();
+        wait_cycles(24);
+        core_reset_end();
+        release_edge = cycle;
+        wait_flag(4, "write taken just before the reset");
+        if (held_write_response !== 2'b00)
+          fail($sformatf("write taken just before a core reset answered %0d", held_write_response));
+        axil_read(16'h0004, value, response);
+        if (response !== 2'b00 || (value !== 32'h0000_0040 && value !== 32'h0000_0130 + 32'(phase)))
+          fail($sformatf("CONTROL reads 0x%08h after a write taken just before a core reset", value));
+        $display("write taken just before a core reset (phase %0d): CONTROL reads 0x%08h", phase, value);
+        write_register(16'h0004, 32'h0000_0040);
+        link_back(release_edge);
+
+        // ACCESSES PRESENTED DURING THE RESET
+        reset_phase(phase);
+        core_reset_begin();
+        held_write_done = 1'b0;
+        held_read_done = 1'b0;
+        fork
+          held_write(16'h0004, 32'h0000_0140 + 32'(phase));
+          held_read(16'h0000);
+        join_none
+        wait_cycles(24);
+        if (write_address_done || write_data_done || read_address_done)
+          fail("AXI4-Lite access taken while core_rst_n is asserted");
+        core_reset_end();
+        release_edge = cycle;
+        wait_flag(4, "write presented during the reset");
+        wait_flag(5, "read presented during the reset");
+        if (held_write_response !== 2'b00 || held_read_response !== 2'b00 || held_read_value !== BLOCK_ID)
+          fail($sformatf("accesses presented during a core reset: write %0d, read 0x%08h response %0d",
+                         held_write_response, held_read_value, held_read_response));
+        if (write_address_edge <= release_edge || read_address_edge <= release_edge)
+          fail("bench: accesses presented during the reset were taken before its release");
+        check_register(16'h0004, 32'h0000_0140 + 32'(phase));
+        write_register(16'h0004, 32'h0000_0040);
+        link_back(release_edge);
+      end
+
+      // TRAFFIC AFTERWARDS
+      direct_flow(125, 425, 1, 6);
+      for (int index = 0; index < 20; index++)
+        packet = send_direct(125, 425, $urandom_range(1, 200));
+      wait_idle();
+      finish_run();
+    endtask
+
+    // STRADDLE RATES
+    // Two flows alternate, each packet at a fresh offset with no contiguous
+    // successor. A packet costs one beat for every line it touches, so the
+    // host port holds the link to F / 2B of its rate.
+    static task straddle_pattern(input int first_offset, input int second_offset, input int length, input string name);
+      Packet packet;
+      Packet first;
+      Packet last;
+      int flow;
+      int flits;
+      int lines;
+      int beats_before;
+      int beats;
+      int rate;
+      int bound;
+      wait_idle();
+      beats_before = beats_accepted;
+      for (int index = 0; index < 600; index++) begin
+        flow = index % 2;
+        token_cursor[430 + flow] = next_line(token_cursor[430 + flow], flow == 0 ? first_offset : second_offset);
+        packet = send_direct(130 + flow, 430 + flow, length);
+        if (index == 100)
+          first = packet;
+        if (index == 500)
+          last = packet;
+      end
+      wait_idle();
+      beats = beats_accepted - beats_before;
+      flits = 1 + (length + 31) / 32;
+      lines = (first_offset + length + 63) / 64 + (second_offset + length + 63) / 64;
+      rate = rate_percent(first, last, flits);
+      bound = (100 * flits) / lines;
+      $display("%0d-byte payloads at line offsets %0d and %0d: %0d beats for 600 packets, expected %0d, link rate %0d%%, bound %0d%%",
+               length, first_offset, second_offset, beats, 300 * lines, rate, bound);
+      $display("FIGURE %s %0d", name, rate);
+      if (beats != 300 * lines)
+        fail($sformatf("%0d-byte payloads at line offsets %0d and %0d took %0d beats for 600 packets, not one per line (%0d)",
+                       length, first_offset, second_offset, beats, 300 * lines));
+      if (rate < bound)
+        fail($sformatf("%0d-byte payloads at line offsets %0d and %0d ran at %0d%%, below the %0d%% of the host port",
+                       length, first_offset, second_offset, rate, bound));
+    endtask
+
+    static task test_straddle_rate();
+      watchdog_cycles = 20000;
+      start_block();
+      direct_flow(130, 430, 1, 8);
+      direct_flow(131, 431, 1, 8);
+      straddle_pattern(48, 48, 32, "straddle_rate_pct");
+      straddle_pattern(48, 16, 32, "straddle_mixed_rate_pct");
+      straddle_pattern(48, 48, 96, "straddle_long_rate_pct");
+      finish_run();
+    endtask
+
   endclass
 
   // PORT DRIVE
@@ -3257,26 +3986,52 @@ module erx_tb;
     end
   end
 
+  // A run list such as +test=restart,axil_reset runs each in turn in one simulation.
   initial begin
+    string names;
+    int    start;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", cases));
     trace = $test$plusargs("trace");
     void'($urandom(seed));
     command_current = null;
-    case (test_name)
-      "workload":    Bench::test_workload();
-      "model":       Bench::test_model();
-      "random":      Bench::test_random();
-      "commands":    Bench::test_commands();
-      "events_full": Bench::test_events_full();
-      "core_reset":  Bench::test_core_reset();
-      "host_reset":  Bench::test_host_reset();
-      "cmd_reset":   Bench::test_cmd_reset();
-      "align":       Bench::test_align();
-      "straddle":    Bench::test_straddle();
-      "ring_full":   Bench::test_ring_full();
-      default:       Bench::fail($sformatf("no run named %s", test_name));
-    endcase
+    names = test_name;
+    start = 0;
+    for (int index = 0; index <= names.len(); index++) begin
+      if (index == names.len() || names[index] == ",") begin
+        sections.push_back(names.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+    while (sections.size() > 0) begin
+      test_name = sections.pop_front();
+      section_start = cycle;
+      section_packets = packets.size();
+      section_beats = beats_accepted;
+      section_events = events_received;
+      section_commands = commands_done;
+      case (test_name)
+        "workload":       Bench::test_workload();
+        "model":          Bench::test_model();
+        "random":         Bench::test_random();
+        "commands":       Bench::test_commands();
+        "events_full":    Bench::test_events_full();
+        "core_reset":     Bench::test_core_reset();
+        "host_reset":     Bench::test_host_reset();
+        "cmd_reset":      Bench::test_cmd_reset();
+        "align":          Bench::test_align();
+        "straddle":       Bench::test_straddle();
+        "ring_full":      Bench::test_ring_full();
+        "restart":        Bench::test_restart();
+        "command_stream": Bench::test_command_stream();
+        "burst_no_eop":   Bench::test_burst_no_eop();
+        "burst_open_line": Bench::test_burst_open_line();
+        "axil_reset":     Bench::test_axil_reset();
+        "straddle_rate":  Bench::test_straddle_rate();
+        default:          Bench::fail($sformatf("no run named %s", test_name));
+      endcase
+    end
   end
 
 endmodule

@@ -31,6 +31,7 @@ package erx_tb_pkg;
   localparam int COUNT_DISCARDS      = 3;
   localparam int COUNT_DIRECT        = 4;
   localparam int COUNT_EAGER         = 5;
+  localparam int COUNTERS            = 6;
 
   // CRC-32 OF IEEE 802.3
   function automatic logic [31:0] crc32_header(input logic [255:0] flit);
@@ -197,6 +198,7 @@ package erx_tb_pkg;
     longint       done_edge;
     logic [127:0] expected;
     bit           check_payload;
+    bit           own_check;         // the run checks the result itself
     int           fence[$];          // direct packets that must finish before a token write completes
     logic [127:0] result;
 
@@ -210,6 +212,7 @@ package erx_tb_pkg;
       done_edge = 0;
       expected = '0;
       check_payload = 1;
+      own_check = 0;
       result = '0;
     endfunction
   endclass
