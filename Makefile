@@ -6,6 +6,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 NPROC  ?= 4
 
+include eco/eco.mk
 -include tools/tools.mk
 -include signoff/checks.mk
 include tb/formal/formal.mk

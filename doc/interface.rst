@@ -1,10 +1,10 @@
 Challis-ERX interface
 =====================
 
-This note gives what is seen at the ports and registers of ``erx``, in enough
-detail to verify the block from. Bit fields count from bit 0, and a byte ``n``
-of a bus is bits ``[8n+7:8n]``. The field layouts are also typed in
-``rtl/erx_pkg.sv``.
+This note gives what is seen at the ports and registers of ``erx`` release
+1.1, in enough detail to verify the block from. Bit fields count from bit 0,
+and a byte ``n`` of a bus is bits ``[8n+7:8n]``. The field layouts are also
+typed in ``rtl/erx_pkg.sv``.
 
 Ports
 -----
@@ -548,8 +548,8 @@ register returns the old value.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x45525801
-     - block identity
+     - 0x45525802
+     - block identity, [7:0] revision
    * - 0x0004
      - ``CONTROL``
      - RW
@@ -596,6 +596,11 @@ register returns the old value.
      - RO
      - 0
      - packets written to a ring
+   * - 0x0028
+     - ``RING_DISCARDS``
+     - RO
+     - 0
+     - packets discarded for a disabled or full ring (reason 11)
    * - 0x1000 + 0x20 × c
      - ``RING_BASE_LO``
      - RW
@@ -623,12 +628,16 @@ register returns the old value.
      - 0
      - [15:0] next slot index to be reserved
 
-Counters are 32 bits and wrap. A direct packet whose framing disagreed with its length counts in both ``DIRECT_PACKETS`` and ``DISCARDS``. Ring indexes are 16-bit and wrap. A ring has
+Counters are 32 bits and wrap. A direct packet whose framing disagreed with its length counts in both ``DIRECT_PACKETS`` and ``DISCARDS``. A packet discarded with reason 11 counts in both ``DISCARDS`` and ``RING_DISCARDS``. Ring indexes are 16-bit and wrap. A ring has
 ``size - (RING_WRITE - RING_READ)`` free slots, in 16-bit arithmetic.
 Software changes a ring's base or size only while it is disabled and no
 packet of its context is in the block. Contexts from ``NUM_CONTEXTS`` to 31
 have no ring registers (their addresses answer SLVERR) and their rings count
 as disabled, so their eager packets are discarded with reason 11.
+
+The low byte of ``ID`` is the revision, which is 0x02 in release 1.1.
+Release 1.0 lacks ``RING_DISCARDS`` (address 0x0028 answers SLVERR) and
+reads 0x45525801 from ``ID``.
 
 Where requests meet
 -------------------
