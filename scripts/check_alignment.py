@@ -11,8 +11,8 @@ import gate_sim
 import timing_run
 from check_scan_shift import read_netlist
 
-BENCH = gate_sim.ROOT / "tb" / "erx_align_tb.sv"
-PACKAGE = gate_sim.ROOT / "tb" / "erx_tb_pkg.sv"
+BENCH_NAME = "erx_align_tb.sv"
+PACKAGE_NAME = "erx_tb_pkg.sv"
 CLOCK_ROOTS = {1: "u_clock_reset/u_core_mux/u_mux", 2: "u_clock_reset/u_div2_mux/u_mux",
                4: "u_clock_reset/u_div4_mux/u_mux"}
 TREE_CELL = re.compile(r"^(BUF|INV)")
@@ -190,6 +190,8 @@ def main():
     parser.add_argument("--netlist", default="build/flow/final.v")
     parser.add_argument("--simulator", default=os.environ.get("NETLIST_SIM"), help=gate_sim.SIMULATOR_HELP)
     parser.add_argument("--build-dir", default="build/checks/alignment")
+    parser.add_argument("--bench-dir", default=str(gate_sim.ROOT / "tb"),
+                        help="folder of the alignment bench and its package, such as a patched copy's tb")
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3],
                         help="zero-delay runs, each from another random register state and pulse schedule")
     parser.add_argument("--leaves", type=int, default=2,
@@ -212,7 +214,8 @@ def main():
     args = parser.parse_args()
 
     directory = pathlib.Path(args.build_dir)
-    print(f"netlist {args.netlist}")
+    bench_dir = pathlib.Path(args.bench_dir)
+    print(f"netlist {args.netlist}, bench {bench_dir / BENCH_NAME}")
     failed = 0
     runs = 0
     try:
@@ -222,7 +225,7 @@ def main():
 
         print("zero delay: cell delays and the routed parasitics are not annotated, and no traffic runs")
         write_include(netlist, directory / "zero" / "align_netlist.svh", args.leaves)
-        file_list = gate_sim.write_file_list([netlist, PACKAGE, BENCH], directory / "zero",
+        file_list = gate_sim.write_file_list([netlist, bench_dir / PACKAGE_NAME, bench_dir / BENCH_NAME], directory / "zero",
                                              include_dirs=[directory / "zero"])
         plusargs = [f"+random_pulses={args.random_pulses}"]
         failed += run_seeds(command, file_list, args.seeds, directory / "zero", args.timeout, plusargs)
@@ -233,7 +236,7 @@ def main():
             sdf = write_sdf(args, directory / "timed")
             write_include(netlist, directory / "timed" / "align_netlist.svh", args.leaves, sdf,
                           {"clk": args.limits[0], "divided": args.limits[1]})
-            file_list = gate_sim.write_file_list([netlist, PACKAGE, BENCH], directory / "timed",
+            file_list = gate_sim.write_file_list([netlist, bench_dir / PACKAGE_NAME, bench_dir / BENCH_NAME], directory / "timed",
                                                  include_dirs=[directory / "timed"])
             failed += run_seeds(timed_command, file_list, args.timed_seeds, directory / "timed", args.timeout,
                                 plusargs)

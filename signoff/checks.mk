@@ -9,6 +9,7 @@ FINAL_NETLIST ?= build/flow/final.v
 SIGNOFF_SPEF  ?= build/signoff/erx/parasitics
 FLOW_SPEF     ?= build/flow/final.spef
 CORE_REPORT   ?= build/flow/core.rpt
+ALIGN_BENCH_DIR ?= tb
 CHECK_TARGETS := check-clock-tree check-crossings check-slvt-utilization check-alignment check-scan-shift
 OWN_CHECKS    := $(CHECK_TARGETS)
 PARASITICS    := --spef-dir $(SIGNOFF_SPEF) --flow-spef $(FLOW_SPEF)
@@ -57,7 +58,7 @@ check-slvt-utilization:
 # NETLIST_TIMED_SIM).
 check-alignment:
 	$(call checked,$(PYTHON) scripts/check_alignment.py --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) \
-	    $(PARASITICS) --build-dir $(CHECKS_DIR)/alignment,alignment)
+	    $(PARASITICS) --bench-dir $(ALIGN_BENCH_DIR) --build-dir $(CHECKS_DIR)/alignment,alignment)
 
 check-scan-shift:
 	$(call checked,$(PYTHON) scripts/check_scan_shift.py --netlist $(FINAL_NETLIST) \

@@ -1,0 +1,119 @@
+source [file join [file dirname [info script]] corners.tcl]
+source $::env(ECO_HOOKS)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+read_db $::env(ECO_START)
+read_modes
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    $::env(ROUTING_LAYER_ADJUSTMENT)
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use $::env(HOLD_CELLS)
+set block [ord::get_db_block]
+
+# START
+# Every cell of the released layout, its master, place and status, and each net's pins.
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+            [$inst getOrient] [$inst getPlacementStatus]]
+    }
+    return $states
+}
+remove_fillers
+set start [cell_states]
+
+# NETLIST
+eco_begin
+eco_read_netlist $::env(ECO_NETLIST)
+
+# PLACEMENT
+# The new and resized cells are legalized around the released ones, which are locked
+# meanwhile. A cell counts as released where its name, master and place are unchanged, since
+# new cells can take the names of removed ones.
+proc released {inst} {
+    set name [$inst getName]
+    if {![dict exists $::start $name]} { return 0 }
+    lassign [dict get $::start $name] master location
+    return [expr {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]}]
+}
+proc hold_released {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[released $inst]} { $inst setPlacementStatus LOCKED }
+    }
+}
+proc free_released {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[released $inst]} { $inst setPlacementStatus [lindex [dict get $::start [$inst getName]] 3] }
+    }
+}
+hold_released
+detailed_placement
+free_released
+check_placement -verbose
+global_connect
+check_supplies
+
+# ROUTE AND REPAIR
+# The new logic comes at synthesis sizes without buffers. Repairs follow the extracted routes
+# and act only where a path or a limit now fails. Setup repair moves no cell and leaves the
+# clock trees as they are, which the frozen check holds.
+eco_follow
+report_stage eco_routed
+for {set round 1} {$round <= 2} {incr round} {
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN)} break
+    repair_design_and_scan_enable
+    repair_timing -setup -setup_margin 0 -skip_cell_moves -skip_last_gasp
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
+    hold_released
+    detailed_placement
+    free_released
+    check_placement -verbose
+    eco_follow
+    report_stage eco_repaired_$round
+}
+eco_end
+
+# CHANGES
+# Each cell that the ECO added, removed, resized or moved, for the frozen check's exceptions
+# and the run record.
+set now [cell_states]
+set changes [open $reports/eco_changes.tsv w]
+set counts {added 0 removed 0 resized 0 moved 0}
+dict for {name state} $now {
+    lassign $state master location orient
+    if {![dict exists $start $name]} {
+        puts $changes "added\t$name\t$master"
+        dict incr counts added
+        continue
+    }
+    lassign [dict get $start $name] old_master old_location old_orient
+    if {$old_master ne $master} {
+        puts $changes "resized\t$name\t$old_master\t$master"
+        dict incr counts resized
+    }
+    if {$old_location ne $location || $old_orient ne $orient} {
+        puts $changes "moved\t$name\t$old_location\t$location"
+        dict incr counts moved
+    }
+}
+dict for {name state} $start {
+    if {![dict exists $now $name]} {
+        puts $changes "removed\t$name\t[lindex $state 0]"
+        dict incr counts removed
+    }
+}
+close $changes
+puts "eco: cells [join [lmap {kind count} $counts {string cat $kind " " $count}] {, }]"
+
+set antenna_count [check_antennas -report_file $reports/route_antenna.rpt]
+puts "antenna violations after the ECO route: $antenna_count"
+if {![design_is_routed]} {
+    error "the design has unrouted nets"
+}
+write_db $results/route.odb

@@ -1,0 +1,74 @@
+"""The frozen check's exceptions for release 1.1, from the ECO's list of changed cells: those
+removed, given another master or moved, and the flops added to the clock trees.
+
+With --write, the list between the markers in the configuration is replaced; without it, the
+committed list must equal the one that the ECO gives."""
+import argparse
+import re
+import sys
+from pathlib import Path
+
+BEGIN = "# exceptions: written by scripts/eco_frozen.py from build/eco1/flow/reports/eco_changes.tsv"
+END = "# end of exceptions"
+
+
+def exceptions(changes, clock_sinks):
+    names = set()
+    for line in Path(changes).read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) < 3:
+            raise SystemExit(f"eco_frozen: cannot read line: {line!r}")
+        kind, name, master = fields[0], fields[1], fields[2]
+        # The check prints hierarchy with dots and no escapes.
+        name = name.replace("\\", "").replace("/", ".")
+        if kind in ("removed", "resized", "moved"):
+            names.add(name)
+        elif kind == "added":
+            if re.match(clock_sinks, master):
+                names.add(name)
+        else:
+            raise SystemExit(f"eco_frozen: unknown change {kind!r}")
+    return sorted(names)
+
+
+def render(names):
+    lines = [BEGIN, "except = ["]
+    lines += [f'    "{name}",' for name in names]
+    lines += ["]", END]
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--changes", required=True, help="eco_changes.tsv of the ECO stage")
+    parser.add_argument("--config", required=True, help="the ECO's sign-off configuration")
+    parser.add_argument("--clock-sinks", default=r"^(SDF|DFF|ICG)", help="masters of added clock sinks")
+    parser.add_argument("--write", action="store_true")
+    args = parser.parse_args()
+
+    text = Path(args.config).read_text()
+    pattern = re.compile(re.escape(BEGIN) + r".*?" + re.escape(END), re.S)
+    if not pattern.search(text):
+        raise SystemExit(f"eco_frozen: no exception markers in {args.config}")
+    wanted = render(exceptions(args.changes, args.clock_sinks))
+    if args.write:
+        Path(args.config).write_text(pattern.sub(lambda _: wanted, text))
+        print(f"eco_frozen: wrote {wanted.count(chr(10)) - 3} exceptions to {args.config}")
+        return 0
+    committed = pattern.search(text).group(0)
+    if committed != wanted:
+        old = set(re.findall(r'"([^"]+)"', committed))
+        new = set(re.findall(r'"([^"]+)"', wanted))
+        print(f"eco_frozen: FAIL, the committed exceptions differ from the ECO's: "
+              f"{len(new - old)} missing, {len(old - new)} not changed by the ECO")
+        for name in sorted(new - old)[:20]:
+            print(f"  missing {name}")
+        for name in sorted(old - new)[:20]:
+            print(f"  extra {name}")
+        return 1
+    print(f"eco_frozen: PASS, {len(re.findall(chr(34) + '[^' + chr(34) + ']+' + chr(34), wanted))} exceptions match")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
