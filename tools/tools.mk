@@ -192,7 +192,12 @@ signoff-run: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png $(FLOW_DIR)/rcx.spef
 	for check in $(OWN_CHECKS) handoff-checks; do make --no-print-directory $$check || status=1; done; \
 	exit $$status
 
-signoff: signoff-run
+# Both levels, one sign-off run at a time: release 1.0, then the ECO of release 1.1 on it.
+signoff:
+	status=0; \
+	make --no-print-directory signoff-run || status=1; \
+	make --no-print-directory signoff-eco1 || status=1; \
+	exit $$status
 
 # SIMULATOR FOR THE OWN NETLIST CHECKS
 # signoff/checks.mk runs the alignment and scan shift checks with these commands, which take
@@ -203,3 +208,4 @@ NETLIST_SIM = poppy sim -nospecify --threads 1 -initreg random:{seed}
 NETLIST_TIMED_SIM = poppy sim --threads 1 -initreg random:{seed} -notimingchecks
 export NETLIST_SIM NETLIST_TIMED_SIM
 include tools/handoff.mk
+include tools/eco.mk
