@@ -416,7 +416,11 @@ which then has no payload flit, is discarded with reason 12 and context 0 and
 changes no flow state. To frame a packet exactly, the block may hold its
 latest flit until the next flit arrives, so the last packet of a burst that
 stops before its ``rx_eop`` stays in the block, with its event outstanding,
-until the link sends again.
+until the link sends again. The open line that such a packet shares with the
+packet ahead of it is still written within ``CONTROL.flush_cycles``, with the
+bytes received so far, and the held flit's bytes go in a second beat. Release
+1.0 kept that line until the link sent again when the held flit carried part
+of it.
 
 Back-to-back 64-byte packets (a header and one payload flit of 32 bytes) to
 one flow at contiguous offsets cost one beat each at any starting offset, so

@@ -59,16 +59,17 @@ check_supplies
 
 # ROUTE AND REPAIR
 # The new logic comes at synthesis sizes without buffers. Repairs follow the extracted routes
-# and act only where a path or a limit now fails. Setup repair moves no cell and leaves the
-# clock trees as they are, which the frozen check holds.
+# and act only where a path or a limit now fails. Setup is repaired to the flow's margin,
+# which only the new paths miss, with no cell moved and the clock trees as they are, which the
+# frozen check holds.
 eco_follow
 report_stage eco_routed
 for {set round 1} {$round <= 2} {incr round} {
     set setup [sta::worst_slack -max]
     set hold [sta::worst_slack -min]
-    if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN)} break
+    if {$setup >= $::env(SETUP_SLACK_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN)} break
     repair_design_and_scan_enable
-    repair_timing -setup -setup_margin 0 -skip_cell_moves -skip_last_gasp
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_cell_moves -skip_last_gasp
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
     hold_released
     detailed_placement

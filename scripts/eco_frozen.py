@@ -1,5 +1,6 @@
 """The frozen check's exceptions for release 1.1, from the ECO's list of changed cells: those
-removed, given another master or moved, and the flops added to the clock trees.
+removed or moved, and the flops added to the clock trees. A cell resized in place changes no
+kept item, and the check refuses an exception that matches no change.
 
 With --write, the list between the markers in the configuration is replaced; without it, the
 committed list must equal the one that the ECO gives."""
@@ -21,8 +22,10 @@ def exceptions(changes, clock_sinks):
         kind, name, master = fields[0], fields[1], fields[2]
         # The check prints hierarchy with dots and no escapes.
         name = name.replace("\\", "").replace("/", ".")
-        if kind in ("removed", "resized", "moved"):
+        if kind in ("removed", "moved"):
             names.add(name)
+        elif kind == "resized":
+            continue
         elif kind == "added":
             if re.match(clock_sinks, master):
                 names.add(name)

@@ -110,7 +110,6 @@ except = [
     "_076736_",
     "_077359_",
     "_077360_",
-    "_077361_",
     "_077362_",
     "_077378_",
     "_077382_",

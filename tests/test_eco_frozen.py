@@ -16,13 +16,13 @@ def run_check(config, *extra):
 def test_matching_exceptions_pass():
     result = run_check(CASES / "good.toml")
     assert result.returncode == 0, result.stdout + result.stderr
-    assert "PASS, 4 exceptions match" in result.stdout
+    assert "PASS, 3 exceptions match" in result.stdout
 
 
-def test_missing_resized_cell_fails():
+def test_missing_removed_cell_fails():
     result = run_check(CASES / "missing.toml")
     assert result.returncode == 1, result.stdout
-    assert "missing _077361_" in result.stdout
+    assert "missing _064798_" in result.stdout
 
 
 def test_exception_for_an_unchanged_cell_fails():

@@ -10,6 +10,15 @@ diff -ruN a/design.json b/design.json
        "+test=random",
        "+test=commands",
        "+test=events_full",
+@@ -83,7 +83,7 @@
+       "+test=align",
+       "+test=straddle",
+       "+test=ring_full",
+-      "+test=restart,command_stream,burst_no_eop,axil_reset,straddle_rate"
++      "+test=restart,command_stream,burst_no_eop,burst_open_line,axil_reset,straddle_rate"
+     ]
+   },
+   "spec": "doc/plan.rst",
 diff -ruN a/tb/erx_tb.sv b/tb/erx_tb.sv
 --- a/tb/erx_tb.sv	2026-12-21 07:17:56.127418077 +0000
 +++ b/tb/erx_tb.sv	2026-12-21 07:18:09.060758430 +0000
