@@ -78,6 +78,32 @@ for {set round 1} {$round <= 2} {incr round} {
     eco_follow
     report_stage eco_repaired_$round
 }
+# NEW SCAN LINKS
+# A new flop's scan input comes straight from the flop ahead of it in the chain. The flow
+# times these core-clock links no more pessimistically than sign-off (the first one read
+# 5.4 ps here and 3.6 ps there), so each input of a new flop gets hold cells until it keeps
+# the block's 10 ps with 5 ps in hand. Only these pins are mended, not the released paths.
+set mended 0
+foreach inst [$block getInsts] {
+    if {[dict exists $start [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} continue
+    foreach pin_name {SI D} {
+        set pin [get_pins -quiet "[$inst getName]/$pin_name"]
+        if {![llength $pin]} { error "no pin $pin_name on new flop [$inst getName]" }
+        for {set cells 0} {$cells < 4 && [get_property $pin slack_min] < $::env(ECO_LINK_HOLD_MARGIN)} {incr cells} {
+            insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin -buffer_name eco_hold -net_name eco_hold
+            incr mended
+        }
+    }
+}
+puts "eco: $mended hold cells on the inputs of new flops"
+if {$mended} {
+    hold_released
+    detailed_placement
+    free_released
+    check_placement -verbose
+    eco_follow
+    report_stage eco_links
+}
 eco_end
 
 # CHANGES

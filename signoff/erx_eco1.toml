@@ -90,123 +90,252 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "release 1.1 is a functional ECO on release 1.0; only its own cells may differ"
 # exceptions: written by scripts/eco_frozen.py from build/eco1/flow/reports/eco_changes.tsv
 except = [
+    "_063765_",
     "_064798_",
-    "_069503_",
-    "_069514_",
-    "_069515_",
-    "_069544_",
-    "_069545_",
-    "_069547_",
-    "_069548_",
-    "_069549_",
-    "_069564_",
-    "_075292_",
-    "_075294_",
-    "_075301_",
+    "_065054_",
+    "_068448_",
+    "_068449_",
+    "_069704_",
+    "_069731_",
+    "_069734_",
+    "_069735_",
+    "_069737_",
+    "_069740_",
+    "_069749_",
     "_075302_",
-    "_075504_",
+    "_075364_",
+    "_075502_",
     "_075505_",
+    "_076620_",
+    "_076642_",
+    "_076645_",
+    "_076650_",
+    "_076664_",
+    "_076677_",
     "_076735_",
     "_076736_",
     "_077359_",
     "_077360_",
+    "_077361_",
     "_077362_",
-    "_077378_",
+    "_077366_",
+    "_077367_",
+    "_077369_",
+    "_077370_",
+    "_077377_",
+    "_077380_",
+    "_077381_",
     "_077382_",
     "_077383_",
+    "_077385_",
+    "_077386_",
+    "_077388_",
+    "_077389_",
     "_077396_",
-    "_077399_",
     "_077402_",
+    "_077403_",
+    "_077404_",
+    "_077405_",
+    "_077406_",
     "_077409_",
-    "_077426_",
+    "_077412_",
+    "_077413_",
+    "_077414_",
+    "_077415_",
+    "_077416_",
+    "_077419_",
+    "_077420_",
+    "_077421_",
+    "_077422_",
+    "_077423_",
+    "_077427_",
     "_077436_",
+    "_077439_",
+    "_077440_",
+    "_077441_",
+    "_077442_",
+    "_077443_",
+    "_077444_",
+    "_077446_",
+    "_079112_",
+    "_079155_",
+    "_079159_",
+    "_079160_",
+    "_079168_",
+    "_079175_",
+    "_079179_",
+    "_079180_",
+    "_079183_",
+    "_079186_",
+    "_079188_",
+    "_079199_",
+    "_079200_",
     "_079218_",
     "_079219_",
-    "_079224_",
+    "_079221_",
+    "_079225_",
+    "_079226_",
+    "_079230_",
+    "_079233_",
     "_079239_",
     "_079241_",
-    "_079242_",
     "_079243_",
-    "_079244_",
+    "_079247_",
+    "_079249_",
+    "_079253_",
+    "_079255_",
+    "_079257_",
+    "_079258_",
+    "_079259_",
+    "_079263_",
+    "_079264_",
+    "_079267_",
+    "_079268_",
     "_079269_",
-    "_079271_",
-    "_079273_",
-    "_079280_",
-    "_079281_",
-    "_079305_",
-    "_079306_",
-    "_079307_",
-    "_079309_",
-    "_079310_",
-    "_079311_",
-    "_079316_",
-    "_079317_",
-    "_079318_",
-    "_079319_",
-    "_079335_",
-    "_079336_",
-    "_079338_",
-    "_079339_",
-    "_079340_",
-    "_079341_",
-    "_079353_",
-    "_079354_",
-    "_079359_",
-    "_079361_",
-    "_079363_",
-    "_079365_",
-    "_079366_",
-    "_079367_",
-    "_079368_",
-    "_079369_",
-    "_079370_",
-    "_079372_",
-    "_079376_",
-    "_079380_",
-    "_079381_",
-    "_079382_",
-    "_079385_",
-    "_079386_",
-    "_079410_",
-    "_079412_",
-    "_079413_",
-    "_079446_",
-    "_079448_",
-    "_079449_",
-    "_079450_",
-    "_079451_",
-    "_079464_",
-    "_079465_",
-    "_079466_",
-    "_079476_",
-    "_079477_",
-    "_079478_",
-    "_079479_",
-    "_079482_",
-    "_079483_",
-    "_079484_",
-    "_081454_",
+    "_079270_",
+    "_079533_",
+    "_079538_",
+    "_079540_",
+    "_081289_",
     "_081634_",
-    "_081819_",
+    "_082250_",
+    "_082251_",
+    "_082252_",
+    "_082253_",
+    "_082254_",
+    "_082255_",
+    "_082256_",
+    "_082257_",
     "_082259_",
-    "_082264_",
+    "_082262_",
     "_082267_",
+    "_082268_",
     "_082269_",
-    "_082289_",
+    "_082288_",
+    "_082290_",
     "_082295_",
+    "_082300_",
     "_082301_",
-    "_082308_",
+    "_082306_",
+    "_082309_",
+    "_082311_",
+    "_084351_",
+    "_084352_",
+    "_084353_",
+    "_084354_",
+    "_084355_",
+    "_084356_",
+    "_084357_",
+    "_084358_",
+    "_084359_",
+    "_084360_",
+    "_084362_",
+    "_084363_",
+    "_084364_",
+    "_084365_",
+    "_084366_",
+    "_084370_",
+    "_084372_",
+    "_084374_",
+    "_084376_",
+    "_084515_",
+    "_084518_",
+    "_084520_",
     "_084538_",
     "_084539_",
     "_084543_",
     "_084546_",
+    "_084547_",
+    "_084550_",
+    "_084552_",
+    "_084553_",
+    "_084554_",
+    "_084556_",
+    "_084559_",
+    "_084560_",
+    "_084561_",
+    "_084562_",
+    "_084565_",
+    "_084566_",
+    "_084567_",
+    "_084568_",
+    "_084571_",
+    "_084572_",
+    "_084574_",
+    "_084576_",
+    "_084579_",
+    "_084580_",
+    "_084583_",
+    "_084584_",
+    "_084585_",
+    "_084586_",
+    "_084588_",
+    "_084589_",
+    "_084590_",
+    "_084592_",
+    "_084593_",
+    "_084596_",
+    "_084597_",
+    "_084598_",
+    "_084600_",
+    "_084601_",
+    "_084602_",
+    "_084603_",
+    "_084604_",
+    "_084606_",
+    "_084608_",
+    "_084609_",
+    "_084610_",
+    "_084612_",
+    "_084615_",
+    "_084616_",
+    "_084617_",
+    "_084618_",
+    "_084621_",
+    "_084624_",
+    "_084625_",
+    "_084626_",
+    "_084630_",
+    "_084631_",
+    "_084632_",
+    "_084634_",
+    "_084635_",
+    "_084636_",
     "_084638_",
-    "_087513_",
-    "_087514_",
+    "_084639_",
+    "_084640_",
+    "_084642_",
+    "_084643_",
+    "_084644_",
+    "_084647_",
+    "_084648_",
+    "_084649_",
+    "_084650_",
+    "_087228_",
+    "_087511_",
+    "_087517_",
+    "_087519_",
     "_087520_",
-    "_087530_",
-    "_087864_",
-    "output10740",
+    "_087525_",
+    "_087532_",
+    "_087799_",
+    "_087802_",
+    "_088467_",
+    "_089256_",
+    "_089257_",
+    "_089259_",
+    "_089260_",
+    "_089262_",
+    "_089263_",
+    "_089265_",
+    "output10733",
+    "rebuffer10913",
+    "rebuffer10927",
+    "rebuffer12236",
+    "rebuffer1631",
+    "rebuffer3869",
+    "rebuffer4191",
+    "rebuffer8278",
     "u_cmd_event.u_registers.count_high[100]$_DFFE_PP_",
     "u_cmd_event.u_registers.count_high[101]$_DFFE_PP_",
     "u_cmd_event.u_registers.count_high[102]$_DFFE_PP_",
@@ -240,10 +369,33 @@ except = [
     "u_cmd_event.u_registers.count_low[98]$_DFFE_PP_",
     "u_cmd_event.u_registers.count_low[99]$_DFFE_PP_",
     "u_cmd_event.u_registers.count_pulse[6]$_DFF_P_",
+    "u_cmd_event.u_registers.global_index[1]$_DFFE_PP_",
     "u_cmd_event.u_registers.low_full[6]$_DFFE_PP_",
     "u_place.cnt_ring_discard$_DFF_P_",
+    "u_place.u_open_lines.shared_line$_DFFE_PP_",
 ]
 # end of exceptions
+
+# ECO TARGETS
+# Derived from the patched synthesis taken into the 1.0 database, before placement and
+# routing: the netlist step brings 674 cells and removes 244, and 1,350 nets change pins
+# (run record of the ECO). Repair may add a tenth more cells, a removed cell's name may come
+# back elsewhere on a new cell, and the router may move neighbouring wires to make way.
+[[goal]]
+figure = "cells_added"
+max = 750
+
+[[goal]]
+figure = "cells_removed"
+max = 270
+
+[[goal]]
+figure = "cells_moved"
+max = 25
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2000
 
 # HAND-OFF VIEWS
 [[rebuilt]]
