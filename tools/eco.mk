@@ -30,7 +30,7 @@ $(ECO1_FLOW)/eco_netlist.v: $(ECO1_SYNTH)/erx.v $(FLOW_DIR)/final.v scripts/eco_
 # ECO
 $(ECO1_FLOW)/route.odb: $(ECO1_FLOW)/eco_netlist.v $(ECO1_START) flow/eco.tcl flow/eco_settings.mk tools/eco_hooks.tcl $(LAYOUT_COMMON)
 	$(call logged,NUM_CORES=$(LAYOUT_CORES) RESULTS_DIR=$(ECO1_FLOW) REPORTS_DIR=$(ECO1_REPORTS) \
-	    ECO_START=$(ECO1_START) ECO_NETLIST=$< ECO_HOOKS=tools/eco_hooks.tcl ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    ECO_START=$(ECO1_START) ECO_NETLIST=$< ECO_HOOKS=tools/eco_hooks.tcl ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_LINK_HOLD_MARGIN=$(ECO_LINK_HOLD_MARGIN) ECO_HOLD_CELL=$(ECO_HOLD_CELL) \
 	    laypnr -exit flow/eco.tcl,$(ECO1_FLOW)/eco.log)
 	grep -E "^eco:|ECO-00|antenna violations" $(ECO1_FLOW)/eco.log
 
