@@ -273,7 +273,8 @@ models confirm the fixes of C1, R1 and R5.
        link longer than ``flush_cycles`` and the next packet). The open line
        of the packet ahead of a held packet waits past ``flush_cycles`` when
        the held packet's first line needs the held flit. ``burst_open_line``
-       fails on it, and the miss is listed for sign-off.
+       fails on it in release 1.0, where the miss is listed for sign-off,
+       and passes in release 1.1, whose ECO fixes it.
    * - U3
      - The specification did not say what a core reset alone does to an
        AXI4-Lite access, whose slave runs on clk_div2 while the registers

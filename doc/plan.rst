@@ -852,7 +852,8 @@ without one.
 - A direct packet with a length error (reason 12) is placed, posts a discard
   event and counts in both ``DIRECT_PACKETS`` and ``DISCARDS``. An eager
   packet with a length error counts only in ``EAGER_PACKETS``, and a packet
-  discarded with reason 11 only in ``DISCARDS``.
+  discarded with reason 11 in ``DISCARDS`` and, from release 1.1 on, in
+  ``RING_DISCARDS``.
 
 Floorplan
 ---------
@@ -1167,45 +1168,52 @@ M9. The M4 supply stripes of the macros join the M5 straps. Static IR drop must
 stay within 2% of the supply on each rail, and we aim at 1.8% so that an ECO
 does not reopen it.
 
-The two event queue regfiles draw about 5.5 mW each in the workload on a
-width of only 8.36 um, so the core pitch left one M5 strap of each supply over
-the one at the east edge. They have a grid of their own, with M5 and M6 straps
+The two event queue regfiles draw the most power for their width (table below)
+on only 8.36 um, so the core pitch left one M5 strap of each supply over the
+one at the east edge. They have a grid of their own, with M5 and M6 straps
 at a 2.7 um pitch that reach M7 inside the macro's halo, where the core M5 and
 M6 straps stop. With it the worst drop fell from 3.30% to 1.34% on VDD and
 from 1.75% to 0.78% on VSS (runs 4 and 5). The record of run 5 gives the drop
 by layer along the path to the worst node.
+
+The IR-drop analysis gives each macro the power of its own timing view in the
+workload run, at TT, plus the per-access figure of the table, which covers the
+array that the fakeram views do not model. The memory clear accesses all ten
+256x64 macros at once, so every macro counts as accessed. The view figures are
+those of run 7 and are estimates, since the views are typical only.
 
 .. list-table::
    :header-rows: 1
 
    * - Macro
      - Count
-     - Power per accessed macro
-     - All accessed
+     - Own view in the workload
+     - Per access
+     - Each in the IR analysis
    * - fakeram_256x64
      - 10
+     - 2.82 to 2.85 mW
      - 2 mW
-     - 20 mW
+     - 4.82 to 4.85 mW
    * - fakeregfile_64x64
      - 2
+     - 3.50 mW
      - 2 mW
-     - 4 mW
+     - 5.50 mW
    * - fakeram_256x128
      - 2
+     - 2.92 and 3.00 mW
      - 3 mW
-     - 6 mW
+     - 5.92 and 6.00 mW
    * - fakeram7_64x256
      - 2
+     - 2.86 and 2.88 mW
      - 3 mW
-     - 6 mW
-   * - Total
-     - 16
-     -
-     - 36 mW
+     - 5.86 and 5.88 mW
 
-The memory clear accesses all ten 256x64 macros at once, so the analysis
-takes all macros as accessed. Standard-cell power comes from the activity of
-the workload run.
+The sixteen macros take 82.9 mW in the analysis, 46.9 mW from their views and
+36 mW per access. Standard-cell power comes from the activity of the workload
+run.
 
 Verification
 ------------
@@ -1274,6 +1282,26 @@ count from ``CONTEXTS``, so it runs at any count from 8 to 20.
      - direct traffic beside a full ring, eager traffic of another context,
        contexts without ring registers, three headers in consecutive cycles,
        and bad-CRC and bad-length headers among packets of two flows
+   * - ``restart``
+     - restarts on reason 11 with the ring full and with it disabled, in the
+       order of Setup, restart and teardown, with the first packet of the new
+       generation placed directly
+   * - ``command_stream``
+     - flow writes and reads among back-to-back two-flit packets of their
+       flow, each complete while the stream runs and within 42 cycles
+   * - ``burst_no_eop``
+     - bursts that end on a missing ``rx_eop``, a cut payload or an early
+       ``rx_eop``, an idle link longer than ``flush_cycles``, then the next
+       packet
+   * - ``burst_open_line``
+     - the open line of a packet ahead of a held packet, written within
+       ``flush_cycles`` (fails on release 1.0, passes on 1.1)
+   * - ``axil_reset``
+     - AXI4-Lite writes and reads held across core resets asserted in both
+       ``clk_div2`` phases
+   * - ``straddle_rate``
+     - straddling payloads without a contiguous successor, with their rate
+       against the bound given under Host port throughput
 
 The bench prints four figures. The sign-off limits hold the first three.
 
@@ -1302,7 +1330,9 @@ The bench prints four figures. The sign-off limits hold the first three.
      - ``straddle``
 
 The measured values come from ``make test`` on the current RTL, where all
-eleven runs pass. On the same bench, RTL coverage is 98.8% of lines and
+runs but ``burst_open_line`` pass on release 1.0 and all pass on release 1.1.
+The sign-off bench takes at most twelve entries, so the last six runs share
+one entry, which the bench runs in turn with a reset between them. On the same bench, RTL coverage is 98.8% of lines and
 97.1% of branches. The mutants check, run on its own on the current bench
 (``signoff run --only mutants``), killed 29 of 30 mutants (96.7%) and 19 of
 20 control mutants (95%).
