@@ -11,6 +11,9 @@ BUILD=${BENCH_BUILD:-build/bench/verilator}
 RTL=${BENCH_RTL:-rtl}
 TB=${BENCH_TB:-tb}
 CASES=${BENCH_CASES:-tests/cases}
+# A run that fails for a listed reason (a row bench_RUN in this file) is a known miss and does
+# not fail the script, but a listed run that passes does, so that its row is removed.
+MISSES=${BENCH_MISSES:-signoff/pending}
 CELLS=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 mkdir -p "$BUILD"
 
@@ -49,6 +52,7 @@ fi
 
 # RUNS
 failed=0
+missed=0
 total=0
 printf '%-16s %-6s %8s  %s\n' run result seconds "last line"
 for run in "${RUNS[@]}"; do
@@ -61,15 +65,26 @@ for run in "${RUNS[@]}"; do
   total=$(awk -v total="$total" -v seconds="$seconds" 'BEGIN { printf "%.2f", total + seconds }')
   last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1)
   result=PASS
+  listed=0
+  grep -q "^bench_$run " "$MISSES" 2>/dev/null && listed=1
   if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
+    last=$(grep -m1 'BENCH FAIL' "$log" || echo "$last")
+    if [ $listed -eq 1 ]; then
+      result=MISS
+      missed=$((missed + 1))
+    else
+      result=FAIL
+      failed=$((failed + 1))
+    fi
+  elif [ $listed -eq 1 ]; then
     result=FAIL
     failed=$((failed + 1))
-    last=$(grep -m1 'BENCH FAIL' "$log" || echo "$last")
+    last="passes, but $MISSES lists it as a miss"
   fi
   printf '%-16s %-6s %8.2f  %s\n' "$run" "$result" "$seconds" "${last:0:150}"
 done
 for run in "${RUNS[@]}"; do
   grep -h '^FIGURE' "$BUILD/$run.log"
 done
-printf 'total %.2f s, %d of %d runs failed\n' "$total" "$failed" "${#RUNS[@]}"
+printf 'total %.2f s, %d of %d runs failed, %d listed misses\n' "$total" "$failed" "${#RUNS[@]}" "$missed"
 [ $failed -eq 0 ]
