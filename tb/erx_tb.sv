@@ -2276,6 +2276,25 @@ module erx_tb;
         end
         flow_read(30 + $urandom_range(7), command);
       end
+
+      // TOKEN WRITES FLIPPING BIT 6
+      // One flip is corrected and the packet placed, while bits 6 and 50 together
+      // are uncorrectable and send the packet to the ring with reason 7.
+      wait_idle();
+      ring_release(0);
+      token_setup(257, page_alloc(0), 0, shadow_gen[30], 0, 1'b1, 6);
+      token_setup(258, page_alloc(0), 0, shadow_gen[30], 0, 1'b1, 6, 50);
+      token_cursor[257] = 0;
+      token_cursor[258] = 0;
+      packet = send_direct(30, 257, 64);
+      wait_idle();
+      if (packet.route != ROUTE_DIRECT)
+        fail($sformatf("bench: a token with bit 6 flipped sent packet %0d on route %0d", packet.id, packet.route));
+      packet = send_direct(30, 258, 64);
+      wait_idle();
+      if (packet.route != ROUTE_EAGER || packet.reason != REASON_ECC)
+        fail($sformatf("bench: a token with bits 6 and 50 flipped sent packet %0d on route %0d with reason %0d",
+                       packet.id, packet.route, packet.reason));
       finish_run();
     endtask
 
@@ -3037,6 +3056,9 @@ module erx_tb;
       Packet first;
       Packet last;
       Packet trailing;
+      Packet waiting [$];
+      int open_flows [5] = '{85, 86, 88, 89, 91};
+      int open_tokens [5] = '{340, 341, 343, 344, 345};
       int rate;
       int flow;
       int elapsed;
@@ -3119,6 +3141,38 @@ module erx_tb;
       if (elapsed < 280 || elapsed > 360)
         fail($sformatf("an open line with an eager packet of its flow behind it was written %0d cycles %s",
                        elapsed, "after its packet ended, with flush_cycles at 300"));
+
+      // EAGER PACKET WITH THE OPEN-LINE TABLE FULL
+      // Five direct flows fill the line under assembly and the four entries. The
+      // eager packet of another flow needs no entry, so each line must wait for
+      // its flow's next packet. Flow 87 diverts after the packet above.
+      direct_flow(88, 343, 1, 4);
+      direct_flow(89, 344, 1, 4);
+      direct_flow(91, 345, 1, 4);
+      eager_flow(90, 1);
+      write_register(16'h0004, 32'd2000);
+      wait_cycles(20);
+      waiting.delete();
+      foreach (open_flows[index]) begin
+        token_cursor[open_tokens[index]] = next_line(token_cursor[open_tokens[index]], 0);
+        waiting.push_back(send_direct(open_flows[index], open_tokens[index], 100));
+      end
+      trailing = send_eager(90, 100);
+      wait_sent();
+      wait_cycles(200);
+      foreach (waiting[index]) begin
+        if (waiting[index].route != ROUTE_DIRECT)
+          fail($sformatf("bench: expected a direct packet: %s", packet_state(waiting[index])));
+        if (waiting[index].complete())
+          fail($sformatf("the open line of flow %0d was written %0d cycles after its packet's header, %s",
+                         open_flows[index], waiting[index].done_edge - waiting[index].header_edge,
+                         "with flush_cycles at 2000, four other open lines and only an eager packet behind them"));
+      end
+      foreach (open_flows[index])
+        packet = send_direct(open_flows[index], open_tokens[index], 64);
+      wait_idle();
+      if (trailing.route != ROUTE_EAGER)
+        fail($sformatf("bench: the eager packet behind the open lines took route %0d", trailing.route));
       write_register(16'h0004, 32'h0000_0040);
       finish_run();
     endtask
@@ -3644,6 +3698,39 @@ module erx_tb;
                  kind, held.length, held.flits.size(), route_name, held.done_edge - next.header_edge);
     endtask
 
+    // LONGEST EAGER PACKET WITH THE HOST PORT STALLED
+    // The host port takes the header slot, then stalls until all 129 slots of a
+    // 4096-byte packet are in the buffer. The block holds the first payload flit
+    // until the next one comes, so exactly one slot can go before the stall.
+    static task stalled_long_eager(input int flow);
+      Packet packet;
+      flit_t rest [$];
+      int waited;
+      wait_idle();
+      packet = packet_new(flow, 0, 8'h5A, 16'($urandom_range(65535)), 24'd0, 16'd4096);
+      packet_queue(packet);
+      while (link_queue.size() > 2)
+        rest.push_front(link_queue.pop_back());
+      waited = 0;
+      while (packet.route != ROUTE_EAGER || packet.slots_left != 128) begin
+        @(tick);
+        if (++waited > 2000)
+          fail($sformatf("bench: the header slot of a 4096-byte eager packet was not taken alone: %s", packet_state(packet)));
+      end
+      hw_ready_percent = 0;
+      foreach (rest[index])
+        link_queue.push_back(rest[index]);
+      wait_sent();
+      wait_cycles(100);
+      if (packet.slots_left != 128)
+        fail($sformatf("bench: slots of a 4096-byte eager packet taken with the host port stalled: %s", packet_state(packet)));
+      hw_ready_percent = 100;
+      wait_idle();
+      if (!packet.complete())
+        fail($sformatf("4096-byte eager packet behind a stalled host port: %s", packet_state(packet)));
+      $display("eager packet of 4096 bytes in 129 ring slots: the header slot taken, then all held behind a stalled host port");
+    endtask
+
     static task test_burst_no_eop();
       watchdog_cycles = 20000;
       start_block();
@@ -3669,6 +3756,9 @@ module erx_tb;
       // EAGER PACKETS
       burst_case(0, 100, 122, 0, 122, 0, 300);
       burst_case(1, 100, 122, 0, 120, 420, 300);
+
+      // LONGEST EAGER PACKET
+      stalled_long_eager(122);
       write_register(16'h0004, 32'h0000_0040);
       finish_run();
     endtask

@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-21 07:17:56.133653546 +0000
-+++ b/design.json	2026-12-21 07:18:09.061577986 +0000
+--- a/design.json	2026-12-21 10:09:14.305959188 +0000
++++ b/design.json	2026-12-21 10:09:14.321485963 +0000
 @@ -73,7 +73,7 @@
      "timescale": "1ns/1ps",
      "plusargs": [
@@ -20,8 +20,8 @@ diff -ruN a/design.json b/design.json
    },
    "spec": "doc/plan.rst",
 diff -ruN a/tb/erx_tb.sv b/tb/erx_tb.sv
---- a/tb/erx_tb.sv	2026-12-21 07:17:56.127418077 +0000
-+++ b/tb/erx_tb.sv	2026-12-21 07:18:09.060758430 +0000
+--- a/tb/erx_tb.sv	2026-12-21 10:09:14.311427218 +0000
++++ b/tb/erx_tb.sv	2026-12-21 10:09:14.326988587 +0000
 @@ -9,7 +9,7 @@
    localparam int CREDITS         = 16;
    localparam int EVENT_SLOTS     = 64;
@@ -89,7 +89,7 @@ diff -ruN a/tb/erx_tb.sv b/tb/erx_tb.sv
      endtask
  
      // ALIGNMENT IN MID-TRAFFIC
-@@ -2298,10 +2335,10 @@
+@@ -2317,10 +2354,10 @@
      static task register_rules();
        logic [31:0] value;
        logic [1:0] response;
@@ -103,7 +103,7 @@ diff -ruN a/tb/erx_tb.sv b/tb/erx_tb.sv
        check_register(16'h1014, 32'd0, 32'hFFFF_FFFF, 2'b10);
  
        // contexts without ring registers
-@@ -2328,8 +2365,10 @@
+@@ -2347,8 +2384,10 @@
        // read-only registers keep their value
        write_register(16'h0000, 32'hFFFF_FFFF);
        write_register(16'h000C, 32'h0000_0000);
@@ -114,7 +114,7 @@ diff -ruN a/tb/erx_tb.sv b/tb/erx_tb.sv
  
        // byte strobes and the ring base low bits
        axil_write(16'h0004, 32'h0000_1234, 4'b0010, response);
-@@ -2633,6 +2672,8 @@
+@@ -2652,6 +2691,8 @@
      static task test_events_full();
        Command command;
        longint stalled;
@@ -123,7 +123,7 @@ diff -ruN a/tb/erx_tb.sv b/tb/erx_tb.sv
        watchdog_cycles = 20000;
        start_block();
        fork
-@@ -2641,6 +2682,7 @@
+@@ -2660,6 +2701,7 @@
        ring_setup(3, ring_alloc(10), 10, 1'b1);
        token_setup(310, page_alloc(0), 0, 8'h01, 3, 1'b1, 7, 30);
        flow_setup(50, 3, 8'h01, 16'd0);
@@ -131,7 +131,7 @@ diff -ruN a/tb/erx_tb.sv b/tb/erx_tb.sv
        evt_ready_percent = 0;
        owed_watch = 1'b1;
        stalled = zero_credit_cycles;
-@@ -2665,6 +2707,7 @@
+@@ -2684,6 +2726,7 @@
        wait_idle();
        if (events_owed_max > EVENT_SLOTS + 1)
          fail($sformatf("%0d events owed while the queue holds %0d", events_owed_max, EVENT_SLOTS));
@@ -139,7 +139,7 @@ diff -ruN a/tb/erx_tb.sv b/tb/erx_tb.sv
        finish_run();
      endtask
  
-@@ -2805,6 +2848,10 @@
+@@ -2824,6 +2867,10 @@
        direct_flow(60, 320, 1, 4, 8'h03);
        eager_flow(61, 1);
        write_register(16'h0004, 32'h0000_0100);
@@ -150,7 +150,7 @@ diff -ruN a/tb/erx_tb.sv b/tb/erx_tb.sv
  
        // RESET IN MID-TRAFFIC WITH A BEAT HELD AT THE HOST PORT
        for (int index = 0; index < 160; index++)
-@@ -2828,6 +2875,7 @@
+@@ -2847,6 +2894,7 @@
        wait_cycles(60);
        if (credits != CREDITS)
          fail($sformatf("%0d credits returned after rx_link_up rose, expected exactly %0d", credits, CREDITS));
@@ -158,7 +158,7 @@ diff -ruN a/tb/erx_tb.sv b/tb/erx_tb.sv
        check_register(16'h0004, 32'h0000_0040);
        check_register(16'h000C, 32'(context_count));
        check_register(ring_register(1, 8), 32'h0000_0000);
-@@ -3183,6 +3231,8 @@
+@@ -3237,6 +3285,8 @@
        int rate;
        int context_id;
        logic [1:0] response;
@@ -167,7 +167,7 @@ diff -ruN a/tb/erx_tb.sv b/tb/erx_tb.sv
        watchdog_cycles = 20000;
        start_block();
        ring_setup(3, ring_alloc(4), 4, 1'b1);
-@@ -3197,6 +3247,7 @@
+@@ -3251,6 +3301,7 @@
        wait_idle();
        if (packet.route != ROUTE_DISCARD)
          fail("bench: expected the ring to be full");
@@ -175,7 +175,7 @@ diff -ruN a/tb/erx_tb.sv b/tb/erx_tb.sv
  
        // DIRECT TRAFFIC BESIDE THE FULL RING
        token_cursor[350] = 48;
-@@ -3245,7 +3296,9 @@
+@@ -3299,7 +3350,9 @@
          wait_idle();
          if (packet.route != ROUTE_DISCARD || packet.reason != REASON_RING || packet.context_id != 5'(context_id))
            fail("bench: expected a context without a ring to discard");
@@ -185,7 +185,7 @@ diff -ruN a/tb/erx_tb.sv b/tb/erx_tb.sv
  
        // THREE HEADERS IN CONSECUTIVE CYCLES
        direct_flow(95, 353, 1, 4);
-@@ -3300,6 +3353,7 @@
+@@ -3354,6 +3407,7 @@
        wait_idle();
        flow_read(93, command);
        flow_read(94, command);
@@ -193,7 +193,7 @@ diff -ruN a/tb/erx_tb.sv b/tb/erx_tb.sv
        finish_run();
      endtask
  
-@@ -3397,6 +3451,7 @@
+@@ -3451,6 +3505,7 @@
        wait_idle();
        check_ring_discard(trigger, gen, "out-of-sequence packet with its ring full");
        check_ring_discard(packet, gen, "in-order packet of the diverting flow with its ring full");
@@ -201,7 +201,7 @@ diff -ruN a/tb/erx_tb.sv b/tb/erx_tb.sv
        flow_read(100, read);
        check_flow_result(read, gen, 1'b1, "after reason 11");
  
-@@ -3418,6 +3473,7 @@
+@@ -3472,6 +3527,7 @@
        check_ring_discard(stale, gen - 8'd1, "stale packet of the old generation");
        check_placed(first, page, "first packet of the new generation");
        check_placed(packet, page, "last packet of the new generation");
@@ -209,7 +209,7 @@ diff -ruN a/tb/erx_tb.sv b/tb/erx_tb.sv
        flow_read(100, read);
        check_flow_result(read, gen, 1'b0, "after the restart");
        if (read.result[47:32] != 16'd11)
-@@ -3434,6 +3490,7 @@
+@@ -3488,6 +3544,7 @@
        wait_idle();
        check_ring_discard(trigger, gen, "out-of-sequence packet with its ring disabled");
        check_ring_discard(packet, gen, "in-order packet of the diverting flow with its ring disabled");
@@ -218,8 +218,8 @@ diff -ruN a/tb/erx_tb.sv b/tb/erx_tb.sv
        restart_flow(100, 400, 3, gen, 4);
        page = token_page(400);
 diff -ruN a/tb/erx_tb_pkg.sv b/tb/erx_tb_pkg.sv
---- a/tb/erx_tb_pkg.sv	2026-12-21 07:17:56.132548745 +0000
-+++ b/tb/erx_tb_pkg.sv	2026-12-21 07:18:09.056521297 +0000
+--- a/tb/erx_tb_pkg.sv	2026-12-21 10:09:14.311662519 +0000
++++ b/tb/erx_tb_pkg.sv	2026-12-21 10:09:14.327282999 +0000
 @@ -31,7 +31,8 @@
    localparam int COUNT_DISCARDS      = 3;
    localparam int COUNT_DIRECT        = 4;
