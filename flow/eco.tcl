@@ -57,6 +57,68 @@ check_placement -verbose
 global_connect
 check_supplies
 
+# CLOCKS OF NEW FLOPS
+# The netlist step hangs a new flop on a net that carries its clock, which may be a branch
+# that feeds clock gates: two new flops on such a net came 57 ps ahead of every other
+# register of clk. Each new flop moves to the leaf net, below the net it was given and reached
+# through clock buffers alone, that has the released flop nearest to it. The tree's cells stay
+# as they are.
+proc clock_sink {iterm} {
+    return [expr {[[$iterm getMTerm] getName] in {CLK clk}}]
+}
+proc clock_leaves {net} {
+    set leaves {}
+    set nets [list $net]
+    set seen {}
+    while {[llength $nets]} {
+        set next {}
+        foreach current $nets {
+            if {[dict exists $seen [$current getName]]} continue
+            dict set seen [$current getName] 1
+            set sinks 0
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[string match clkbuf* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                } elseif {[clock_sink $iterm]} {
+                    incr sinks
+                }
+            }
+            if {$sinks} { lappend leaves $current }
+        }
+        set nets $next
+    }
+    return $leaves
+}
+set moved_sinks 0
+foreach inst [$block getInsts] {
+    if {[dict exists $start [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm CLK]
+    set given [$pin getNet]
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach leaf [clock_leaves $given] {
+        foreach iterm [$leaf getITerms] {
+            if {![clock_sink $iterm] || ![released [$iterm getInst]]} continue
+            if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
+            lassign [[$iterm getInst] getLocation] sink_x sink_y
+            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+            if {$best eq "" || $distance < $nearest} {
+                set best $leaf
+                set nearest $distance
+            }
+        }
+    }
+    if {$best eq ""} { error "no clock leaf with a released sink below [$given getName] for [$inst getName]" }
+    if {$best ne $given} {
+        $pin disconnect
+        $pin connect $best
+        incr moved_sinks
+    }
+}
+puts "eco: $moved_sinks new flops moved to the nearest leaf of their clock"
+
 # ROUTE AND REPAIR
 # The new logic comes at synthesis sizes without buffers. Repairs follow the extracted routes
 # and act only where a path or a limit now fails. Setup is repaired to the flow's margin,

@@ -187,6 +187,7 @@ except = [
     "_079257_",
     "_079258_",
     "_079259_",
+    "_079262_",
     "_079263_",
     "_079264_",
     "_079267_",
