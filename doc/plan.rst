@@ -1364,7 +1364,19 @@ run, is caught by the ``straddle`` run. With it, the header of an eager packet
 opens a packet in the table. An out-of-sequence packet whose offset continues
 its flow's open line then holds that line past ``CONTROL.flush_cycles`` until
 the next direct packet ends. The run sends such a packet with no direct
-traffic behind it and checks that the line is written on its timer.
+traffic behind it and checks that the line is written on its timer. In
+release 1.1 the shared-line flush writes that line on its timer anyway, so the
+``straddle`` run also sends an eager packet of a sixth flow while the line
+under assembly and the four table entries are held by direct packets with
+``flush_cycles`` at 2000, and fails if an entry is written early.
+
+The release 1.1 copy draws other mutation sites, and three of its draws
+survived the bench of run 8: bit 7 of the eager diverter's accept index, which
+only a 129-slot eager packet whose header slot alone is taken before the host
+port stalls can show (now in ``burst_no_eop``), bit 6 of a token write's
+codeword flip (``random`` now writes tokens with bit 6 and with bits 6 and 50
+flipped), and the table case above. Each check fails with its mutant planted
+in release 1.0 and in 1.1.
 
 A four-state reset check (``make xcheck``) simulates the block from unknown
 state through each reset and fails if a control output is unknown
