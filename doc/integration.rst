@@ -110,12 +110,14 @@ workload current.
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff`` from the layout that
-the last sign-off run judged. It reads the flow's DEF and GDS from
-``build/flow`` and the sign-off extraction from ``build/signoff/erx``, and
-runs no layout stage. ``HANDOFF_FROM`` and ``HANDOFF_SIGNOFF`` point it at a
-saved copy instead. The whole target, the checks below included, took about two
-minutes on run 6 with four threads.
+``make handoff`` writes the views into ``build/handoff`` from the routed
+layout in ``build/flow``: its DEF and GDS, and its extraction with the
+platform's rules (``make extract``), which equals the sign-off run's line for
+line. It runs no layout stage and reads nothing of the sign-off run, so
+``make signoff`` builds the views first and the sign-off run compares them with
+the committed ones. ``HANDOFF_FROM`` points it at another layout, such as
+``build/eco1/flow``. The whole target, the checks below included, took about
+two minutes on run 6 with four threads.
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +139,8 @@ minutes on run 6 with four threads.
    * - ``erx.v``
      - the gate netlist of the layout, without fill and tap cells
    * - ``erx_SS.spef``, ``erx_TT.spef``, ``erx_FF.spef``
-     - the sign-off extraction of each corner
+     - the extraction of each corner (one set of RC rules, so the three are
+       the same)
    * - ``erx_pins.csv``
      - every signal port with its direction, edge, layer, x and y in um
        (centre of the pin), bus and bit, in order along each edge
@@ -245,3 +248,70 @@ optimistic). On run 4 they agreed within 1.6 and 1.4 ps. The example's hub
 clock tree is a chain of buffers, so its slacks show the agreement and not a
 budget. Its hold slacks at ``evt_valid`` and ``hw_be[63]`` are below zero by
 up to 4 ps for that reason.
+
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the routed layout of release 1.0. It adds
+``RING_DISCARDS`` at 0x0028 and reads ``ID`` as 0x45525802, whose low byte is
+the revision, and it writes an open line shared with a held packet within
+``CONTROL.flush_cycles`` (interface specification, Registers and Direct
+placement). Software tells the releases apart by that byte. A 1.0 block
+answers SLVERR at 0x0028.
+
+For the chip nothing else changes. The outline, the pins, the power grid and
+the clock trees are those of 1.0, which the ECO's sign-off configuration holds
+frozen, so the 1.1 abstract equals the 1.0 one byte for byte and the chip's
+floorplan, pin file and power connection stay as they are. The ``clk`` tree
+reaches its registers at SS between 260.1 and 303.8 ps (1.0: 260.0 and
+303.5 ps), and the record of run 9 gives its IR drop.
+
+The 1.1 timing models differ from the 1.0 ones only where the ECO's cells
+changed the paths behind a port. ``scripts/compare_liberty.py`` compares them
+arc by arc:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port and arc
+     - SS
+     - TT
+     - FF
+   * - ``clk`` minimum period
+     - +26.3 ps
+     - +15.3 ps
+     - +4.3 ps
+   * - ``rx_data`` setup
+     - -8.2 ps
+     - -4.3 ps
+     - -4.4 ps
+   * - ``rx_eop`` setup
+     - -4.8 ps
+     - -3.3 ps
+     - -2.5 ps
+   * - ``scan_out`` clock to output
+     - -33.5 ps
+     - -37.6 ps
+     - -39.7 ps
+   * - ``axil_rresp`` clock to output
+     - +1.7 ps
+     - +1.0 ps
+     - +0.7 ps
+   * - every other arc
+     - under 1 ps
+     - under 1 ps
+     - under 1 ps
+
+Changes are 1.1 minus 1.0, the largest over a bus, from the committed views.
+The minimum period grew with the ECO's own paths (the block's setup slack at
+SS went from +56.2 to +30.5 ps), and stays far below the 1 ns period.
+The largest ``scan_out`` change is on ``scan_out[0]``, whose chain now ends
+on the new flops and whose output buffer the ECO replaced. Its tables, and a
+few of ``hw_data`` and ``hw_be`` at SS, sit on other index points in the two
+models, so they are compared at the smallest slew and load.
+
+The chip's budgets do not change, since the port budgets of the specification
+are the same and the block meets them in both releases. Only ``axil_rresp``
+comes 1.7 ps later at most, and the hold requirement at ``rx_sop`` grows by
+0.6 ps. A top that was timed with the 1.0 models must be timed again with the
+1.1 ones before its own sign-off.

@@ -73,11 +73,48 @@ in runs 3 to 6 and the macros take 13,412 um2 of it. Clock figures are in the ru
      - 0
      - 26,409
      - :doc:`run6-release`
+   * - 7
+     - GDS, whole sign-off from a clean checkout, release
+     - +45.3 / +186.1 / +186.5
+     - 0
+     - +12.6 (+14.3 sign-off)
+     - 0
+     - 0
+     - 26,409
+     - :doc:`run7-clean-signoff`
+   * - ECO trials
+     - ECO stage on an earlier 1.0 layout
+     - see the record
+     -
+     -
+     -
+     -
+     -
+     - :doc:`eco1-trials`
+   * - 8
+     - release 1.1 ECO on run 7's layout, GDS, whole sign-off
+     - +23.9 (clk, flow)
+     - 0
+     - +12.2 (+14.1 sign-off)
+     - 0 (1 edge before repair)
+     - 0
+     - 26,456
+     - :doc:`run8-eco1`
+   * - 9
+     - run 8 with new flops on flop leaves, GDS, whole sign-off
+     - +15.6 (clk, flow)
+     - 0
+     - +12.2 (+13.6 sign-off)
+     - 0 (2 edges before repair)
+     - 0
+     - 26,456
+     - :doc:`run8-eco1`
 
 Runs 1 and 2 used the netlist of the first placement (60,797 cells after synthesis). Runs 3
 to 6 were rebuilt from synthesis on the RTL with eight contexts (60,663 cells, with the two
-tie cells). Run 6 is run 5's flow, built from a clean checkout with ``build/`` empty, and gave
-the same layout. Overflow is the
+tie cells). Runs 6 and 7 are run 5's flow, built from a clean checkout with ``build/`` empty,
+and gave the same layout. Runs 8 and 9 are the functional ECO of release 1.1 on run 7's
+routed database; their clock columns other than ``clk`` are in their record. Overflow is the
 global router's, and DRC counts the router's own check after fill. The antenna check ran
 clean in every run.
 

@@ -16,3 +16,23 @@ erx,setup_slack_ns,0.056169
 erx,synth_cells,60663
 erx,timed_endpoints,84116
 erx,wire_length_um,746172
+erx_eco1,bench_direct_rate_pct,100
+erx_eco1,bench_eager_rate_pct,50
+erx_eco1,bench_first_write_cycles,13
+erx_eco1,bench_interleaved_rate_pct,100
+erx_eco1,bench_straddle_long_rate_pct,66
+erx_eco1,bench_straddle_mixed_rate_pct,67
+erx_eco1,bench_straddle_rate_pct,50
+erx_eco1,cell_area_um2,12843.8
+erx_eco1,core_area_um2,43259.4
+erx_eco1,die_area_um2,45125.7
+erx_eco1,excepted_endpoints,24
+erx_eco1,exceptions,8
+erx_eco1,hold_slack_ns,0.013599
+erx_eco1,max_delays_ns,1
+erx_eco1,period_ns,1
+erx_eco1,power_mw,111.209
+erx_eco1,setup_slack_ns,0.030463
+erx_eco1,synth_cells,61325
+erx_eco1,timed_endpoints,84260
+erx_eco1,wire_length_um,753042

@@ -13,73 +13,88 @@ is one flat level, `erx`, in ASAP7 at 1.0 GHz, with 16 SRAM macros and on-block
 The picture is the routed block (`make final-picture readme-picture`); macros
 are green, M5 to M7 wiring pink and blue.
 
-**Status: release 1.0, signed off.** The whole sign-off run on a build from a
-clean checkout passed, and so did the release run with the committed hand-off
-views (`SIGNOFF PASS erx: 30 passed`, run 6). RTL is frozen at commit `a90ca39` (NUM_CONTEXTS 8). The
-core is fixed at 263.52 x 164.16 um (die 267.84 x 168.48 um, 45,126 um2) and
-starts at 54.3% utilization (the specification, Floorplan, RTL freeze).
+**Status: release 1.0.1 signed off; release 1.1 built as an ECO and judged, not yet
+released.** One `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit `f44786b`
+with `build/` empty gave `SIGNOFF PASS erx: 29 passed`, every own script and hand-off check
+passed, and the release run on that build gave `SIGNOFF PASS erx: 30 passed` (run 7). Release 1.0 lacked such a run as committed: its
+hand-off views were built from the sign-off run's extraction, which the sign-off run needs
+first, so 1.0.1 builds them from the flow's own extraction (same layout and views). RTL of
+release 1.0 is frozen at commit `a90ca39` (NUM_CONTEXTS 8). The core is fixed at 263.52 x
+164.16 um (die 267.84 x 168.48 um, 45,126 um2) and starts at 54.3% utilization (the
+specification, Floorplan, RTL freeze).
+
+Release 1.1 adds `RING_DISCARDS` at 0x0028, reads `ID` as 0x45525802 (low byte: revision)
+and writes an open line shared with a held packet within `flush_cycles`, which release 1.0
+did not (interface specification). It is one functional ECO on run 7's routed database, with
+the RTL, model and bench changes as patches in [eco/eco1](eco/eco1) and its own sign-off
+configuration, `signoff/erx_eco1.toml`, with the same limits and a frozen table (runs 8 and
+9). The whole sign-off run of the ECO's final layout (run 9) gave `SIGNOFF PASS erx_eco1: 30 passed; not applicable: antenna, levels, faults, record`, and every own script and hand-off check passed on it. Still to do for release 1.1: one
+`make signoff` from a clean checkout that builds both levels (1.0, then the ECO on it), `make
+handoff` on the ECO, and `signoff run signoff/erx_eco1.toml --release`.
 
 ## Targets and results
 
-Figures are from run 6: `make signoff SIGNOFF_ARGS=--record` on a clean
-checkout of commit `1a4866d` with `build/` empty, the own scripts on the same
-layout, then `make handoff` and `signoff run signoff/erx.toml --release` on
-that build with the views of commit `76b2ba8`
-([runs/](runs/README.rst), record of run 6). Macro timing rests on
-typical-only views and is an estimate.
+Release 1.0.1 figures are from run 7 (commit `f44786b`, clean checkout, `build/` empty), the
+own scripts on the same layout, and `signoff run signoff/erx.toml --release` on that build.
+Release 1.1 figures are from run 9: the ECO built in the working build at commit `d6988c2` on
+run 7's layout, with the whole sign-off run of `signoff/erx_eco1.toml` and the own scripts on
+it ([runs/](runs/README.rst), records of runs 7, 8 and 9). Macro timing rests on typical-only
+views and is an estimate.
 
-| Target | Limit | Measured | State |
-|---|---|---|---|
-| Setup slack, every mode, SS, 5% OCV | >= 0 | +56.2 ps | met |
-| Hold slack, every mode, FF | >= 0 (+10 ps kept for the top) | +14.3 ps | met |
-| Insertion delay clk / clk_div2 / clk_div4 (SS) | 350 / 420 / 420 ps | 303.5 / 290.2 / 286.5 ps | met (own script) |
-| Skew within clk / clk_div2 / clk_div4 (SS) | 80 ps | 43.5 / 10.7 / 23.5 ps | met (own script) |
-| Skew at crossing register pairs (SS) | 80 ps | 25.0 ps | met (own script) |
-| Port register skew (clk) | 50 ps | 26.2 ps | met |
-| Static IR drop, VDD / VSS | 2% | 1.34% / 0.78% | met |
-| SLVT share | 32% | 5.2% | met |
-| `direct_rate_pct` | 100 | 100 | met |
-| `eager_rate_pct` | 50 | 50 | met |
-| `first_write_cycles` | 14 | 13 | met |
-| RTL coverage, lines / branches | 90% / 90% | 98.9% / 97.1% | met |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 95.0% | met, one survivor listed |
-| Equivalence, RTL check, gate-level runs | pass | pass | met |
-| Router DRC, kit DRC, LVS | clean | clean | met |
-| Die area | at most 45,126 um2 | 45,126 um2 | met |
-| Cells (synthesized) | about 48,000 estimated | 60,663 (80,487 placed) | the specification's planned size |
-| Utilization | 54.3% at the start | 61.0% routed | |
-| Power on the workload | | 111.1 mW | estimate (macro views) |
+| Target | Limit | 1.0.1 (run 7) | 1.1 (run 9) | State |
+|---|---|---|---|---|
+| Setup slack, every mode, SS, 5% OCV | >= 0 | +56.2 ps | +30.5 ps | met |
+| Hold slack, every mode, FF | >= 0 (+10 ps kept for the top) | +14.3 ps | +13.6 ps | met |
+| Insertion delay clk / clk_div2 / clk_div4 (SS) | 350 / 420 / 420 ps | 303.5 / 290.2 / 286.5 ps | 303.8 / 290.2 / 286.5 ps | met (own script) |
+| Skew within clk / clk_div2 / clk_div4 (SS) | 80 ps | 43.5 / 10.7 / 23.5 ps | 43.7 / 10.7 / 23.7 ps | met (own script) |
+| Port register skew (clk) | 50 ps | 26.2 ps | 26.4 ps | met |
+| Static IR drop, VDD / VSS | 2% | 1.34% / 0.78% | 1.34% / 0.78% | met |
+| SLVT share | 32% | 5.2% | 5.2% | met |
+| `direct_rate_pct` / `eager_rate_pct` | 100 / 50 | 100 / 50 | 100 / 50 | met |
+| `first_write_cycles` | 14 | 13 | 13 | met |
+| RTL coverage, lines / branches | 90% / 90% | 98.9% / 97.1% | 98.7% / 96.7% | met |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 95.0% | 96.7% / 95.0% | met |
+| Equivalence, RTL check, gate-level runs | pass | pass | pass | met |
+| Router DRC, kit DRC, LVS | clean | clean | clean | met |
+| Frozen ports, pins, outline, clock trees, placement | unchanged but listed | | pass | met |
+| ECO cells added / removed / moved, nets rerouted | 750 / 270 / 25 / 2,000 | | 677 / 242 / 6 / 1,669 | met |
+| Die area | at most 45,126 um2 | 45,126 um2 | 45,126 um2 | met |
+| Cells (synthesized) | about 48,000 estimated | 60,663 (80,487 placed) | 61,325 (80,922 placed) | the specification's planned size |
+| Power on the workload | | 111.1 mW | 111.2 mW | estimate (macro views) |
 
 ## What is closed and what is open
 
-Closed: the whole RTL at full size with all 16 macros, the testbench (eleven
-runs, all passing), the Murphi models, coverage and mutants, the fixed outline,
-the power grid with a grid of its own over the event queue regfiles, the flow
-to a routed GDS with setup and hold met in both modes at every corner and
-14 ps of hold kept for the top, the whole sign-off run from a clean checkout
-(run 6, SIGNOFF PASS), the own scripts on that layout (clock trees, crossing
-report, SLVT and utilization, divided-clock alignment on the netlist with and
-without the routed delays, scan shift), the hand-off views with their checks
-and an example top-level timing run, and the integration notes.
+Closed: the whole RTL at full size with all 16 macros, the testbench (seventeen runs, with
+the review's open cases M1, M2, U2, U3 and R7 now covered), the Murphi models, coverage and
+mutants, the fixed outline, the power grid, the flow to a routed GDS with setup and hold met
+in both modes at every corner, the whole sign-off run from a clean checkout with the hand-off
+views built first (run 7), the own scripts, the hand-off views and their checks, the
+integration notes, and for release 1.1 the patches, the scripted ECO stage on the routed
+database, its sign-off configuration and its whole sign-off runs (runs 8 and 9).
 
 Open or weak, as written down where they stand:
 
-- One mutant survives (the event queue read enable stuck at 1), which no port
-  can see; it is listed in [signoff/pending](signoff/pending) with the
-  argument in the specification, Verification.
-- Macro timing and power rest on the kit's typical-only, layout-less fakeram
-  views, so slack at the macro pins, the macros' 82.9 mW and the IR drop are
-  estimates.
-- The sign-off RTL check proves all but 126 of 61,862 compare points; those
+- Release 1.1 has no clean-checkout `make signoff` of both levels and no release run yet
+  (above).
+- `burst_open_line` fails on release 1.0: the open line of a packet ahead of a held packet
+  waits past `flush_cycles` when the held packet's first line needs the held flit. It is
+  listed in [signoff/pending](signoff/pending) for 1.0 and fixed in 1.1.
+- One mutant survives (the event queue read enable stuck at 1), which no port can see; it is
+  listed in signoff/pending with the argument in the specification, Verification.
+- Macro timing and power rest on the kit's typical-only, layout-less fakeram views, so slack
+  at the macro pins, the macros' power and the IR drop are estimates.
+- The sign-off RTL check proves all but 126 of 61,862 compare points of release 1.0; those
   rest on 20,000 random cycles.
-- The timed alignment run covers SS and one seed, and its traffic has no eager
-  packets, discards or token changes; the zero-delay runs have no traffic.
-- The bench gaps that the design review lists (restart in the model-checked
-  order, restart on reason 11, an AXI4-Lite access held across a core reset, a
-  burst ending without `rx_eop`, straddle rates against the bound) have no
-  bench case yet.
-- About 13,500 delay cells keep the hold margin, most on scan inputs of chains
-  stitched by location.
+- The timed alignment run covers SS and one seed, and its traffic has no eager packets,
+  discards or token changes; the zero-delay runs have no traffic.
+- About 13,500 delay cells keep the hold margin, most on scan inputs of chains stitched by
+  location. The ECO appends its 36 new flops to one chain, whose links needed one more.
+- The open-line case of a line loaded from the table with a held packet was checked only in a
+  scratch bench while the fix was written; no project run covers it.
+- The write-error mutant is proved equivalent for the release 1.0 register unit only; the
+  proof's miter lacks the 1.1 unit's new input and was not rerun.
+- The four-state reset check runs on the release 1.0 RTL only; the 1.1 copy's new flop is
+  hidden behind `current_valid` there and was not checked separately.
 
 ## Using the repository
 
@@ -92,20 +107,24 @@ OpenROAD, KLayout and sby.
 |---|---|
 | `make test` | lint, reference model tests, the testbench runs, the four-state reset check, and the own checks' tests |
 | `make ci-flow` | synthesis, floorplan and placement, the floorplan check, and equivalence of the placed netlist |
-| `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the own checks |
-| `make handoff` | the hand-off views from the signed-off layout, without rerunning it: GDS, LEF, Liberty at SS, TT and FF, the standalone SDC of each mode, netlist, SPEF per corner and the pin file, with their checks and the example top-level timing |
+| `make signoff` | both levels from a clean checkout: release 1.0 to GDS, its hand-off views, the sign-off command and the own checks, then the release 1.1 ECO on it with the same steps |
+| `make handoff` | the hand-off views from the routed layout, without rerunning it: GDS, LEF, Liberty at SS, TT and FF, the standalone SDC of each mode, netlist, SPEF per corner and the pin file, with their checks and the example top-level timing; `HANDOFF_FROM=build/eco1/flow HANDOFF_DIR=build/eco1/handoff` for release 1.1 |
+| `make eco-source` | the release 1.1 copy of the sources with the patches of `eco/eco1` |
+| `make eco1-layout` | the release 1.1 ECO on the 1.0 final database, to GDS |
 | `make mutant-proof` | the equivalence proof of the register write-error mutant |
 | `make model` | the Murphi models (outside CI) |
 
-`make handoff` reads `build/flow` and `build/signoff/erx`, so it runs after
-`make signoff`; the views land in `build/handoff`, and the integration notes
-describe them. The LEF and Liberty models of the release are committed in
-[views/](views) as generated files, and the sign-off run compares them with
-the ones just built.
+`make handoff` reads the routed layout in `build/flow` and its extraction
+(`make extract`), and nothing of the sign-off run, so `make signoff` builds the
+views before the sign-off command compares them with the committed ones in
+[views/](views) (release 1.0) and [views/eco1](views/eco1) (release 1.1), which
+are generated files. The integration notes describe them.
 
 CI (`.ci/run`) runs `make test`, the sign-off command's function checks with
-mutants and coverage, `make ci-flow`, and the early check on the placed DEF.
-It passed in 17 minutes on a clean clone of `7c1baf3` with an empty HOME.
+mutants and coverage, the same checks without mutants and coverage on the
+release 1.1 copy, `make ci-flow`, and the early check on the placed DEF.
+It passed in 24 minutes on a clean clone of `7c2748a` with an empty HOME, while a sign-off
+run shared the machine.
 
 ## Documents
 
