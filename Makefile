@@ -11,7 +11,7 @@ include eco/eco.mk
 -include signoff/checks.mk
 include tb/formal/formal.mk
 
-.PHONY: help test lint bench model-test xcheck script-tests layout-tests model ci signoff readme-picture plan-picture clean
+.PHONY: help test lint bench model-test xcheck eco1-xcheck script-tests layout-tests model ci signoff readme-picture plan-picture clean
 
 help:
 	@echo "make test      lint, reference model tests, testbench runs"
@@ -20,7 +20,7 @@ help:
 	@echo "make signoff   everything from a clean checkout to GDS, then the sign-off command and own scripts"
 
 # FUNCTION
-test: lint model-test bench xcheck script-tests
+test: lint model-test bench xcheck eco1-xcheck script-tests
 
 lint:
 	verilator --lint-only -Wno-fatal -Wno-MULTITOP -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module erx \
@@ -35,6 +35,10 @@ bench:
 
 xcheck:
 	scripts/xcheck_reset.sh
+
+# The same check on the release 1.1 copy (make eco-source).
+eco1-xcheck: eco-source
+	XCHECK_SOURCE=$(ECO1_SRC) XCHECK_LOG_DIR=$(ECO1_DIR)/xcheck scripts/xcheck_reset.sh
 
 # The project's own checks, each on its good and bad cases. The netlist
 # simulations need the routed netlist, so their tests run after the layout.

@@ -1357,7 +1357,12 @@ stops ``clk`` and shows through the ports that every clock net carries
   output and every register unit output in every step, from a start of
   zeros, under any AXI4-Lite traffic, resets, scan enable and alignment
   pulses in functional mode (87 s). The mutants check cannot decide it on the
-  whole block within its time, so it stays a survivor there.
+  whole block within its time, so it stays a survivor there. Release 1.1's
+  register unit has a seventh count input (ring discards); its miter gets that
+  input free as well, and ``make eco1-mutant-proof`` proves the same mutant
+  in the 1.1 copy (181 s on this machine, beside a layout run). The proof
+  script fails on a visible mutant (the condition inverted without the
+  reload) in both releases, which its tests show.
 
 The open-line table's direct-header flag stuck at 1, a survivor of the first
 run, is caught by the ``straddle`` run. With it, the header of an eager packet
@@ -1380,7 +1385,9 @@ in release 1.0 and in 1.1.
 
 A four-state reset check (``make xcheck``) simulates the block from unknown
 state through each reset and fails if a control output is unknown
-afterwards. It passes in ``make test``.
+afterwards. ``make eco1-xcheck`` runs it on the release 1.1 copy. Both pass
+in ``make test``, and the check fails when one reset is left out
+(``+skip_reset=core``).
 
 Model checking
 ~~~~~~~~~~~~~~

@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import sys
 
 
@@ -19,11 +20,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("mutant", help="JSON file: rtl, then edits of find and replace texts")
     parser.add_argument("output")
+    parser.add_argument("--source", default=".",
+                        help="folder that the mutant's rtl path is read from (default: here)")
     args = parser.parse_args()
 
     with open(args.mutant) as handle:
         mutant = json.load(handle)
-    with open(mutant["rtl"]) as handle:
+    with open(os.path.join(args.source, mutant["rtl"])) as handle:
         source = handle.read()
     try:
         planted = plant(source, mutant["edits"])

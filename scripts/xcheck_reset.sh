@@ -10,7 +10,13 @@ if [ -z "${FOUR_STATE_SIM:-}" ]; then
   exit 2
 fi
 
-LOG_DIR=build/bench/xcheck
+# XCHECK_SOURCE holds rtl/ and tb/: this checkout (release 1.0) or the release 1.1 copy.
+SOURCE=${XCHECK_SOURCE:-.}
+if [ ! -f "$SOURCE/tb/xcheck.f" ]; then
+  echo "xcheck_reset: FAIL, no $SOURCE/tb/xcheck.f" >&2
+  exit 2
+fi
+LOG_DIR=$PWD/${XCHECK_LOG_DIR:-build/bench/xcheck}
 CELLS=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 mkdir -p "$LOG_DIR"
 CELL_FILES=()
@@ -24,7 +30,7 @@ for cell in AO INVBUF SEQ; do
 done
 
 log=$LOG_DIR/xcheck.log
-timeout 600 $FOUR_STATE_SIM -f tb/xcheck.f "${CELL_FILES[@]}" --top erx_xcheck_tb +period_ns=1 "${PLUSARGS[@]}" > "$log" 2>&1
+(cd "$SOURCE" && timeout 600 $FOUR_STATE_SIM -f tb/xcheck.f "${CELL_FILES[@]}" --top erx_xcheck_tb +period_ns=1 "${PLUSARGS[@]}") > "$log" 2>&1
 status=$?
 last=$(grep -E '^XCHECK (PASS|FAIL)' "$log" | tail -1)
 if [ $status -ne 0 ] || [ "$last" != "XCHECK PASS" ]; then

@@ -91,10 +91,6 @@ Open or weak, as written down where they stand:
   location. The ECO appends its 36 new flops to one chain, whose links needed one more.
 - The open-line case of a line loaded from the table with a held packet was checked only in a
   scratch bench while the fix was written; no project run covers it.
-- The write-error mutant is proved equivalent for the release 1.0 register unit only; the
-  proof's miter lacks the 1.1 unit's new input and was not rerun.
-- The four-state reset check runs on the release 1.0 RTL only; the 1.1 copy's new flop is
-  hidden behind `current_valid` there and was not checked separately.
 
 ## Using the repository
 
@@ -105,13 +101,13 @@ OpenROAD, KLayout and sby.
 
 | Command | What it does |
 |---|---|
-| `make test` | lint, reference model tests, the testbench runs, the four-state reset check, and the own checks' tests |
+| `make test` | lint, reference model tests, the testbench runs, the four-state reset check on release 1.0 and on the 1.1 copy, and the own checks' tests |
 | `make ci-flow` | synthesis, floorplan and placement, the floorplan check, and equivalence of the placed netlist |
 | `make signoff` | both levels from a clean checkout: release 1.0 to GDS, its hand-off views, the sign-off command and the own checks, then the release 1.1 ECO on it with the same steps |
 | `make handoff` | the hand-off views from the routed layout, without rerunning it: GDS, LEF, Liberty at SS, TT and FF, the standalone SDC of each mode, netlist, SPEF per corner and the pin file, with their checks and the example top-level timing; `HANDOFF_FROM=build/eco1/flow HANDOFF_DIR=build/eco1/handoff` for release 1.1 |
 | `make eco-source` | the release 1.1 copy of the sources with the patches of `eco/eco1` |
 | `make eco1-layout` | the release 1.1 ECO on the 1.0 final database, to GDS |
-| `make mutant-proof` | the equivalence proof of the register write-error mutant |
+| `make mutant-proof` | the equivalence proof of the register write-error mutant; `make eco1-mutant-proof` on the release 1.1 copy |
 | `make model` | the Murphi models (outside CI) |
 
 `make handoff` reads the routed layout in `build/flow` and its extraction
