@@ -1294,8 +1294,11 @@ count from ``CONTEXTS``, so it runs at any count from 8 to 20.
        ``rx_eop``, an idle link longer than ``flush_cycles``, then the next
        packet
    * - ``burst_open_line``
-     - the open line of a packet ahead of a held packet, written within
-       ``flush_cycles`` (fails on release 1.0, passes on 1.1)
+     - the open line of a packet ahead of a held packet, written at most 40
+       cycles past ``flush_cycles`` after its ``rx_eop``, at line offsets 40,
+       48 and 16, both as the line under assembly and after a packet of another
+       flow moved it to a table entry, from which the held packet loaded it
+       back (fails on release 1.0, passes on 1.1)
    * - ``axil_reset``
      - AXI4-Lite writes and reads held across core resets asserted in both
        ``clk_div2`` phases

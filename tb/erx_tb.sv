@@ -3629,8 +3629,10 @@ module erx_tb;
     endtask
 
     // The burst of six packets and the packet that ends it, with the held
-    // packet's first byte at line offset line_offset when that is not -1.
-    static task burst_held(input int kind, input int length, input int flow, input int token, input int line_offset);
+    // packet's first byte at line offset line_offset when that is not -1, and
+    // a packet of other_flow ahead of the held one when that is not -1.
+    static task burst_held(input int kind, input int length, input int flow, input int token, input int line_offset,
+                           input int other_flow = -1, input int other_token = 0);
       int cut;
       int last_length;
       bit eager;
@@ -3643,6 +3645,8 @@ module erx_tb;
           last_length = 64 + ((line_offset - token_cursor[token] % 64) + 64) % 64;
         burst_packets.push_back(eager ? send_eager(flow, last_length) : send_direct(flow, token, last_length));
       end
+      if (other_flow >= 0)
+        void'(send_direct(other_flow, other_token, $urandom_range(1, 120)));
       if (eager) begin
         burst_last = packet_new(flow, 0, 8'h5A, 16'($urandom_range(65535)), 24'd0, 16'(length));
       end else begin
@@ -3767,22 +3771,37 @@ module erx_tb;
     // The packet before the held one ends with its rx_eop, and its last partial
     // line waits for the held packet's first line. That line needs the held flit
     // when it starts below line offset 32, and the open line must still be
-    // written within flush_cycles.
-    static task open_line_case(input int line_offset, input int idle_cycles);
+    // written within flush_cycles. A packet of other_flow in between moves the
+    // open line to a table entry, and the held packet's header loads it back.
+    static task open_line_case(input int line_offset, input int idle_cycles, input int other_flow = -1,
+                               input int other_token = 0);
       Packet previous;
-      burst_held(1, 100, 126, 426, line_offset);
+      longint ended;
+      string between;
+      string loaded;
+      between = "";
+      loaded = "";
+      if (other_flow >= 0) begin
+        between = $sformatf(" behind a packet of flow %0d", other_flow);
+        loaded = ", loaded from the open-line table,";
+      end
+
+      burst_held(1, 100, 126, 426, line_offset, other_flow, other_token);
       previous = burst_packets[burst_packets.size() - 1];
+      ended = previous.header_edge + longint'(previous.flits.size()) - 1;
       wait_cycles(idle_cycles);
       if (previous.complete())
-        $display("held packet at line offset %0d: the packet ahead of it finished within %0d cycles of idle link",
-                 line_offset, idle_cycles);
+        $display("held packet at line offset %0d%s: the packet ahead of it finished %0d cycles after its rx_eop",
+                 line_offset, between, previous.done_edge - ended);
       else
-        $display("held packet at line offset %0d: the packet ahead of it not finished after %0d cycles of idle link",
-                 line_offset, idle_cycles);
+        $display("held packet at line offset %0d%s: the packet ahead of it not finished after %0d cycles of idle link",
+                 line_offset, between, idle_cycles);
       if (!previous.complete())
-        fail($sformatf("packet %0d ended with its rx_eop %0d cycles before, but %0d bytes of its last line are unwritten, past flush_cycles %0d, while the next packet's first line waits for a held flit",
-                       previous.id, cycle - previous.header_edge - longint'(previous.flits.size()) + 1, previous.bytes_left,
-                       flush_setting));
+        fail($sformatf("packet %0d ended with its rx_eop %0d cycles before, but %0d bytes of its last line are unwritten, past flush_cycles %0d, while the next packet's first line%s waits for a held flit",
+                       previous.id, cycle - ended, previous.bytes_left, flush_setting, loaded));
+      if (previous.done_edge > ended + longint'(flush_setting) + 40)
+        fail($sformatf("packet %0d had its last line written %0d cycles after its rx_eop, past flush_cycles %0d",
+                       previous.id, previous.done_edge - ended, flush_setting));
       burst_resume(126, 426, 0);
     endtask
 
@@ -3795,6 +3814,12 @@ module erx_tb;
       open_line_case(40, 300);
       open_line_case(48, 300);
       open_line_case(16, 300);
+
+      // OPEN LINE IN A TABLE ENTRY
+      direct_flow(127, 427, 1, 6);
+      open_line_case(40, 300, 127, 427);
+      open_line_case(48, 300, 127, 427);
+      open_line_case(16, 300, 127, 427);
       write_register(16'h0004, 32'h0000_0040);
       finish_run();
     endtask

@@ -89,8 +89,6 @@ Open or weak, as written down where they stand:
   discards or token changes; the zero-delay runs have no traffic.
 - About 13,500 delay cells keep the hold margin, most on scan inputs of chains stitched by
   location. The ECO appends its 36 new flops to one chain, whose links needed one more.
-- The open-line case of a line loaded from the table with a held packet was checked only in a
-  scratch bench while the fix was written; no project run covers it.
 
 ## Using the repository
 
