@@ -89,6 +89,10 @@ Open or weak, as written down where they stand:
   discards or token changes; the zero-delay runs have no traffic.
 - About 13,500 delay cells keep the hold margin, most on scan inputs of chains stitched by
   location. The ECO appends its 36 new flops to one chain, whose links needed one more.
+- The `burst_open_line` cases that go through the open-line table park the line in a free
+  entry only; an eviction, or two packets of other flows in between, is not run. The bound of
+  `flush_cycles` plus 40 cycles cannot tell whether the loaded line keeps the entry's age,
+  since the load comes 1 to 3 cycles after the line was parked.
 
 ## Using the repository
 
