@@ -20,8 +20,8 @@ Software matches a large message ahead of time and writes one token entry for
 each page of the receive buffer, holding the page frame, page size,
 generation and receive context. A packet names a flow, a token, a generation,
 a sequence number, a byte offset and a length. When the flow expects the
-packet and the token entry is valid for it, we place the payload at the
-offset in the page (direct placement).
+packet and the token entry is valid for it, the block places the payload at
+the offset in the page (direct placement).
 
 Otherwise the packet goes eager. Each of its flits, header included, is
 written to a 32-byte slot of the context ring, and an eager event tells
@@ -129,8 +129,8 @@ The planned size is the measured one, 60,663 standard cells and 16 macros at
 ``NUM_CONTEXTS`` = 8 in the synthesis of run 4. This is 26% over the plan's
 estimate of about 48,000 cells, and the 10,057.7 um2 of cell area is 47% over
 the estimated 6,830 um2. The design was neither padded nor cut to meet the
-estimate. We set ``NUM_CONTEXTS`` to 8 because it is the accepted value
-nearest that estimate.
+estimate. ``NUM_CONTEXTS`` is 8 because it is the accepted value nearest that
+estimate.
 
 The sign-off limits lock 96,000 cells. This figure is a ceiling and not a
 plan. It was set at twice the estimate, because synthesis settings alone move
@@ -553,28 +553,48 @@ therefore set by the host port, and it falls to 50% when all payloads of
 the bandwidth of the link. Staging then fills and credits slow the link, and
 no data is lost.
 
-The placement group's own bench measured the following. We have not yet
-explained why the 96-byte figure is 2% above the steady-state 67% derived
-above.
+The bench measures these rates on the whole block. The ``straddle_rate`` run
+sends 600 packets of two flows that alternate with no contiguous successor and
+counts host beats; ``workload`` and ``straddle`` give the contiguous cases,
+with the link rate only. In run 10 (Layout runs), on release 1.0 and 1.1
+alike:
 
 .. list-table::
    :header-rows: 1
 
    * - Traffic
-     - Beats per packet
+     - Host beats per packet
      - Link rate
-   * - 64-byte packets, one flow, offsets 0, 16 and 48
-     - 1.000, 1.002, 1.000
-     - 100%
-   * - 96-byte packets, two flows alternating at offset 48
+     - Bound
+   * - 64-byte packets, one flow at offset 48, contiguous (``workload``)
      -
-     - 69%
-   * - Eager packets of two flits
+     - 100%
+     - 100%
+   * - 64-byte packets of two flows at offsets 48 and 16, each contiguous
+       (``straddle``)
+     -
+     - 100%
+     - 100%
+   * - 64-byte packets of two flows at offsets 48 and 16, not contiguous
+     - 1.5
+     - 67%
+     - 66%
+   * - 64-byte packets, all payloads straddling a line, not contiguous
+     - 2
+     - 50%
+     - 50%
+   * - 96-byte packets of two flows at offset 48, not contiguous
+     - 3
+     - 66%
+     - 66%
+   * - Eager packets of two flits (``workload``)
      -
      - 50%
-   * - Contiguous 64-byte packets of 2, 4 and 6 interleaved flows
-     - 1.000, 1.000, 1.113
-     -
+     - 50%
+
+The bench computes the bound in whole percent, so two thirds read 66 there
+against 67 in the table above. No run measures more than two interleaved
+contiguous flows, or the rate at offset 16 with one flow.
 
 Credits
 -------
@@ -837,9 +857,10 @@ fewer than 20 are free, and a command entry is set aside only while more than
 - The credit return behind ``hold_credits`` is registered (1).
 - A command entry can be set aside in the same cycles (1).
 
-In the command unit's own bench, bursts of 16 headers with ``evt_ready`` low
-used at most 62 of the 64 entries. With a threshold of 16 free entries the
-same bursts needed 65.
+The ``events_full`` run holds ``evt_ready`` low under error traffic, and at
+most 49 events were owed in run 10 (Layout runs), against the 65 that the
+queue and its output register hold. No run tries a threshold of 16 free
+entries, so the four events of margin rest on the list above.
 
 The queue holds 64 events, and the output register on ``evt_*`` holds one
 more. The clk_div4 read side uses the core write pointer directly, so an
