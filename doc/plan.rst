@@ -858,8 +858,8 @@ fewer than 20 are free, and a command entry is set aside only while more than
 - A command entry can be set aside in the same cycles (1).
 
 The ``events_full`` run holds ``evt_ready`` low under error traffic, and at
-most 49 events were owed in run 10 (Layout runs), against the 65 that the
-queue and its output register hold. No run tries a threshold of 16 free
+most 49 events were owed on release 1.0 and 51 on release 1.1 in run 10
+(Layout runs), against the 65 that the queue and its output register hold. No run tries a threshold of 16 free
 entries, so the four events of margin rest on the list above.
 
 The queue holds 64 events, and the output register on ``evt_*`` holds one
