@@ -154,3 +154,4 @@ Runs 8 and 9 are not release runs: they were built in the working build on run 7
 not by one ``make signoff`` from a clean checkout, and ``signoff run signoff/erx_eco1.toml
 --release`` has not run. Both are needed for release 1.1. The write-error proof
 (``make mutant-proof``) was not run on the 1.1 registers, whose miter lacks the new port.
+Run 10 did all three after these runs (record of run 10).

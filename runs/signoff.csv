@@ -3,6 +3,9 @@ erx,bench_direct_rate_pct,100
 erx,bench_eager_rate_pct,50
 erx,bench_first_write_cycles,13
 erx,bench_interleaved_rate_pct,100
+erx,bench_straddle_long_rate_pct,66
+erx,bench_straddle_mixed_rate_pct,67
+erx,bench_straddle_rate_pct,50
 erx,cell_area_um2,12796.4
 erx,core_area_um2,43259.4
 erx,die_area_um2,45125.7
