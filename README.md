@@ -13,35 +13,39 @@ is one flat level, `erx`, in ASAP7 at 1.0 GHz, with 16 SRAM macros and on-block
 The picture is the routed block (`make final-picture readme-picture`); macros
 are green, M5 to M7 wiring pink and blue.
 
-**Status: release 1.0.1 signed off; release 1.1 built as an ECO and judged, not yet
-released.** One `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit `f44786b`
-with `build/` empty gave `SIGNOFF PASS erx: 29 passed`, every own script and hand-off check
-passed, and the release run on that build gave `SIGNOFF PASS erx: 30 passed` (run 7). Release 1.0 lacked such a run as committed: its
-hand-off views were built from the sign-off run's extraction, which the sign-off run needs
-first, so 1.0.1 builds them from the flow's own extraction (same layout and views). RTL of
-release 1.0 is frozen at commit `a90ca39` (NUM_CONTEXTS 8). The core is fixed at 263.52 x
-164.16 um (die 267.84 x 168.48 um, 45,126 um2) and starts at 54.3% utilization (the
-specification, Floorplan, RTL freeze).
+**Status: release 1.1 signed off, on top of release 1.0.1.** One `make signoff
+SIGNOFF_ARGS=--record` on a clean checkout of commit `9357d7d` with `build/` empty built both
+levels (run 10): release 1.0 to GDS gave `SIGNOFF PASS erx: 29 passed`, the release 1.1 ECO on
+that routed database gave `SIGNOFF PASS erx_eco1: 30 passed; not applicable: antenna, levels,
+faults, record`, and every own script and hand-off check passed on both. `make handoff` for
+1.1 and `signoff run signoff/erx_eco1.toml --release` on that build then gave
+`SIGNOFF PASS erx_eco1: 31 passed; not applicable: antenna, levels, faults`. Release 1.0.1 is run 7 (commit `f44786b`, `SIGNOFF PASS erx: 30 passed` in
+its release run), which builds the hand-off views from the flow's own extraction ahead of
+the sign-off run, as release 1.0 did not; run 10 rebuilt the same layout and views. RTL of release 1.0 is frozen at
+commit `a90ca39` (NUM_CONTEXTS 8). The core is fixed at 263.52 x 164.16 um (die 267.84 x
+168.48 um, 45,126 um2) and starts at 54.3% utilization (the specification, Floorplan, RTL
+freeze).
 
 Release 1.1 adds `RING_DISCARDS` at 0x0028, reads `ID` as 0x45525802 (low byte: revision)
 and writes an open line shared with a held packet within `flush_cycles`, which release 1.0
-did not (interface specification). It is one functional ECO on run 7's routed database, with
+did not (interface specification). It is one functional ECO on the routed 1.0 database, with
 the RTL, model and bench changes as patches in [eco/eco1](eco/eco1) and its own sign-off
-configuration, `signoff/erx_eco1.toml`, with the same limits and a frozen table (runs 8 and
-9). The whole sign-off run of the ECO's final layout (run 9) gave `SIGNOFF PASS erx_eco1: 30 passed; not applicable: antenna, levels, faults, record`, and every own script and hand-off check passed on it. Still to do for release 1.1: one
-`make signoff` from a clean checkout that builds both levels (1.0, then the ECO on it), `make
-handoff` on the ECO, and `signoff run signoff/erx_eco1.toml --release`.
+configuration, `signoff/erx_eco1.toml`, with the same limits and a frozen table (runs 8 to
+10). The ECO added 677 cells, removed 242, moved 6 and resized 22, and rerouted 1,669 nets.
+Its abstract equals release 1.0's byte for byte; its timing models differ where the ECO
+changed paths behind ports (integration notes, Release 1.1).
 
 ## Targets and results
 
 Release 1.0.1 figures are from run 7 (commit `f44786b`, clean checkout, `build/` empty), the
 own scripts on the same layout, and `signoff run signoff/erx.toml --release` on that build.
-Release 1.1 figures are from run 9: the ECO built in the working build at commit `d6988c2` on
-run 7's layout, with the whole sign-off run of `signoff/erx_eco1.toml` and the own scripts on
-it ([runs/](runs/README.rst), records of runs 7, 8 and 9). Macro timing rests on typical-only
+Release 1.1 figures are from run 10: both levels built by one `make signoff` from a clean
+checkout of commit `9357d7d`, with the whole sign-off run of `signoff/erx_eco1.toml`, the own
+scripts on the ECO layout and the release run ([runs/](runs/README.rst), records of runs 7,
+8 and 9, and 10). Run 10's 1.0 level equalled run 7 in every recorded figure. Macro timing rests on typical-only
 views and is an estimate.
 
-| Target | Limit | 1.0.1 (run 7) | 1.1 (run 9) | State |
+| Target | Limit | 1.0.1 (run 7) | 1.1 (run 10) | State |
 |---|---|---|---|---|
 | Setup slack, every mode, SS, 5% OCV | >= 0 | +56.2 ps | +30.5 ps | met |
 | Hold slack, every mode, FF | >= 0 (+10 ps kept for the top) | +14.3 ps | +13.6 ps | met |
@@ -70,12 +74,11 @@ mutants, the fixed outline, the power grid, the flow to a routed GDS with setup 
 in both modes at every corner, the whole sign-off run from a clean checkout with the hand-off
 views built first (run 7), the own scripts, the hand-off views and their checks, the
 integration notes, and for release 1.1 the patches, the scripted ECO stage on the routed
-database, its sign-off configuration and its whole sign-off runs (runs 8 and 9).
+database, its sign-off configuration, its whole sign-off runs (runs 8 and 9), and the
+clean-checkout build of both levels with its release run (run 10).
 
 Open or weak, as written down where they stand:
 
-- Release 1.1 has no clean-checkout `make signoff` of both levels and no release run yet
-  (above).
 - `burst_open_line` fails on release 1.0: the open line of a packet ahead of a held packet
   waits past `flush_cycles` when the held packet's first line needs the held flit. It is
   listed in [signoff/pending](signoff/pending) for 1.0 and fixed in 1.1.
@@ -85,6 +88,8 @@ Open or weak, as written down where they stand:
   at the macro pins, the macros' power and the IR drop are estimates.
 - The sign-off RTL check proves all but 126 of 61,862 compare points of release 1.0; those
   rest on 20,000 random cycles.
+- No bench run measures the link rate of more than two interleaved contiguous flows (the
+  open-line table holds four), or of one flow at offset 16.
 - The timed alignment run covers SS and one seed, and its traffic has no eager packets,
   discards or token changes; the zero-delay runs have no traffic.
 - About 13,500 delay cells keep the hold margin, most on scan inputs of chains stitched by
@@ -121,7 +126,7 @@ are generated files. The integration notes describe them.
 CI (`.ci/run`) runs `make test`, the sign-off command's function checks with
 mutants and coverage, the same checks without mutants and coverage on the
 release 1.1 copy, `make ci-flow`, and the early check on the placed DEF.
-It passed in 24 minutes on a clean clone of `7c2748a` with an empty HOME, while a sign-off
+It passed in 22 minutes on a clean clone of `9357d7d` with an empty HOME, while a sign-off
 run shared the machine.
 
 ## Documents
