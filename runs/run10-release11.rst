@@ -1,5 +1,5 @@
 Run 10: release 1.1 from a clean checkout, both levels, and its release run
-=========================================================================
+===========================================================================
 
 Run 10 is the release run of 1.1. Commit ``9357d7d`` was cloned into a new folder with
 ``build/`` linked to an empty one, and ``make signoff SIGNOFF_ARGS=--record`` built both

@@ -42,7 +42,7 @@ own scripts on the same layout, and `signoff run signoff/erx.toml --release` on 
 Release 1.1 figures are from run 10: both levels built by one `make signoff` from a clean
 checkout of commit `9357d7d`, with the whole sign-off run of `signoff/erx_eco1.toml`, the own
 scripts on the ECO layout and the release run ([runs/](runs/README.rst), records of runs 7,
-8 and 9, and 10). Run 10's 1.0 level equalled run 7 in every recorded figure. Macro timing rests on typical-only
+8 and 9, and 10). Run 10's 1.0 level equalled run 7 in every figure that run 7 recorded. Macro timing rests on typical-only
 views and is an estimate.
 
 | Target | Limit | 1.0.1 (run 7) | 1.1 (run 10) | State |
