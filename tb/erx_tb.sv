@@ -4061,6 +4061,144 @@ module erx_tb;
       finish_run();
     endtask
 
+    // INTERLEAVED FLOW RATES
+    // Beats for one payload at the host port. The last partial line goes out
+    // with the first line of a contiguous successor.
+    static function int payload_beats(input int offset, input int length, input bit successor);
+      int lines;
+      lines = (offset % 64 + length + 63) / 64;
+      if (successor && lines >= 2 && (offset + length) % 64 != 0)
+        return lines - 1;
+      return lines;
+    endfunction
+
+    // Flows from 140 take turns, each with 64-byte packets at contiguous offsets
+    // from its own start. The fewest beats come with every open line merged into
+    // its successor, the most with none merged.
+    static task flows_pattern(input int starts [$], output int rate, output int beats, output int fewest,
+                              output int most);
+      Packet packet;
+      Packet first;
+      Packet last;
+      int flow;
+      int offset;
+      int beats_before;
+      wait_idle();
+      fewest = 0;
+      most = 0;
+      foreach (starts[index])
+        token_cursor[440 + index] = next_line(token_cursor[440 + index], starts[index]);
+      beats_before = beats_accepted;
+      for (int index = 0; index < 600; index++) begin
+        flow = index % starts.size();
+        offset = token_cursor[440 + flow] % 64;
+        fewest += payload_beats(offset, 32, index + starts.size() < 600);
+        most += payload_beats(offset, 32, 1'b0);
+        packet = send_direct(140 + flow, 440 + flow, 32);
+        if (index == 100)
+          first = packet;
+        if (index == 500)
+          last = packet;
+      end
+      wait_idle();
+      beats = beats_accepted - beats_before;
+      rate = rate_percent(first, last, 2);
+    endtask
+
+    // With more flows than the table holds, any entry may be evicted, so the
+    // beats are only held between every open line merged and none merged.
+    static task evicting_flows(input int starts [$], input string name);
+      int rate;
+      int beats;
+      int fewest;
+      int most;
+      int bound;
+      flows_pattern(starts, rate, beats, fewest, most);
+      bound = (100 * 600) / most;
+      if (bound > 100)
+        bound = 100;
+      $display("%0d contiguous flows: %0d beats for 600 packets (%0d.%02d per packet), %0d to %0d allowed, link rate %0d%%, bound %0d%%",
+               starts.size(), beats, beats / 600, (100 * beats / 600) % 100, fewest, most, rate, bound);
+      $display("FIGURE %s %0d", name, rate);
+      if (beats < fewest || beats > most)
+        fail($sformatf("%0d contiguous flows took %0d beats for 600 packets, outside %0d to %0d", starts.size(), beats,
+                       fewest, most));
+      if (rate < bound)
+        fail($sformatf("%0d interleaved contiguous flows ran at %0d%%, below the %0d%% of the host port", starts.size(),
+                       rate, bound));
+    endtask
+
+    static task test_flows_rate();
+      Packet packet;
+      Packet first;
+      Packet last;
+      int rate;
+      int beats;
+      int fewest;
+      int most;
+      int bound;
+      int beats_before;
+      watchdog_cycles = 20000;
+      start_block();
+      for (int flow = 0; flow < 6; flow++)
+        direct_flow(140 + flow, 440 + flow, 1, 8);
+      direct_flow(146, 446, 1, 4);
+
+      // FOUR FLOWS
+      // Every flow starts in the straddling half of a line, so on every second
+      // turn each of them leaves an open line and the four entries are full.
+      flows_pattern('{48, 40, 56, 36}, rate, beats, fewest, most);
+      $display("4 contiguous flows from line offsets 48, 40, 56 and 36: %0d beats for 600 packets, expected %0d, link rate %0d%%",
+               beats, fewest, rate);
+      $display("FIGURE flows4_rate_pct %0d", rate);
+      if (beats != fewest)
+        fail($sformatf("4 contiguous flows took %0d beats for 600 packets, not %0d with every open line merged",
+                       beats, fewest));
+      if (rate < 100)
+        fail($sformatf("4 interleaved contiguous flows ran at %0d%%, below full rate", rate));
+
+      // ONE FLOW AT OFFSET 16
+      flows_pattern('{16}, rate, beats, fewest, most);
+      $display("1 contiguous flow from line offset 16: %0d beats for 600 packets, expected %0d, link rate %0d%%",
+               beats, fewest, rate);
+      $display("FIGURE offset16_rate_pct %0d", rate);
+      if (beats != fewest)
+        fail($sformatf("1 contiguous flow from offset 16 took %0d beats for 600 packets, not %0d", beats, fewest));
+      if (rate < 100)
+        fail($sformatf("1 contiguous flow from offset 16 ran at %0d%%, below full rate", rate));
+
+      // FIVE AND SIX FLOWS
+      // Six flows are run as well, because the line under assembly can keep a
+      // fifth open line and the table may then evict nothing.
+      evicting_flows('{48, 40, 56, 36, 60}, "flows5_rate_pct");
+      evicting_flows('{48, 40, 56, 36, 60, 44}, "flows6_rate_pct");
+
+      // LONG PAYLOADS AT OFFSET 16
+      // Each packet starts on a fresh line, so none has a contiguous successor.
+      wait_idle();
+      beats_before = beats_accepted;
+      for (int index = 0; index < 10; index++) begin
+        token_cursor[446] = next_line(token_cursor[446], 16);
+        packet = send_direct(146, 446, 4096);
+        if (index == 1)
+          first = packet;
+        if (index == 9)
+          last = packet;
+      end
+      wait_idle();
+      beats = beats_accepted - beats_before;
+      rate = rate_percent(first, last, 129);
+      bound = (100 * 129) / (2 * 65);
+      $display("4096-byte payloads at line offset 16: %0d beats for 10 packets, expected %0d, link rate %0d%%, bound %0d%%",
+               beats, 10 * 65, rate, bound);
+      $display("FIGURE long16_rate_pct %0d", rate);
+      if (beats != 10 * 65)
+        fail($sformatf("4096-byte payloads at line offset 16 took %0d beats for 10 packets, not 65 each", beats));
+      if (rate < bound)
+        fail($sformatf("4096-byte payloads at line offset 16 ran at %0d%%, below the %0d%% of the host port", rate, bound));
+      finish_run();
+    endtask
+
   endclass
 
   // PORT DRIVE
@@ -4144,6 +4282,7 @@ module erx_tb;
         "burst_open_line": Bench::test_burst_open_line();
         "axil_reset":     Bench::test_axil_reset();
         "straddle_rate":  Bench::test_straddle_rate();
+        "flows_rate":     Bench::test_flows_rate();
         default:          Bench::fail($sformatf("no run named %s", test_name));
       endcase
     end
