@@ -11,7 +11,7 @@ include eco/eco.mk
 -include signoff/checks.mk
 include tb/formal/formal.mk
 
-.PHONY: help test lint bench model-test xcheck eco1-xcheck script-tests layout-tests model ci signoff readme-picture plan-picture clean
+.PHONY: help test lint bench eco1-bench model-test xcheck eco1-xcheck script-tests layout-tests model ci signoff readme-picture plan-picture clean
 
 help:
 	@echo "make test      lint, reference model tests, testbench runs"
@@ -20,7 +20,7 @@ help:
 	@echo "make signoff   everything from a clean checkout to GDS, then the sign-off command and own scripts"
 
 # FUNCTION
-test: lint model-test bench xcheck eco1-xcheck script-tests
+test: lint model-test bench eco1-bench xcheck eco1-xcheck script-tests
 
 lint:
 	verilator --lint-only -Wno-fatal -Wno-MULTITOP -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module erx \
@@ -32,6 +32,11 @@ model-test:
 
 bench:
 	scripts/run_bench.sh
+
+# The release 1.1 copy runs the sign-off bench in the sign-off command. The runs that are
+# not in the sign-off bench run here.
+eco1-bench: eco-source
+	BENCH_RTL=$(ECO1_SRC)/rtl BENCH_TB=$(ECO1_SRC)/tb BENCH_BUILD=$(ECO1_DIR)/bench scripts/run_bench.sh flows_rate
 
 xcheck:
 	scripts/xcheck_reset.sh
