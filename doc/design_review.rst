@@ -103,7 +103,8 @@ First review
        without a successor, one beat per line touched, with
        ``straddle_rate_pct`` 50 against the bound of 50 when all payloads
        straddle and ``straddle_mixed_rate_pct`` 67 against 66 at offsets 48
-       and 16)
+       and 16), ``flows_rate`` (four and five contiguous flows and one flow
+       at offset 16 at 100%, six flows at 94%, outside the sign-off bench)
    * - R8
      - Merging the first line of a packet with the next packet delayed the
        first ``hw_valid`` by two cycles, and the flow slot wait was not

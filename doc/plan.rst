@@ -593,8 +593,42 @@ alike:
      - 50%
 
 The bench computes the bound in whole percent, so two thirds read 66 there
-against 67 in the table above. No run measures more than two interleaved
-contiguous flows, or the rate at offset 16 with one flow.
+against 67 in the table above.
+
+The ``flows_rate`` run sends 600 back-to-back 64-byte packets of several
+contiguous flows in turn and counts host beats against the rule above.
+``make test`` runs it on release 1.0 and on the 1.1 copy, and both gave these
+figures at the commit that added the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Host beats
+     - Link rate
+   * - Four flows from offsets 48, 40, 56 and 36
+     - 600 for 600 packets
+     - 100%
+   * - One flow from offset 16
+     - 601 for 600 packets
+     - 100%
+   * - Five flows, the four above and 60
+     - 600 for 600 packets
+     - 100%
+   * - Six flows, the five above and 44
+     - 667 for 600 packets
+     - 94%
+   * - Ten 4,096-byte payloads at offset 16, no successor
+     - 65 each
+     - 100%
+
+Five flows run at full rate, one more than the table's four entries promise,
+because the line under assembly keeps the fifth open line between packets.
+Eviction starts at six flows. The specification guarantees four, and the run
+checks five and six only against the beats with every open line merged and
+with none merged, and against the host port's bound. The ten long payloads are
+too few for credits to slow the link, so their rate is not a bound check; the
+beat count is.
 
 Credits
 -------
@@ -1326,8 +1360,15 @@ count from ``CONTEXTS``, so it runs at any count from 8 to 20.
    * - ``straddle_rate``
      - straddling payloads without a contiguous successor, with their rate
        against the bound given under Host port throughput
+   * - ``flows_rate``
+     - four, five and six interleaved contiguous flows, one flow at offset
+       16 and 4,096-byte payloads at offset 16, with host beats and rate
+       against Host port throughput (in ``make test``, not in the sign-off
+       bench)
 
-The bench prints four figures. The sign-off limits hold the first three.
+The main figures of the bench are below, and the sign-off limits hold the first
+three. The ``straddle_rate`` and ``flows_rate`` runs print their rates as well
+(Host port throughput).
 
 .. list-table::
    :header-rows: 1

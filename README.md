@@ -68,7 +68,7 @@ views and is an estimate.
 
 ## What is closed and what is open
 
-Closed: the whole RTL at full size with all 16 macros, the testbench (seventeen runs, with
+Closed: the whole RTL at full size with all 16 macros, the testbench (eighteen runs, with
 the review's open cases M1, M2, U2, U3 and R7 now covered), the Murphi models, coverage and
 mutants, the fixed outline, the power grid, the flow to a routed GDS with setup and hold met
 in both modes at every corner, the whole sign-off run from a clean checkout with the hand-off
@@ -88,8 +88,10 @@ Open or weak, as written down where they stand:
   at the macro pins, the macros' power and the IR drop are estimates.
 - The sign-off RTL check proves all but 126 of 61,862 compare points of release 1.0; those
   rest on 20,000 random cycles.
-- No bench run measures the link rate of more than two interleaved contiguous flows (the
-  open-line table holds four), or of one flow at offset 16.
+- The `flows_rate` run (four to six interleaved contiguous flows, one flow at offset 16) is
+  in `make test` but not in the sign-off bench, whose entries and figures are those of runs 7
+  and 10. Five flows run at full rate, one more than the specification promises, so its
+  five- and six-flow sections check only the range of host beats and the host port's bound.
 - The timed alignment run covers SS and one seed, and its traffic has no eager packets,
   discards or token changes; the zero-delay runs have no traffic.
 - About 13,500 delay cells keep the hold margin, most on scan inputs of chains stitched by
@@ -108,7 +110,7 @@ OpenROAD, KLayout and sby.
 
 | Command | What it does |
 |---|---|
-| `make test` | lint, reference model tests, the testbench runs, the four-state reset check on release 1.0 and on the 1.1 copy, and the own checks' tests |
+| `make test` | lint, reference model tests, the testbench runs (on the 1.1 copy too for `flows_rate`, which the sign-off bench does not run), the four-state reset check on release 1.0 and on the 1.1 copy, and the own checks' tests |
 | `make ci-flow` | synthesis, floorplan and placement, the floorplan check, and equivalence of the placed netlist |
 | `make signoff` | both levels from a clean checkout: release 1.0 to GDS, its hand-off views, the sign-off command and the own checks, then the release 1.1 ECO on it with the same steps |
 | `make handoff` | the hand-off views from the routed layout, without rerunning it: GDS, LEF, Liberty at SS, TT and FF, the standalone SDC of each mode, netlist, SPEF per corner and the pin file, with their checks and the example top-level timing; `HANDOFF_FROM=build/eco1/flow HANDOFF_DIR=build/eco1/handoff` for release 1.1 |
