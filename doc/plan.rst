@@ -504,7 +504,8 @@ A run of back-to-back 64-byte packets to one flow at contiguous offsets
 therefore costs one beat per packet at any starting offset and runs at full
 rate. The open-line table holds one line under assembly and four entries
 keyed by flow, so up to four interleaved flows with contiguous packets also
-run at full rate. A fifth flow evicts an entry, and the evicted line is
+run at full rate. A flow that finds the entries and the line under assembly
+all holding open lines of other flows evicts an entry, and the evicted line is
 written alone as if its packet had no successor. Each entry keeps its address,
 last byte, data, age and a fence flag. A line whose age has reached
 ``CONTROL.flush_cycles``, or whose fence flag is set, is flushed in the next
