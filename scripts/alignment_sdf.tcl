@@ -4,7 +4,7 @@ load_design
 result corner $::env(CHECK_CORNER)
 result clocks [expr {$tree_built ? "propagated" : "ideal"}]
 
-# The simulator takes the late delays of the corner, with the derates of the SDC.
+# The SDF holds early and late delays of the corner, with the derates of the SDC.
 write_sdf -no_timestamp -digits 4 $::env(CHECK_SDF)
 result sdf $::env(CHECK_SDF)
 result done

@@ -25,7 +25,9 @@ SYNCHRONIZERS = {1: "u_clock_reset/u_core_reset_sync/", 2: "u_clock_reset/u_host
 # Insertion delay limits at SS from the specification, in ns, which a timed run holds every
 # observed clock pin to, counted from the clk port.
 INSERTION_LIMIT = {"clk": 0.350, "divided": 0.420}
-SDF_CORNER = "SS"
+# The timed runs take the late delays at SS and the early ones at FF, where clock and data
+# paths are fastest.
+TIMED_DELAYS = {"SS": ("MAXIMUM", "late"), "FF": ("MINIMUM", "early")}
 TIMING_CHECK = re.compile(r"^(\s*)\(TIMINGCHECK\n(?:\1\s+\S.*\n)*\1\)\n", re.M)
 
 
@@ -66,7 +68,7 @@ def pick_leaves(leaves, count):
     return picked[:count]
 
 
-def write_include(netlist, path, count, sdf=None, limits=INSERTION_LIMIT):
+def write_include(netlist, path, count, sdf=None, limits=INSERTION_LIMIT, corner="SS"):
     """The bench's include: the picked leaf clock pins, their clock and names, whether the run is
     timed, the latency limits, and for a timed run the delay annotation."""
     instances, loads, aliases = read_netlist(netlist)
@@ -117,21 +119,21 @@ def write_include(netlist, path, count, sdf=None, limits=INSERTION_LIMIT):
     lines += [f"  release dut.\\{name} .D;" for name in plan]
     lines.append("endtask")
     if sdf:
-        lines.append(f'initial $sdf_annotate("{pathlib.Path(sdf).resolve()}", dut, , , "MAXIMUM");')
+        lines.append(f'initial $sdf_annotate("{pathlib.Path(sdf).resolve()}", dut, , , "{TIMED_DELAYS[corner][0]}");')
     pathlib.Path(path).parent.mkdir(parents=True, exist_ok=True)
     pathlib.Path(path).write_text("\n".join(lines) + "\n")
 
 
-def write_sdf(args, directory):
-    """Delays of the routed layout at SS from the timer, in the form that the netlist copy takes."""
+def write_sdf(args, directory, corner):
+    """Delays of the routed layout at the corner from the timer, in the form that the netlist copy takes."""
     design = argparse.Namespace(netlist=None, def_file=args.def_file, sdc=args.sdc, spef_dir=args.spef_dir,
                                 flow_spef=args.flow_spef, settings=args.settings, threads=args.threads,
                                 timeout=args.timeout)
-    raw = (directory / f"{SDF_CORNER}_timer.sdf").resolve()
-    target = directory / f"{SDF_CORNER}.sdf"
-    stamp = directory / f"{SDF_CORNER}.stamp"
+    raw = (directory / f"{corner}_timer.sdf").resolve()
+    target = directory / f"{corner}.sdf"
+    stamp = directory / f"{corner}.stamp"
     scripts = gate_sim.ROOT / "scripts"
-    inputs = [pathlib.Path(args.def_file), pathlib.Path(args.spef_dir) / f"{SDF_CORNER}.spef",
+    inputs = [pathlib.Path(args.def_file), pathlib.Path(args.spef_dir) / f"{corner}.spef",
               pathlib.Path(args.flow_spef), *map(pathlib.Path, args.sdc), pathlib.Path(args.settings),
               scripts / "alignment_sdf.tcl", scripts / "timing_session.tcl"]
     key = "\n".join(f"{path.resolve()} {path.stat().st_mtime_ns if path.is_file() else 0}" for path in inputs)
@@ -139,15 +141,17 @@ def write_sdf(args, directory):
         print(f"delays: {target}, written earlier from the same layout, parasitics and constraints")
         return target
     stamp.unlink(missing_ok=True)
-    records = timing_run.run_corners("alignment_sdf.tcl", [SDF_CORNER], design, directory,
-                                     {SDF_CORNER: {"CHECK_SDF": str(raw)}})[SDF_CORNER]
+    records = timing_run.run_corners("alignment_sdf.tcl", [corner], design, directory,
+                                     {corner: {"CHECK_SDF": str(raw)}})[corner]
     found = {record[0]: record[1:] for record in records}
     if "done" not in found or not raw.is_file():
         raise gate_sim.CannotRun("the timer wrote no delays")
     if found.get("clocks") != ["propagated"] or not found.get("parasitics", [""])[0].startswith("extracted"):
         raise gate_sim.CannotRun(f"the delays need built clock trees and extracted parasitics, not "
                                  f"{found.get('clocks')} clocks and {found.get('parasitics')} parasitics")
-    print(f"delays: {SDF_CORNER}, late, {found['parasitics'][0]}")
+    if found.get("corner") != [corner]:
+        raise gate_sim.CannotRun(f"the timer wrote delays of corner {found.get('corner')}, not {corner}")
+    print(f"delays: {corner}, {TIMED_DELAYS[corner][1]}, {found['parasitics'][0]}")
 
     # The netlist copy names every cell by its RVT model, and timing checks stay with the
     # timer: the run judges when the clock pins change, not setup and hold.
@@ -198,12 +202,13 @@ def main():
                         help="leaf clock pins watched on each divided tree beside its reset synchronizer")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each run")
     parser.add_argument("--random-pulses", type=int, default=60, help="pulses at random gaps after the fixed ones")
-    timed = parser.add_argument_group("timed run", "the routed layout's delays at SS, annotated from SDF, "
-                                      "with traffic through every port")
+    timed = parser.add_argument_group("timed runs", "the routed layout's delays at each corner, annotated from "
+                                      "SDF, with traffic through every port")
     timed.add_argument("--def", dest="def_file", help="the routed layout of the netlist; without it no timed run")
     timed.add_argument("--timed-simulator", default=os.environ.get("NETLIST_TIMED_SIM"),
                        help="the simulator command with delays annotated (default: $NETLIST_TIMED_SIM)")
     timed.add_argument("--timed-seeds", type=int, nargs="+", default=[1])
+    timed.add_argument("--timed-corners", nargs="+", choices=sorted(TIMED_DELAYS), default=["SS", "FF"])
     timed.add_argument("--sdc", nargs="+", default=["constraints/erx_func.sdc"])
     timed.add_argument("--spef-dir", default="build/signoff/erx/parasitics")
     timed.add_argument("--flow-spef", default="build/flow/final.spef")
@@ -231,17 +236,17 @@ def main():
         failed += run_seeds(command, file_list, args.seeds, directory / "zero", args.timeout, plusargs)
         runs += len(args.seeds)
 
-        if args.def_file:
-            print(f"timed: {args.def_file}")
-            sdf = write_sdf(args, directory / "timed")
-            write_include(netlist, directory / "timed" / "align_netlist.svh", args.leaves, sdf,
-                          {"clk": args.limits[0], "divided": args.limits[1]})
-            file_list = gate_sim.write_file_list([netlist, bench_dir / PACKAGE_NAME, bench_dir / BENCH_NAME], directory / "timed",
-                                                 include_dirs=[directory / "timed"])
-            failed += run_seeds(timed_command, file_list, args.timed_seeds, directory / "timed", args.timeout,
-                                plusargs)
+        for corner in args.timed_corners if args.def_file else []:
+            print(f"timed at {corner}: {args.def_file}")
+            timed_dir = directory / "timed" / corner
+            sdf = write_sdf(args, timed_dir, corner)
+            write_include(netlist, timed_dir / "align_netlist.svh", args.leaves, sdf,
+                          {"clk": args.limits[0], "divided": args.limits[1]}, corner)
+            file_list = gate_sim.write_file_list([netlist, bench_dir / PACKAGE_NAME, bench_dir / BENCH_NAME], timed_dir,
+                                                 include_dirs=[timed_dir])
+            failed += run_seeds(timed_command, file_list, args.timed_seeds, timed_dir, args.timeout, plusargs)
             runs += len(args.timed_seeds)
-        else:
+        if not args.def_file:
             print("timed: not run, no layout given")
     except (gate_sim.CannotRun, timing_run.CannotRun, TreeFault) as error:
         print(f"FAIL: cannot run the alignment simulation: {error}")

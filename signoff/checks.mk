@@ -53,9 +53,9 @@ check-slvt-utilization:
 	cat $(CHECKS_DIR)/cell_mix.rpt $(CHECKS_DIR)/utilization.rpt; exit $$status
 
 # NETLIST SIMULATIONS
-# The alignment check runs the netlist at zero delay and once more with the layout's delays
-# at SS, with the simulator commands that the tool settings export (NETLIST_SIM and
-# NETLIST_TIMED_SIM).
+# The alignment check runs the netlist at zero delay, then with the layout's late delays at
+# SS and its early delays at FF, with the simulator commands that the tool settings export
+# (NETLIST_SIM and NETLIST_TIMED_SIM).
 check-alignment:
 	$(call checked,$(PYTHON) scripts/check_alignment.py --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) \
 	    $(PARASITICS) --bench-dir $(ALIGN_BENCH_DIR) --build-dir $(CHECKS_DIR)/alignment,alignment)

@@ -83,7 +83,7 @@ def test_netlist_that_ignores_the_pulse_fails(tmp_path, timed_dir):
          f"FINAL_DEF={LAYOUT}", f"SIGNOFF_SPEF={SIGNOFF_SPEF}", f"FLOW_SPEF={FLOW_SPEF}", f"CHECKS_DIR={timed_dir}"],
         capture_output=True, text=True, cwd=ROOT)
     assert result.returncode != 0, result.stdout + result.stderr
-    assert "FAIL: 4 of 4 runs" in result.stdout, result.stdout
+    assert "FAIL: 5 of 5 runs" in result.stdout, result.stdout
     assert re.search(r"ALIGN FAIL edge \d+: clk_div\d (rises|does not rise), last pulse sampled at edge",
                      result.stdout), result.stdout
 
@@ -115,6 +115,8 @@ def test_timed_run_fails_on_host_data_and_late_clock_pins(tmp_path, timed_dir):
         result.stdout
     assert re.search(r"ALIGN FAIL edge \d+: clk_div\d at \S+ changes 0\.2\d+ ns after the clk rise", result.stdout), \
         result.stdout
+    verdicts = re.findall(r"^timed at (SS|FF): .*?^seed 1: (PASS|FAIL)", result.stdout, re.M | re.S)
+    assert verdicts == [("SS", "FAIL"), ("FF", "FAIL")], result.stdout
 
 
 def test_timed_run_without_pulses_in_traffic_fails(tmp_path, timed_dir):
