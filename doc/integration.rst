@@ -192,7 +192,10 @@ them with the same ``clk_align`` pulse, so the block's and the hub's divided
 clocks rise on the same ``clk`` edges. The alignment simulation of run 6's
 routed netlist (``make check-alignment``, three seeds at zero delay and one
 with the routed SS delays and traffic) saw every divided rise at edge ``k + 8``
-after a pulse sampled at edge ``k``, then every second or fourth edge.
+after a pulse sampled at edge ``k``, then every second or fourth edge. The same
+run with the early FF delays of run 10's layouts, of release 1.0 and 1.1, saw
+the same, with the divided leaves rising 0.148 to 0.166 ns after the ``clk``
+edge against 0.249 to 0.273 ns at SS.
 
 The top defines the hub's divided clocks as generated clocks at its dividers
 and relates them to the model's ``clk`` arcs by multicycle paths. Without them

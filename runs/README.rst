@@ -124,7 +124,8 @@ to 6 were rebuilt from synthesis on the RTL with eight contexts (60,663 cells, w
 tie cells). Runs 6 and 7 are run 5's flow, built from a clean checkout with ``build/`` empty,
 and gave the same layout. Runs 8 and 9 are the functional ECO of release 1.1 on run 7's
 routed database; their clock columns other than ``clk`` are in their record. Run 10 built both
-levels from a clean checkout and gave run 7's layout and then run 9's. Overflow is the
+levels from a clean checkout and gave run 7's layout and then run 9's. The timed alignment
+simulation at FF was added later and run on run 10's layouts (:doc:`run10-alignment-ff`). Overflow is the
 global router's, and DRC counts the router's own check after fill. The antenna check ran
 clean in every run.
 

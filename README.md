@@ -92,8 +92,9 @@ Open or weak, as written down where they stand:
   in `make test` but not in the sign-off bench, whose entries and figures are those of runs 7
   and 10. Five flows run at full rate, one more than the specification promises, so its
   five- and six-flow sections check only the range of host beats and the host port's bound.
-- The timed alignment run covers SS and one seed, and its traffic has no eager packets,
-  discards or token changes; the zero-delay runs have no traffic.
+- The timed alignment runs cover one seed at SS (late delays) and one at FF (early delays;
+  first run on run 10's layouts, not yet in a whole `make signoff`), and their traffic has no
+  eager packets, discards or token changes; the zero-delay runs have no traffic.
 - About 13,500 delay cells keep the hold margin, most on scan inputs of chains stitched by
   location. The ECO appends its 36 new flops to one chain, whose links needed one more.
 - The `burst_open_line` cases that go through the open-line table park the line in a free
