@@ -3633,7 +3633,15 @@ module erx_tb;
     // a packet of other_flow ahead of the held one when that is not -1.
     static task burst_held(input int kind, input int length, input int flow, input int token, input int line_offset,
                            input int other_flow = -1, input int other_token = 0);
-      int cut;
+      burst_ahead(flow, token, line_offset);
+      if (other_flow >= 0)
+        void'(send_direct(other_flow, other_token, $urandom_range(1, 120)));
+      burst_end(kind, length, flow, token);
+    endtask
+
+    // The six packets of the burst, the last one ending at line offset
+    // line_offset when that is not -1.
+    static task burst_ahead(input int flow, input int token, input int line_offset);
       int last_length;
       bit eager;
       eager = token == 0;
@@ -3645,8 +3653,13 @@ module erx_tb;
           last_length = 64 + ((line_offset - token_cursor[token] % 64) + 64) % 64;
         burst_packets.push_back(eager ? send_eager(flow, last_length) : send_direct(flow, token, last_length));
       end
-      if (other_flow >= 0)
-        void'(send_direct(other_flow, other_token, $urandom_range(1, 120)));
+    endtask
+
+    // The packet that ends the burst without its rx_eop.
+    static task burst_end(input int kind, input int length, input int flow, input int token);
+      int cut;
+      bit eager;
+      eager = token == 0;
       if (eager) begin
         burst_last = packet_new(flow, 0, 8'h5A, 16'($urandom_range(65535)), 24'd0, 16'(length));
       end else begin
@@ -4199,6 +4212,108 @@ module erx_tb;
       finish_run();
     endtask
 
+    // OPEN LINE AHEAD OF A HELD PACKET, SEVERAL FLOWS IN BETWEEN
+    // One packet for each of count flows from 151, 32 bytes from line offset 48,
+    // so that each leaves an open line of 16 bytes.
+    static function void open_line_flows(input int count);
+      for (int index = 0; index < count; index++) begin
+        token_cursor[451 + index] = next_line(token_cursor[451 + index], 48);
+        void'(send_direct(151 + index, 451 + index, 32));
+      end
+    endfunction
+
+    // The burst of flow 150 ends with its rx_eop, packets of other flows follow,
+    // and then the held packet at line offset line_offset. The link idles for
+    // idle_before cycles ahead of the other flows and idle_after cycles behind
+    // them. evicts and loads say how the case must have gone for it to count,
+    // and longest keeps the most cycles from rx_eop to the line's write.
+    static task evict_case(input int line_offset, input int flows, input int idle_before, input int idle_after,
+                           input bit evicts, input bit loads, inout int longest);
+      Packet previous;
+      Packet held;
+      longint ended;
+      longint limit;
+      int written;
+      string how;
+      string flow_word;
+      flow_word = flows == 1 ? "flow" : "flows";
+
+      burst_ahead(150, 450, line_offset);
+      previous = burst_packets[burst_packets.size() - 1];
+      if (idle_before > 0) begin
+        wait_sent();
+        wait_cycles(idle_before);
+      end
+      open_line_flows(flows);
+      if (idle_after > 0) begin
+        wait_sent();
+        wait_cycles(idle_after);
+      end
+      burst_end(1, 100, 150, 450);
+      held = burst_last;
+
+      // A timed flush takes the path of a first line that waits for payload
+      // flit 1, with flush_cycles of age in place of that wait, so the 14-cycle
+      // first-write limit bounds the rest. Two cycles more allow for the moves
+      // into and out of a table entry, each of which may cost a cycle of age.
+      ended = previous.header_edge + longint'(previous.flits.size()) - 1;
+      limit = ended + longint'(flush_setting) + 14 + 2;
+      if (cycle < limit)
+        wait_cycles(int'(limit - cycle));
+      wait_cycles(1);
+
+      if (!previous.complete())
+        fail($sformatf("packet %0d ended with its rx_eop %0d cycles before, but %0d bytes of its last line are unwritten, past flush_cycles %0d, with %0d %s between it and the held packet",
+                       previous.id, cycle - ended, previous.bytes_left, flush_setting, flows, flow_word));
+      written = int'(previous.done_edge - ended);
+      if (written > longest)
+        longest = written;
+      how = written < flush_setting ? "ahead of its timer" : "on its timer";
+      $display("held packet at line offset %0d behind %0d %s, idle %0d and %0d: the packet ahead of it finished %0d cycles after its rx_eop, %s",
+               line_offset, flows, flow_word, idle_before, idle_after, written, how);
+      if (previous.done_edge > limit)
+        fail($sformatf("packet %0d had its last line written %0d cycles after its rx_eop, more than the %0d allowed with flush_cycles %0d, with %0d %s between it and the held packet",
+                       previous.id, written, limit - ended, flush_setting, flows, flow_word));
+      if (evicts && written >= flush_setting)
+        fail($sformatf("bench: %0d flows in between did not evict the open line of packet %0d", flows, previous.id));
+      if (loads && previous.done_edge <= held.header_edge)
+        fail($sformatf("bench: the open line of packet %0d was written before the held packet came", previous.id));
+      burst_resume(150, 450, 0);
+    endtask
+
+    static task test_open_line_evict();
+      int longest;
+      watchdog_cycles = 20000;
+      start_block();
+      flush_setting = 100;
+      write_register(16'h0004, 32'(flush_setting));
+      for (int flow = 150; flow < 159; flow++)
+        direct_flow(flow, flow + 300, 1, 6);
+      longest = 0;
+
+      // EVICTION
+      // Five flows take the four entries and the line under assembly. Eight
+      // give four evictions after that, which reach every entry when victims
+      // are taken in turn.
+      evict_case(16, 8, 0, 0, 1'b1, 1'b0, longest);
+      evict_case(16, 5, 0, 0, 1'b0, 1'b0, longest);
+
+      // SEVERAL FLOWS, NO EVICTION
+      evict_case(16, 2, 0, 0, 1'b0, 1'b1, longest);
+      evict_case(16, 4, 0, 0, 1'b0, 1'b1, longest);
+      evict_case(40, 4, 0, 0, 1'b0, 1'b1, longest);
+
+      // LATE LOAD
+      // A line whose age started again when it was parked or loaded would be
+      // written at least 30 cycles past the limit.
+      evict_case(16, 1, 0, 60, 1'b0, 1'b1, longest);
+      evict_case(16, 4, 30, 30, 1'b0, 1'b1, longest);
+
+      $display("FIGURE open_line_wait_cycles %0d", longest);
+      write_register(16'h0004, 32'h0000_0040);
+      finish_run();
+    endtask
+
   endclass
 
   // PORT DRIVE
@@ -4283,6 +4398,7 @@ module erx_tb;
         "axil_reset":     Bench::test_axil_reset();
         "straddle_rate":  Bench::test_straddle_rate();
         "flows_rate":     Bench::test_flows_rate();
+        "open_line_evict": Bench::test_open_line_evict();
         default:          Bench::fail($sformatf("no run named %s", test_name));
       endcase
     end
