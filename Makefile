@@ -34,9 +34,11 @@ bench:
 	scripts/run_bench.sh
 
 # The release 1.1 copy runs the sign-off bench in the sign-off command. The runs that are
-# not in the sign-off bench run here.
+# not in the sign-off bench run here. The misses listed in signoff/pending are release 1.0's,
+# and 1.1 has none.
 eco1-bench: eco-source
-	BENCH_RTL=$(ECO1_SRC)/rtl BENCH_TB=$(ECO1_SRC)/tb BENCH_BUILD=$(ECO1_DIR)/bench scripts/run_bench.sh flows_rate
+	BENCH_RTL=$(ECO1_SRC)/rtl BENCH_TB=$(ECO1_SRC)/tb BENCH_BUILD=$(ECO1_DIR)/bench BENCH_MISSES=/dev/null \
+	  scripts/run_bench.sh flows_rate open_line_evict
 
 xcheck:
 	scripts/xcheck_reset.sh
