@@ -274,8 +274,10 @@ models confirm the fixes of C1, R1 and R5.
        link longer than ``flush_cycles`` and the next packet). The open line
        of the packet ahead of a held packet waits past ``flush_cycles`` when
        the held packet's first line needs the held flit. ``burst_open_line``
-       fails on it in release 1.0, where the miss is listed for sign-off,
-       and passes in release 1.1, whose ECO fixes it.
+       and ``open_line_evict`` (the line parked in the open-line table
+       behind up to eight other flows, evicted or loaded back late) fail on
+       it in release 1.0, where the misses are listed for sign-off, and pass
+       in release 1.1, whose ECO fixes it.
    * - U3
      - The specification did not say what a core reset alone does to an
        AXI4-Lite access, whose slave runs on clk_div2 while the registers

@@ -1361,6 +1361,14 @@ count from ``CONTEXTS``, so it runs at any count from 8 to 20.
    * - ``straddle_rate``
      - straddling payloads without a contiguous successor, with their rate
        against the bound given under Host port throughput
+   * - ``open_line_evict``
+     - the open line of a packet ahead of a held packet with one to eight
+       packets of other flows in between (an eviction, a full table, a load
+       30 to 60 cycles after the line was parked), written at most
+       ``flush_cycles`` plus 16 cycles after its ``rx_eop``: the first-write
+       path of 14 cycles and one cycle for each move into or out of a table
+       entry (fails on release 1.0, passes on 1.1; in ``make test``, not in
+       the sign-off bench)
    * - ``flows_rate``
      - four, five and six interleaved contiguous flows, one flow at offset
        16 and 4,096-byte payloads at offset 16, with host beats and rate
@@ -1396,7 +1404,8 @@ three. The ``straddle_rate`` and ``flows_rate`` runs print their rates as well
      - ``straddle``
 
 The measured values come from ``make test`` on the current RTL, where all
-runs but ``burst_open_line`` pass on release 1.0 and all pass on release 1.1.
+runs but ``burst_open_line`` and ``open_line_evict`` pass on release 1.0 and
+all pass on release 1.1.
 The sign-off bench takes at most twelve entries, so the last six runs share
 one entry, which the bench runs in turn with a reset between them. On the same bench, RTL coverage is 98.8% of lines and
 97.1% of branches. The mutants check, run on its own on the current bench

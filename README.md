@@ -68,7 +68,7 @@ views and is an estimate.
 
 ## What is closed and what is open
 
-Closed: the whole RTL at full size with all 16 macros, the testbench (eighteen runs, with
+Closed: the whole RTL at full size with all 16 macros, the testbench (nineteen runs, with
 the review's open cases M1, M2, U2, U3 and R7 now covered), the Murphi models, coverage and
 mutants, the fixed outline, the power grid, the flow to a routed GDS with setup and hold met
 in both modes at every corner, the whole sign-off run from a clean checkout with the hand-off
@@ -79,9 +79,10 @@ clean-checkout build of both levels with its release run (run 10).
 
 Open or weak, as written down where they stand:
 
-- `burst_open_line` fails on release 1.0: the open line of a packet ahead of a held packet
-  waits past `flush_cycles` when the held packet's first line needs the held flit. It is
-  listed in [signoff/pending](signoff/pending) for 1.0 and fixed in 1.1.
+- `burst_open_line` and `open_line_evict` fail on release 1.0: the open line of a packet
+  ahead of a held packet waits past `flush_cycles` when the held packet's first line needs
+  the held flit. Both are listed in [signoff/pending](signoff/pending) for 1.0, and both pass
+  on 1.1, which fixes the fault.
 - One mutant survives (the event queue read enable stuck at 1), which no port can see; it is
   listed in signoff/pending with the argument in the specification, Verification.
 - Macro timing and power rest on the kit's typical-only, layout-less fakeram views, so slack
@@ -97,10 +98,11 @@ Open or weak, as written down where they stand:
   eager packets, discards or token changes; the zero-delay runs have no traffic.
 - About 13,500 delay cells keep the hold margin, most on scan inputs of chains stitched by
   location. The ECO appends its 36 new flops to one chain, whose links needed one more.
-- The `burst_open_line` cases that go through the open-line table park the line in a free
-  entry only; an eviction, or two packets of other flows in between, is not run. The bound of
-  `flush_cycles` plus 40 cycles cannot tell whether the loaded line keeps the entry's age,
-  since the load comes 1 to 3 cycles after the line was parked.
+- `open_line_evict` (an eviction, up to five flows in between, a load 30 to 60 cycles after
+  the park) holds the open line to `flush_cycles` plus 16 cycles, and release 1.1 wrote it
+  after 115 cycles at a `flush_cycles` of 100, one cycle inside the bound. It runs one seed
+  with `hw_ready` always high and no fences, its eviction case expects victims taken in turn,
+  which the specification leaves free, and it is in `make test`, not in the sign-off bench.
 
 ## Using the repository
 
