@@ -118,6 +118,15 @@ in runs 3 to 6 and the macros take 13,412 um2 of it. Clock figures are in the ru
      - 0
      - 26,456
      - :doc:`run10-release11`
+   * - 11
+     - run 10 again from a clean checkout, with the alignment check at FF
+     - +15.6 (clk, flow; 1.0 level +45.3)
+     - 0
+     - +12.2 (+13.6 sign-off)
+     - 0 (2 edges before repair)
+     - 0
+     - 26,456
+     - :doc:`run11-clean-signoff`
 
 Runs 1 and 2 used the netlist of the first placement (60,797 cells after synthesis). Runs 3
 to 6 were rebuilt from synthesis on the RTL with eight contexts (60,663 cells, with the two
@@ -125,7 +134,8 @@ tie cells). Runs 6 and 7 are run 5's flow, built from a clean checkout with ``bu
 and gave the same layout. Runs 8 and 9 are the functional ECO of release 1.1 on run 7's
 routed database; their clock columns other than ``clk`` are in their record. Run 10 built both
 levels from a clean checkout and gave run 7's layout and then run 9's. The timed alignment
-simulation at FF was added later and run on run 10's layouts (:doc:`run10-alignment-ff`). Overflow is the
+simulation at FF was added later and run on run 10's layouts (:doc:`run10-alignment-ff`), and
+run 11 repeated run 10 with it and gave the same layouts and figures. Overflow is the
 global router's, and DRC counts the router's own check after fill. The antenna check ran
 clean in every run.
 

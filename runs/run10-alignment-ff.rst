@@ -55,4 +55,4 @@ Unchecked
   cell models keep time in 10 ps steps.
 - The whole check (one zero-delay seed, SS and FF) was run once more on the 1.0 layout and
   gave run 10's SS lines unchanged. On the 1.1 layout only FF was run with the changed
-  script. No whole ``make signoff`` has run both corners yet.
+  script. Run 11 then ran both corners on both levels within a whole ``make signoff``.

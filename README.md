@@ -19,7 +19,10 @@ levels (run 10): release 1.0 to GDS gave `SIGNOFF PASS erx: 29 passed`, the rele
 that routed database gave `SIGNOFF PASS erx_eco1: 30 passed; not applicable: antenna, levels,
 faults, record`, and every own script and hand-off check passed on both. `make handoff` for
 1.1 and `signoff run signoff/erx_eco1.toml --release` on that build then gave
-`SIGNOFF PASS erx_eco1: 31 passed; not applicable: antenna, levels, faults`. Release 1.0.1 is run 7 (commit `f44786b`, `SIGNOFF PASS erx: 30 passed` in
+`SIGNOFF PASS erx_eco1: 31 passed; not applicable: antenna, levels, faults`. Run 11 repeated
+that `make signoff` on a clean checkout of commit `5975f2b`, whose alignment check also runs
+the layouts with their early delays at FF, and gave the same layouts, verdicts and figures,
+with every own script passing on both levels. Release 1.0.1 is run 7 (commit `f44786b`, `SIGNOFF PASS erx: 30 passed` in
 its release run), which builds the hand-off views from the flow's own extraction ahead of
 the sign-off run, as release 1.0 did not; run 10 rebuilt the same layout and views. RTL of release 1.0 is frozen at
 commit `a90ca39` (NUM_CONTEXTS 8). The core is fixed at 263.52 x 164.16 um (die 267.84 x
@@ -93,9 +96,9 @@ Open or weak, as written down where they stand:
   in `make test` but not in the sign-off bench, whose entries and figures are those of runs 7
   and 10. Five flows run at full rate, one more than the specification promises, so its
   five- and six-flow sections check only the range of host beats and the host port's bound.
-- The timed alignment runs cover one seed at SS (late delays) and one at FF (early delays;
-  first run on run 10's layouts, not yet in a whole `make signoff`), and their traffic has no
-  eager packets, discards or token changes; the zero-delay runs have no traffic.
+- The timed alignment runs cover one seed at SS (late delays) and one at FF (early delays),
+  and their traffic has no eager packets, discards or token changes; the zero-delay runs have
+  no traffic.
 - About 13,500 delay cells keep the hold margin, most on scan inputs of chains stitched by
   location. The ECO appends its 36 new flops to one chain, whose links needed one more.
 - `open_line_evict` (an eviction, up to five flows in between, a load 30 to 60 cycles after
@@ -131,7 +134,7 @@ are generated files. The integration notes describe them.
 CI (`.ci/run`) runs `make test`, the sign-off command's function checks with
 mutants and coverage, the same checks without mutants and coverage on the
 release 1.1 copy, `make ci-flow`, and the early check on the placed DEF.
-It passed in 22 minutes on a clean clone of `9357d7d` with an empty HOME, while a sign-off
+It passed in 22 minutes on a clean clone of `540e630` with an empty HOME, while a sign-off
 run shared the machine.
 
 ## Documents
