@@ -1,4 +1,4 @@
-"""The frozen check's exceptions for release 1.1, from the ECO's list of changed cells: those
+"""The frozen check's exceptions of an ECO level, from the ECO's list of changed cells: those
 removed or moved, and the flops added to the clock trees. A cell resized in place changes no
 kept item, and the check refuses an exception that matches no change.
 
@@ -9,7 +9,7 @@ import re
 import sys
 from pathlib import Path
 
-BEGIN = "# exceptions: written by scripts/eco_frozen.py from build/eco1/flow/reports/eco_changes.tsv"
+BEGIN = "# exceptions: written by scripts/eco_frozen.py from "
 END = "# end of exceptions"
 
 
@@ -34,8 +34,8 @@ def exceptions(changes, clock_sinks):
     return sorted(names)
 
 
-def render(names):
-    lines = [BEGIN, "except = ["]
+def render(source, names):
+    lines = [BEGIN + source, "except = ["]
     lines += [f'    "{name}",' for name in names]
     lines += ["]", END]
     return "\n".join(lines)
@@ -50,10 +50,11 @@ def main():
     args = parser.parse_args()
 
     text = Path(args.config).read_text()
-    pattern = re.compile(re.escape(BEGIN) + r".*?" + re.escape(END), re.S)
-    if not pattern.search(text):
+    pattern = re.compile(re.escape(BEGIN) + r"(\S+)\n.*?" + re.escape(END), re.S)
+    found = pattern.search(text)
+    if not found:
         raise SystemExit(f"eco_frozen: no exception markers in {args.config}")
-    wanted = render(exceptions(args.changes, args.clock_sinks))
+    wanted = render(found.group(1), exceptions(args.changes, args.clock_sinks))
     if args.write:
         Path(args.config).write_text(pattern.sub(lambda _: wanted, text))
         print(f"eco_frozen: wrote {wanted.count(chr(10)) - 3} exceptions to {args.config}")
