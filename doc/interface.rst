@@ -641,7 +641,9 @@ as disabled, so their eager packets are discarded with reason 11.
 
 The low byte of ``ID`` is the revision, which is 0x02 in release 1.1.
 Release 1.0 lacks ``RING_DISCARDS`` (address 0x0028 answers SLVERR) and
-reads 0x45525801 from ``ID``.
+reads 0x45525801 from ``ID``. The revision counts functional revisions only.
+Release 1.2 changes the layout and not the function, so it reads 0x45525802
+as release 1.1 does.
 
 Where requests meet
 -------------------

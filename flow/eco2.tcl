@@ -17,7 +17,10 @@ set reports $::env(REPORTS_DIR)
 
 read_db $::env(ECO_START)
 set ::clock_tree_built 1
+# The first scene that is defined replaces the default one, so the functional mode gets its
+# own before the shift mode's.
 set_mode func
+define_scene fast -mode func -liberty $fast_libraries
 read_constraints
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_propagated_clock [all_clocks]
@@ -107,14 +110,23 @@ set start [cell_states]
 set start_delay_cells [llength [lsearch -all -inline [lmap inst [$block getInsts] { is_delay_cell $inst }] 1]]
 report_hold_stage eco2_start
 
-# Hold at every scan input as the flow times it at the start, to compare with sign-off's
-# timing of the same layout, and the start's cells for the list of changes.
-set stream [open $reports/eco2_start_scan_hold.tsv w]
-foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
-    puts $stream "[plain [$inst getName]]\t[get_property [get_pins "[$inst getName]/SI"] slack_min]"
+# Hold at every endpoint under 50 ps in each mode, to compare with sign-off's timing of the
+# same layout.
+proc write_endpoint_hold {file} {
+    set stream [open $file w]
+    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+        puts $stream "scene $scene"
+        with_output_to_variable text {
+            report_checks -scenes $scene -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+                -slack_max 50 -format end -digits 3
+        }
+        puts $stream $text
+    }
+    close $stream
 }
-close $stream
+write_endpoint_hold $reports/eco2_start_hold.rpt
+
+# The start's cells, for the list of changes.
 set stream [open $results/eco2_start_cells.tsv w]
 dict for {name state} $start {
     puts $stream [join [concat [list $name] $state] "\t"]
@@ -300,20 +312,25 @@ proc find_flop {name} {
     if {$inst eq "NULL"} { error "no scan flop $name" }
     return $inst
 }
-# The logical source of a scan input: the first driver ahead of it that is not a buffer or a
-# delay cell.
+# The logical source of a scan input: the first driver ahead of it that is not a buffer, a
+# delay cell or an inverter, with the number of inversions on the way, as the frozen check's
+# logic item follows it.
 proc scan_source {inst} {
     set net [[$inst findITerm SI] getNet]
+    set inversions 0
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        if {[llength [$net getBTerms]]} { return [plain [$net getName]] }
+        if {[llength [$net getBTerms]]} { return "[plain [$net getName]] [expr {$inversions % 2}]" }
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver $iterm }
         }
         if {$driver eq ""} { return "" }
         set cell [$driver getInst]
-        if {![regexp {^(HB|BUF)} [[$cell getMaster] getName]]} {
-            return "[plain [$cell getName]]/[[$driver getMTerm] getName]"
+        set master [[$cell getMaster] getName]
+        if {[string match INV* $master]} {
+            incr inversions
+        } elseif {![regexp {^(HB|BUF)} $master]} {
+            return "[plain [$cell getName]]/[[$driver getMTerm] getName] [expr {$inversions % 2}]"
         }
         set net [[$cell findITerm A] getNet]
     }
@@ -348,6 +365,32 @@ dict for {chain members} $order {
     }
 }
 set swept [sweep_unread]
+
+# LONG LINKS
+# A link longer than this keeps its wire off the flop's output: a buffer beside the flop ahead
+# drives it, so that the functional paths and the ports that the flop serves see only the
+# buffer's input.
+set dbu [$block getDbUnitsPerMicron]
+set link_buffers 0
+dict for {chain members} $order {
+    set ahead ""
+    foreach name $members {
+        set inst [find_flop $name]
+        if {$ahead ne ""} {
+            lassign [$ahead getLocation] ahead_x ahead_y
+            lassign [$inst getLocation] x y
+            set length [expr {double(abs($x - $ahead_x) + abs($y - $ahead_y)) / $dbu}]
+            if {$length > $::env(ECO_LINK_BUFFER_UM)} {
+                insert_buffer -buffer_cell $::env(ECO_LINK_BUFFER) -load_pins [get_pins "[$inst getName]/SI"] \
+                    -location [list [expr {double($ahead_x) / $dbu}] [expr {double($ahead_y) / $dbu}]] \
+                    -buffer_name eco2_link -net_name eco2_link
+                incr link_buffers
+            }
+        }
+        set ahead $inst
+    }
+}
+puts "eco2: $link_buffers buffers on scan links over $::env(ECO_LINK_BUFFER_UM) um"
 set stream [open $results/eco2_relinked.tsv w]
 set new_sources 0
 dict for {name source} $old_sources {
@@ -367,7 +410,11 @@ puts "eco2: [llength $removable] functional delay cells removed; $port_strings s
 
 # ROUTE AND REPAIR
 # Changed nets are routed and extracted; then hold is repaired where an internal path is now
-# under its margin. Setup follows at the slow corner in the next stage.
+# under its margin. Setup follows at the slow corner in the next stage. The link buffers are
+# legalized around the released cells first.
+hold_released
+detailed_placement
+free_released
 check_placement -verbose
 eco_follow
 report_hold_stage eco2_edited
@@ -431,6 +478,7 @@ if {$short_ports} {
 
 eco_end
 
+write_endpoint_hold $reports/eco2_end_hold.rpt
 set delay_cells [llength [lsearch -all -inline [lmap inst [$block getInsts] { is_delay_cell $inst }] 1]]
 puts "eco2: delay cells $start_delay_cells at the start, $delay_cells after the hold work"
 if {![design_is_routed]} {

@@ -55,7 +55,8 @@ proc free_released {} {
 # Setup at the slow corner, with no cell moved and the clock trees as they are. Hold is not
 # repaired here, because this session mixes the corners' clock latencies.
 report_stage eco2_setup_check
-set limits [string trim [report_check_types -max_slew -max_capacitance -violators]]
+with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
+set limits [string trim $limits]
 puts "eco2: setup [sta::worst_slack -max] at the hold stage's end"
 if {[sta::worst_slack -max] < $::env(SETUP_SLACK_MARGIN) || $limits ne ""} {
     eco_begin
@@ -107,6 +108,13 @@ while {[gets $stream line] >= 0} {
     incr relinked
 }
 close $stream
+# Every register, for the frozen exceptions' patterns, which may name a hierarchy only where
+# all of its registers are relinked.
+foreach inst [$block getInsts] {
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        puts $changes "register\t[string map {\\ ""} [$inst getName]]\t[[$inst getMaster] getName]"
+    }
+}
 close $changes
 puts "eco2: scan flops with a new scan source $relinked"
 puts "eco2: cells [join [lmap {kind count} $counts {string cat $kind " " $count}] {, }]"

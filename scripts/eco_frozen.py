@@ -1,10 +1,12 @@
 """The frozen check's exceptions of an ECO level, from the ECO's list of changed cells: those
-removed or moved, and the flops added to the clock trees. A cell resized in place changes no
+removed or moved, the flops added to the clock trees, and the scan flops whose scan input
+comes from another flop. A cell resized in place changes no
 kept item, and the check refuses an exception that matches no change.
 
 With --write, the list between the markers in the configuration is replaced; without it, the
 committed list must equal the one that the ECO gives."""
 import argparse
+import bisect
 import re
 import sys
 from pathlib import Path
@@ -13,8 +15,49 @@ BEGIN = "# exceptions: written by scripts/eco_frozen.py from "
 END = "# end of exceptions"
 
 
+def register_name(name):
+    """A register as the logic item prints it: hierarchy with dots, without the cell's suffix."""
+    return re.sub(r"\$_[A-Z0-9_]+_$", "", name.replace("\\", "").replace("/", "."))
+
+
+def hierarchy_patterns(relinked, registers):
+    """The relinked registers, with each hierarchy and then each bus whose every register is
+    relinked named once by a pattern. A pattern must match no register that kept its links."""
+    left = set(relinked)
+    relinked = set(relinked)
+    ordered = sorted(set(registers) | relinked)
+    names = set()
+
+    def matched(prefix, suffix=""):
+        start = bisect.bisect_left(ordered, prefix)
+        found = set()
+        for name in ordered[start:]:
+            if not name.startswith(prefix):
+                break
+            if name.endswith(suffix):
+                found.add(name)
+        return found
+
+    prefixes = sorted({".".join(name.split(".")[:depth]) for name in relinked
+                       for depth in range(1, name.count(".") + 1)}, key=lambda prefix: prefix.count("."))
+    for prefix in prefixes:
+        under = matched(prefix + ".")
+        if under and under <= relinked and under & left:
+            names.add(prefix + ".*")
+            left -= under
+    for base in sorted({name[:name.index("[", name.rfind(".") + 1)] for name in left
+                        if "[" in name[name.rfind(".") + 1:]}):
+        under = matched(base + "[", "]")
+        if under and under <= relinked and under & left:
+            names.add(base + "[*]")
+            left -= under
+    return names | left
+
+
 def exceptions(changes, clock_sinks):
     names = set()
+    relinked = []
+    registers = []
     for line in Path(changes).read_text().splitlines():
         fields = line.split("\t")
         if len(fields) < 3:
@@ -26,12 +69,18 @@ def exceptions(changes, clock_sinks):
             names.add(name)
         elif kind == "resized":
             continue
+        elif kind == "relinked":
+            relinked.append(register_name(fields[1]))
+        elif kind == "register":
+            registers.append(register_name(fields[1]))
         elif kind == "added":
             if re.match(clock_sinks, master):
                 names.add(name)
         else:
             raise SystemExit(f"eco_frozen: unknown change {kind!r}")
-    return sorted(names)
+    if relinked and not registers:
+        raise SystemExit("eco_frozen: relinked registers are listed without the list of all registers")
+    return sorted(names | hierarchy_patterns(relinked, registers))
 
 
 def render(source, names):

@@ -70,15 +70,14 @@ def serpentine_key(flop, band):
     return (row, flop["x"] if row % 2 == 0 else -flop["x"])
 
 
-def order_chain(tree, flops, first, last, members, need, weight, delay_cell_um):
-    """Greedy order from first to last. The chain stays on a clock leaf while the nearest flop
-    of that leaf keeps hold, and then takes the leaf whose nearest flop keeps hold at the least
-    wire, priced with the arrival that the step gives away."""
+def greedy_order(tree, flops, current, members, need, weight, delay_cell_um):
+    """Greedy order from the current flop through the members. The chain stays on a clock leaf
+    while the nearest flop of that leaf keeps hold, and then takes the leaf whose nearest flop
+    keeps hold at the least wire, priced with the arrival that the step gives away."""
     remaining = defaultdict(set)
     for flop in members:
         remaining[flops[flop]["leaf"]].add(flop)
-    order = [first]
-    current = first
+    order = []
     short = 0
     left = len(members)
     while left:
@@ -112,7 +111,32 @@ def order_chain(tree, flops, first, last, members, need, weight, delay_cell_um):
         left -= 1
         order.append(chosen)
         current = chosen
-    if link_skew(tree, flops, current, last) < need:
+    return order, short
+
+
+def order_chain(tree, flops, first, last, members, need, weight, delay_cell_um, window_um):
+    """The chain from its first to its last flop through windows of its flops, so that a link
+    never leaves the window it is in: out along the lower half of the chain's rows, back along
+    the upper half, from the window nearest the first flop."""
+    ys = sorted(flops[flop]["y"] for flop in members)
+    middle = ys[len(ys) // 2]
+    low_x = min(flops[flop]["x"] for flop in members)
+    windows = defaultdict(list)
+    for flop in members:
+        column = int((flops[flop]["x"] - low_x) // window_um)
+        windows[(flops[flop]["y"] >= middle, column)].append(flop)
+    columns = max(column for _, column in windows) + 1
+    loop = [(False, column) for column in range(columns)] + [(True, column) for column in reversed(range(columns))]
+    loop = [window for window in loop if window in windows]
+    start = min(range(len(loop)), key=lambda index: min(distance(flops, first, flop) for flop in windows[loop[index]]))
+    loop = loop[start:] + loop[:start]
+    order = [first]
+    short = 0
+    for window in loop:
+        part, part_short = greedy_order(tree, flops, order[-1], windows[window], need, weight, delay_cell_um)
+        order += part
+        short += part_short
+    if link_skew(tree, flops, order[-1], last) < need:
         short += 1
     order.append(last)
     return order, short
@@ -127,6 +151,7 @@ def main():
     parser.add_argument("--weight", type=float, default=4.0, help="um of wire that one ps of arrival given away costs")
     parser.add_argument("--delay-cell-um", type=float, default=25.0,
                         help="um of link wire that one delay cell on a link short of the margin is worth")
+    parser.add_argument("--window-um", type=float, default=20.0, help="width of the windows that a chain runs through")
     parser.add_argument("--band-um", type=float, default=10.0, help="height of a band in the serpentine")
     parser.add_argument("--build-dir", default="build/eco2/scan_order")
     parser.add_argument("--reuse", action="store_true", help="read the timing session's results of an earlier run")
@@ -220,7 +245,7 @@ def main():
             members = interior[start:start + size]
             start += size
             order, short = order_chain(tree, flops, chains[chain][0], chains[chain][-1], members, need, args.weight,
-                                       args.delay_cell_um)
+                                       args.delay_cell_um, args.window_um)
             result[chain] = order
             total_short += short
             wire = sum(distance(flops, a, b) for a, b in zip(order, order[1:]))
@@ -228,8 +253,9 @@ def main():
             old_short = sum(1 for a, b in zip(chains[chain], chains[chain][1:])
                             if link_skew(tree, flops, a, b) < need)
             long_links = sum(1 for a, b in zip(order, order[1:]) if distance(flops, a, b) > 50)
+            longest = max(distance(flops, a, b) for a, b in zip(order, order[1:]))
             print(f"chain {chain}: {name} tree, {len(order)} flops (was {len(chains[chain])}), "
-                  f"links over 50 um {long_links}, "
+                  f"links over 50 um {long_links}, longest {longest:.0f} um, "
                   f"links short of the margin {short} (was {old_short}), "
                   f"link length {wire / 1000:.2f} mm (was {old_wire / 1000:.2f} mm)")
 
