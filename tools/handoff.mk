@@ -15,14 +15,15 @@ TOP_TIMING_CASE  := tests/cases/top_timing
 
 HANDOFF_VIEWS := $(HANDOFF_DIR)/erx.gds $(HANDOFF_DIR)/erx.lef $(HANDOFF_DIR)/erx.v \
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/erx_$(corner).lib $(HANDOFF_DIR)/erx_$(corner).spef) \
-                 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/erx_$(mode).sdc) $(HANDOFF_DIR)/erx_pins.csv
+                 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/erx_$(mode).sdc) $(HANDOFF_DIR)/erx_pins.csv \
+                 $(HANDOFF_DIR)/erx_scan_chains.txt
 
 # Kept for reading after the run.
 .SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(HANDOFF_DIR)/arrivals_$(mode)_$(corner).tsv)) \
             $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/erx_$(corner).raw.lib)
 
-.PHONY: handoff handoff-views handoff-checks handoff-inputs check-handoff-lef check-handoff-pins top-timing \
-        handoff-tests
+.PHONY: handoff handoff-views handoff-checks handoff-inputs check-handoff-lef check-handoff-pins \
+        check-handoff-scan-chains top-timing handoff-tests
 
 handoff: handoff-views
 	$(MAKE) --no-print-directory handoff-checks
@@ -33,7 +34,7 @@ handoff-views:
 	$(MAKE) --no-print-directory $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
 
-handoff-checks: check-handoff-lef check-handoff-pins top-timing handoff-tests
+handoff-checks: check-handoff-lef check-handoff-pins check-handoff-scan-chains top-timing handoff-tests
 
 # The inputs are read where they stand and never remade here, so that a layout stage cannot run.
 handoff-inputs:
@@ -98,6 +99,15 @@ $(HANDOFF_DIR)/erx_pins.csv: scripts/pin_file.py scripts/def_pins.py | handoff-i
 
 check-handoff-pins: $(HANDOFF_DIR)/erx_pins.csv
 	$(call handoff_checked,python3 scripts/check_pins.py $<,$(HANDOFF_DIR)/check_pins.rpt)
+
+# SCAN CHAINS
+# The chains as built, in shift order, from the hand-off netlist, which the chip's test
+# patterns follow; the check traces them in the netlist again.
+$(HANDOFF_DIR)/erx_scan_chains.txt: $(HANDOFF_DIR)/erx.v scripts/scan_chains.py scripts/check_scan_shift.py
+	python3 scripts/scan_chains.py write --netlist $< -o $@
+
+check-handoff-scan-chains: $(HANDOFF_DIR)/erx_scan_chains.txt
+	$(call handoff_checked,python3 scripts/scan_chains.py check --netlist $(HANDOFF_DIR)/erx.v --listing $<,$(HANDOFF_DIR)/check_scan_chains.rpt)
 
 # TOP-LEVEL TIMING
 # The example top, once with the block's model and once flat with its netlist and parasitics:

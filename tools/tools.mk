@@ -192,12 +192,15 @@ signoff-run: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png $(FLOW_DIR)/rcx.spef
 	for check in $(OWN_CHECKS) handoff-checks; do make --no-print-directory $$check || status=1; done; \
 	exit $$status
 
-# Both levels, one sign-off run at a time: release 1.0, then the ECO of release 1.1 on it.
+# Three levels. The layouts chain: release 1.0, the 1.1 ECO on it, then the 1.2 recovery on
+# that. The sign-off runs of the levels do not, so they run side by side with a share of the
+# cores each, and every level's checks run even if another level fails.
+SIGNOFF_SHARED_JOBS ?= 4
+
 signoff:
-	status=0; \
-	make --no-print-directory signoff-run || status=1; \
-	make --no-print-directory signoff-eco1 || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png $(FLOW_DIR)/rcx.spef \
+	    eco1-layout eco2-layout
+	$(MAKE) --no-print-directory -k -j 3 SIGNOFF_JOBS=$(SIGNOFF_SHARED_JOBS) signoff-run signoff-eco1 signoff-eco2
 
 # SIMULATOR FOR THE OWN NETLIST CHECKS
 # signoff/checks.mk runs the alignment and scan shift checks with these commands, which take
@@ -209,3 +212,4 @@ NETLIST_TIMED_SIM = poppy sim --threads 1 -initreg random:{seed} -notimingchecks
 export NETLIST_SIM NETLIST_TIMED_SIM
 include tools/handoff.mk
 include tools/eco.mk
+include tools/eco2.mk
