@@ -1214,6 +1214,31 @@ clk_div2 and clk_div4 have no paths between them. The worst path of each pair
 is named in the record of run 6, and the record of run 4's crossing report
 describes what the report checks.
 
+Hold margins and scan order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold is judged at FF with 5% OCV and 10 ps of uncertainty. Inside the block the
+bar is 0 ps. Paths from and to ports keep 10 ps at sign-off, because the chip's
+clock skew adds to them. The flow repairs to a margin above the bar that covers
+its own error against sign-off. Releases 1.0 and 1.1 repaired at 20 ps in a
+session of both corners, which left 11,720 hold cells, most of them on scan
+links (record of the release 1.2 diagnosis). Release 1.2 judges hold in a
+session of the fast corner alone at 8 ps for internal paths and 19 ps for port
+paths, the bar plus the largest error that its trials measured against
+sign-off (7.1 and 8.8 ps).
+
+A scan link is a path from one flop's output to the next flop's scan input on
+the same tree. At FF a link between flops of one clock leaf keeps 27.4 ps of
+hold (median of 9,860 direct links of 1.1, 20.1 ps at the first percentile), so
+such a link needs no delay cell. Between leaves the capture leaf may arrive up
+to 20 ps later. Release 1.2 therefore orders each chain on its clock leaves and
+steps to a leaf whose arrival, with the common clock path credited, leaves the
+link at least its margin (``scripts/scan_order.py``). The chains of one tree
+are cut to equal lengths, run through windows of their flops 20 um wide, and
+keep the first and last flops that release 1.0 gave them. A link over 30 um is
+driven by a buffer beside the flop ahead, so that its wire does not load that
+flop's functional output.
+
 Power grid
 ----------
 
