@@ -12,6 +12,11 @@ include flow/eco2_settings.mk
 
 .PHONY: eco2-layout eco2-frozen eco2-diagnosis signoff-eco2 eco2-hold-comparison
 
+# The final stage writes each level's netlist beside its DEF, so that a clean build can chain
+# the levels in one make call.
+$(FLOW_DIR)/final.v: $(FLOW_DIR)/final.def ;
+$(ECO1_FLOW)/final.v: $(ECO1_FLOW)/final.def ;
+
 # DIAGNOSIS
 # The delay cells of the 1.1 layout by the paths they serve, with the power of the 1.1
 # sign-off run.
