@@ -71,7 +71,8 @@ def serpentine_key(flop, band):
 
 
 def greedy_order(tree, flops, current, members, need, weight, delay_cell_um):
-    """Greedy order from the current flop through the members. The chain stays on a clock leaf
+    """Greedy order from the current flop through the members. Ties go by name, so that the
+    order does not depend on the order of a set. The chain stays on a clock leaf
     while the nearest flop of that leaf keeps hold, and then takes the leaf whose nearest flop
     keeps hold at the least wire, priced with the arrival that the step gives away."""
     remaining = defaultdict(set)
@@ -84,7 +85,7 @@ def greedy_order(tree, flops, current, members, need, weight, delay_cell_um):
         chosen = None
         here = remaining.get(flops[current]["leaf"])
         if here:
-            for flop in sorted(here, key=lambda flop: distance(flops, current, flop)):
+            for flop in sorted(here, key=lambda flop: (distance(flops, current, flop), flop)):
                 if link_skew(tree, flops, current, flop) >= need:
                     chosen = flop
                     break
@@ -95,7 +96,7 @@ def greedy_order(tree, flops, current, members, need, weight, delay_cell_um):
             for leaf, pool in remaining.items():
                 if not pool:
                     continue
-                nearest = min(pool, key=lambda flop: distance(flops, current, flop))
+                nearest = min(pool, key=lambda flop: (distance(flops, current, flop), flop))
                 skew = link_skew(tree, flops, current, nearest)
                 cost = distance(flops, current, nearest)
                 if skew >= need:
@@ -236,7 +237,7 @@ def main():
     for name, tree_chains in sorted(by_tree.items()):
         fixed = {flop for chain in tree_chains for flop in (chains[chain][0], chains[chain][-1])}
         interior = [flop for chain in tree_chains for flop in chains[chain] if flop not in fixed]
-        interior.sort(key=lambda flop: serpentine_key(flops[flop], args.band_um))
+        interior.sort(key=lambda flop: (serpentine_key(flops[flop], args.band_um), flop))
         count = len(tree_chains)
         base, extra = divmod(len(interior), count)
         start = 0
