@@ -63,9 +63,11 @@ model:
 	command -v rumur >/dev/null || apt-get install -y rumur
 	model/murphi/run.sh
 
-# The README's layout picture, scaled down from the routed picture.
+# The README's layout picture, scaled down from the routed picture of the latest release.
+README_PICTURE_FROM ?= build/eco2/flow/final.png
+
 readme-picture:
-	convert build/flow/final.png -resize 480x -colors 64 PNG8:doc/images/erx_layout.png
+	convert $(README_PICTURE_FROM) -resize 480x -colors 64 PNG8:doc/images/erx_layout.png
 
 # The specification's floorplan picture, from the routed DEF and the synthesized netlist.
 plan-picture:
