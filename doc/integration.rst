@@ -318,3 +318,172 @@ are the same and the block meets them in both releases. Only ``axil_rresp``
 comes 1.7 ps later at most, and the hold requirement at ``rx_sop`` grows by
 0.6 ps. A top that was timed with the 1.0 models must be timed again with the
 1.1 ones before its own sign-off.
+
+Release 1.2
+-----------
+
+Release 1.2 changes the layout of release 1.1 and not its function. It is a
+second ECO on the routed 1.1 database that orders the scan chains anew and
+removes the hold delay cells that the new chains and the block's hold margins
+no longer need. ``ID`` still reads 0x45525802, since its low byte counts
+functional revisions, and the registers, their reset values and every port's
+behaviour are those of 1.1.
+
+For the chip the outline, the pins, the power grid and the clock trees stay as
+released. The sign-off configuration holds them frozen, and the 1.2 abstract
+equals the 1.0 and 1.1 ones byte for byte, so the floorplan, the pin file and
+the power connection do not change.
+
+Scan chains
+~~~~~~~~~~~
+
+The eight chains keep their ports, their first and last flops and their clock
+trees: chains 0 to 5 on ``clk``, chain 6 on ``clk_div2`` and chain 7 on
+``clk_div4``. The flops in between are in a new order, and the chains of the
+core tree now have equal lengths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Release 1.1
+     - Release 1.2
+     - Output in 1.2
+   * - 0
+     - 3,159
+     - 3,129
+     - inverted
+   * - 1
+     - 3,123
+     - 3,129
+     - inverted
+   * - 2 to 4
+     - 3,123 each
+     - 3,128 each
+     - true
+   * - 5
+     - 3,119
+     - 3,128
+     - true
+   * - 6
+     - 751
+     - 751
+     - inverted
+   * - 7
+     - 234
+     - 234
+     - true
+
+Every scan flop has an inverting output, so a chain of even length delivers its
+input unchanged. The chip's test patterns follow the order in
+``views/eco2/erx_scan_chains.txt``, which ``make handoff`` writes from the
+hand-off netlist and checks against it (``scripts/scan_chains.py``). Patterns
+built for the 1.0 or 1.1 order do not shift correctly through 1.2.
+
+Timing models
+~~~~~~~~~~~~~
+
+The 1.2 models differ from the 1.1 ones where the ECO changed the paths behind
+a port. ``scripts/compare_liberty.py`` compares them arc by arc, 1.2 minus 1.1,
+the largest change over a bus:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port and arc
+     - SS
+     - TT
+     - FF
+   * - ``scan_in`` setup
+     - +224.7 ps
+     - +134.6 ps
+     - +84.4 ps
+   * - ``hw_data``, ``hw_addr``, ``hw_valid``, ``hw_be`` clock to output
+     - -92.7 ps
+     - -55.3 ps
+     - -34.7 ps
+   * - ``axil_rdata``, ``axil_rresp`` clock to output
+     - -85.7 ps
+     - -54.8 ps
+     - -48.0 ps
+   * - ``evt_data`` clock to output
+     - -47.8 ps
+     - -28.0 ps
+     - -18.2 ps
+   * - ``axil_bresp`` clock to output
+     - +45.9 ps
+     - +28.1 ps
+     - +17.9 ps
+   * - ``evt_valid``, ``cmd_ready``, ``axil_bvalid`` clock to output
+     - +21.1 ps
+     - +12.3 ps
+     - +8.1 ps
+   * - ``evt_ready``, ``rx_data``, ``cmd_data``, ``axil_awaddr``,
+       ``axil_araddr``, ``hw_ready``, ``axil_awvalid`` setup
+     - -46.8 ps
+     - -30.7 ps
+     - -21.9 ps
+   * - ``axil_rready`` hold
+     - +18.4 ps
+     - +11.5 ps
+     - +9.1 ps
+   * - ``axil_arvalid`` hold, ``axil_wdata`` setup
+     - +5.1 ps
+     - +3.5 ps
+     - +2.4 ps
+   * - every other arc
+     - under 5 ps
+     - under 5 ps
+     - under 6 ps
+
+- Outputs and inputs that now arrive earlier or need less setup lost hold
+  cells that the 1.0 flow had put on their paths. The ECO keeps every port
+  path at the block's 10 ps of hold at sign-off.
+- ``scan_in[6]`` feeds the first flop of chain 6 in the south band from the
+  north edge. The ECO took the hold cell off that long net, and the slew
+  repair that followed put a smaller port buffer and a delay cell on it. Its
+  setup need of 0.3 ns at SS stays far inside the 4 ns of shift mode.
+- ``axil_bresp``, ``evt_valid``, ``cmd_ready`` and ``axil_bvalid`` come later
+  because their output registers now drive their chain's next flop straight,
+  where a hold cell beside the register took the scan load before.
+- ``axil_rready`` and ``axil_arvalid`` need more hold at the port because the
+  ECO took hold cells off their paths, as far as the block's margin allows.
+  The small rise of ``axil_wdata`` setup was not traced to a cell.
+
+Every changed arc stays inside the port budgets of the specification, which
+the block meets at sign-off in both releases. A top that was timed with the
+1.1 models must be timed again with the 1.2 ones before its own sign-off.
+
+Power and area
+~~~~~~~~~~~~~~
+
+Release 1.2 takes 10,452 hold cells out of release 1.1 and adds 125 cells. Run 12's sign-off
+run gives the figures below; power is that of the bench's workload and rests on the macros'
+typical-only views, so it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Placed cells
+     - 80,922
+     - 70,595
+   * - Cell area
+     - 12,843.8 um2
+     - 12,228.2 um2
+   * - Power on the workload
+     - 111.21 mW
+     - 110.96 mW
+   * - Static IR drop, VDD / VSS
+     - 1.34% / 0.78%
+     - 1.34% / 0.78%
+   * - ``clk`` insertion at SS, earliest to latest
+     - 260.1 to 303.8 ps
+     - 260.3 to 303.6 ps
+
+The power saving is small beside the macros' 82.9 mW, but each removed cell on a scan input
+toggled with functional data. The chip's power budget and its grid feed for the block stay
+those of release 1.1.
+

@@ -127,6 +127,39 @@ in runs 3 to 6 and the macros take 13,412 um2 of it. Clock figures are in the ru
      - 0
      - 26,456
      - :doc:`run11-clean-signoff`
+   * - 1.2 diagnosis
+     - delay cells of run 11's 1.1 layout sorted by the path they serve
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`eco2-diagnosis`
+   * - 1.2 trials
+     - release 1.2 recovery ECO on run 11's 1.1 layout, three trials to GDS
+     - see the record
+     -
+     -
+     -
+     -
+     -
+     - :doc:`eco2-trials`
+   * - 12
+     - release 1.2 from a clean checkout: 1.0, the 1.1 ECO and the 1.2 ECO to GDS, whole
+       sign-off of 1.2
+     - +18.6 (clk, flow; 1.1 level +15.6)
+     - 0
+     - +8.0 (see the record for sign-off)
+     - 0
+     - 0
+     - 25,841
+     - :doc:`run12-release12`
+
+Run 12 built the three levels from a clean checkout. Its 1.0 and 1.1 layouts equal run 11's
+byte for byte, and a second build of its 1.2 ECO from the same 1.1 database gave the same
+routed database. Its hold figure is that of the ECO's own session at FF alone; the final
+stage's session of both corners reads the same 8.0 ps.
 
 Runs 1 and 2 used the netlist of the first placement (60,797 cells after synthesis). Runs 3
 to 6 were rebuilt from synthesis on the RTL with eight contexts (60,663 cells, with the two

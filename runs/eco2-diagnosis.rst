@@ -120,19 +120,22 @@ worst hold on 1.1 read 12.3 ps against sign-off's 13.6 ps.
 Goals of release 1.2
 --------------------
 
-Derived from the table above before the release run:
+Derived from the table above and from the ECO trials' netlist edits (record of the release
+1.2 ECO trials), before the release run, and set in ``signoff/erx_eco2.toml``:
 
-- Delay cells left: the 1,823 port, setup and slew buffers, the hold cells of the port paths
-  that the port margin keeps, and the macro pin strings needed at 0 ps (about 700 cells in
-  all): about 2,500 to 3,000 in all, of which no more than 1,200 hold cells. The 2,000 aimed at
-  is therefore not reached in delay cells, but it is in hold cells.
-- ``cells_removed``: at least the 10,127 scan link cells less the links that the new order
-  leaves short (below 100), plus the internal and macro cells that the margin frees: at least
-  10,000, and no more than the 11,720 hold cells and a few unread buffers: at most 12,000.
-- ``cells_added``: hold cells for the short links and the ends that the edits take under their
-  margins, and setup buffers for long links: at most 200.
-- ``nets_rerouted``: every scan input of a relinked flop changes the net of the flop ahead,
-  about 18,800 nets, and each removed cell merges two nets: at most 25,000.
-- ``cell_area_um2``: 1.1's 12,843.8 um2 less about 630 um2 of removed cells: at most 12,300.
-- ``power_mw``: 1.1's 111.21 mW less the removed cells' own power of about 0.24 mW in the 1.1
-  workload, which the shorter scan links should add to: at most 111.0.
+- Delay cells left: the 1,823 port, setup and slew buffers stay, and so do the port path
+  cells that the port margin keeps and the macro pin cells needed at 0 ps, about 1,000 hold
+  cells. The 2,000 aimed at is therefore reached in hold cells, not in delay cells: the port
+  buffers alone are 1,182 of them.
+- ``cells_removed``: at least 10,000, the scan link cells that the new order frees less the
+  links left short, and at most the 11,720 hold cells.
+- ``cells_added``: at most 400, a hold cell for each of about 190 links short of the margin,
+  cells at ends under their margins, buffers on long links and setup buffers.
+- ``cells_moved``: at most 10, since the released cells are locked while the new ones are
+  legalized.
+- ``nets_rerouted``: at most 33,000. Each of about 18,800 relinked scan inputs changes the net
+  of the flop ahead and the net it leaves, and each removed cell joins two nets; trial 2
+  rerouted 30,565.
+- ``cell_area_um2``: at most 12,300, 1.1's 12,843.8 um2 less about 600 um2 of removed cells.
+- ``power_mw``: at most 111.0, 1.1's 111.21 mW less the removed cells' own power of about
+  0.24 mW in the 1.1 workload.

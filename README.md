@@ -13,7 +13,18 @@ is one flat level, `erx`, in ASAP7 at 1.0 GHz, with 16 SRAM macros and on-block
 The picture is the routed block (`make final-picture readme-picture`); macros
 are green, M5 to M7 wiring pink and blue.
 
-**Status: release 1.1 signed off, on top of release 1.0.1.** One `make signoff
+**Status: release 1.2 passes its whole sign-off run; release 1.1 signed off, on top of release
+1.0.1.** Release 1.2 is release 1.1's function on a recovered layout: a second ECO on the routed
+1.1 database orders the scan chains anew and removes the hold cells that the new chains and
+the block's hold margins no longer need (hold cells 11,720 to 1,363, delay cells 13,543 to
+3,188). Run 12 built the three levels from a clean checkout (`make eco2-layout` at commit
+`367892d`; the 1.0 and 1.1 layouts equal run 11's byte for byte), and `make signoff-eco2
+SIGNOFF_ARGS=--record` at commit `4a1e88e` gave `SIGNOFF PASS erx_eco2: 30 passed; not
+applicable: antenna, levels, faults, record`, with the own scripts and hand-off checks as
+listed below. The release run of 1.2 (`--release`) and one `make signoff` of all three levels
+side by side were not run yet, so 1.2 is not released.
+
+Release 1.1: one `make signoff
 SIGNOFF_ARGS=--record` on a clean checkout of commit `9357d7d` with `build/` empty built both
 levels (run 10): release 1.0 to GDS gave `SIGNOFF PASS erx: 29 passed`, the release 1.1 ECO on
 that routed database gave `SIGNOFF PASS erx_eco1: 30 passed; not applicable: antenna, levels,
@@ -38,6 +49,18 @@ configuration, `signoff/erx_eco1.toml`, with the same limits and a frozen table 
 Its abstract equals release 1.0's byte for byte; its timing models differ where the ECO
 changed paths behind ports (integration notes, Release 1.1).
 
+Release 1.2 keeps the function, the registers and `ID` (0x45525802) of 1.1. The ECO
+(`flow/eco2.tcl`, `flow/eco2_setup.tcl`, settings in `flow/eco2_settings.mk`) relinks 18,810
+scan inputs in an order taken from the layout's clock arrivals at FF (`scripts/scan_order.py`),
+removes 10,452 hold cells, adds 125 cells (hold cells on 189 links short of the margin and at
+ends under it, 29 buffers on scan links over 30 um, setup buffers) and moves none. Hold is
+judged in a session of the fast corner alone, at 8 ps on internal paths and 19 ps on port
+paths, the specification's bar and the block's 10 ps for the top plus the flow's largest
+error against sign-off. Its sign-off configuration is `signoff/erx_eco2.toml`, with the same
+limits, a frozen table against the 1.1 final database and goals derived from the diagnosis
+(runs/: the 1.2 diagnosis, trials and run 12). Its abstract equals 1.0's byte for byte; its
+timing models and the scan chain order change (integration notes, Release 1.2).
+
 ## Targets and results
 
 Release 1.0.1 figures are from run 7 (commit `f44786b`, clean checkout, `build/` empty), the
@@ -45,29 +68,32 @@ own scripts on the same layout, and `signoff run signoff/erx.toml --release` on 
 Release 1.1 figures are from run 10: both levels built by one `make signoff` from a clean
 checkout of commit `9357d7d`, with the whole sign-off run of `signoff/erx_eco1.toml`, the own
 scripts on the ECO layout and the release run ([runs/](runs/README.rst), records of runs 7,
-8 and 9, and 10). Run 10's 1.0 level equalled run 7 in every figure that run 7 recorded. Macro timing rests on typical-only
+8 and 9, and 10). Release 1.2 figures are from run 12, the whole sign-off run of
+`signoff/erx_eco2.toml` and the own scripts on its layout, built from a clean checkout. Run 10's 1.0 level equalled run 7 in every figure that run 7 recorded. Macro timing rests on typical-only
 views and is an estimate.
 
-| Target | Limit | 1.0.1 (run 7) | 1.1 (run 10) | State |
-|---|---|---|---|---|
-| Setup slack, every mode, SS, 5% OCV | >= 0 | +56.2 ps | +30.5 ps | met |
-| Hold slack, every mode, FF | >= 0 (+10 ps kept for the top) | +14.3 ps | +13.6 ps | met |
-| Insertion delay clk / clk_div2 / clk_div4 (SS) | 350 / 420 / 420 ps | 303.5 / 290.2 / 286.5 ps | 303.8 / 290.2 / 286.5 ps | met (own script) |
-| Skew within clk / clk_div2 / clk_div4 (SS) | 80 ps | 43.5 / 10.7 / 23.5 ps | 43.7 / 10.7 / 23.7 ps | met (own script) |
-| Port register skew (clk) | 50 ps | 26.2 ps | 26.4 ps | met |
-| Static IR drop, VDD / VSS | 2% | 1.34% / 0.78% | 1.34% / 0.78% | met |
-| SLVT share | 32% | 5.2% | 5.2% | met |
-| `direct_rate_pct` / `eager_rate_pct` | 100 / 50 | 100 / 50 | 100 / 50 | met |
-| `first_write_cycles` | 14 | 13 | 13 | met |
-| RTL coverage, lines / branches | 90% / 90% | 98.9% / 97.1% | 98.7% / 96.7% | met |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 95.0% | 96.7% / 95.0% | met |
-| Equivalence, RTL check, gate-level runs | pass | pass | pass | met |
-| Router DRC, kit DRC, LVS | clean | clean | clean | met |
-| Frozen ports, pins, outline, clock trees, placement | unchanged but listed | | pass | met |
-| ECO cells added / removed / moved, nets rerouted | 750 / 270 / 25 / 2,000 | | 677 / 242 / 6 / 1,669 | met |
-| Die area | at most 45,126 um2 | 45,126 um2 | 45,126 um2 | met |
-| Cells (synthesized) | about 48,000 estimated | 60,663 (80,487 placed) | 61,325 (80,922 placed) | the specification's planned size |
-| Power on the workload | | 111.1 mW | 111.2 mW | estimate (macro views) |
+| Target | Limit | 1.0.1 (run 7) | 1.1 (run 10) | 1.2 (run 12) | State |
+|---|---|---|---|---|---|
+| Setup slack, every mode, SS, 5% OCV | >= 0 | +56.2 ps | +30.5 ps | +33.9 ps | met |
+| Hold slack, every mode, FF | >= 0 (+10 ps kept for the top) | +14.3 ps | +13.6 ps | +6.4 ps (ports +19.9 ps) | met |
+| Insertion delay clk / clk_div2 / clk_div4 (SS) | 350 / 420 / 420 ps | 303.5 / 290.2 / 286.5 ps | 303.8 / 290.2 / 286.5 ps | 303.6 / 290.2 / 286.5 ps | met (own script) |
+| Skew within clk / clk_div2 / clk_div4 (SS) | 80 ps | 43.5 / 10.7 / 23.5 ps | 43.7 / 10.7 / 23.7 ps | 43.2 / 10.6 / 23.2 ps | met (own script) |
+| Port register skew (clk) | 50 ps | 26.2 ps | 26.4 ps | 26.2 ps | met |
+| Static IR drop, VDD / VSS | 2% | 1.34% / 0.78% | 1.34% / 0.78% | 1.34% / 0.78% | met |
+| SLVT share | 32% | 5.2% | 5.2% | 5.9% | met |
+| `direct_rate_pct` / `eager_rate_pct` | 100 / 50 | 100 / 50 | 100 / 50 | 100 / 50 | met |
+| `first_write_cycles` | 14 | 13 | 13 | 13 | met |
+| RTL coverage, lines / branches | 90% / 90% | 98.9% / 97.1% | 98.7% / 96.7% | 98.7% / 96.7% | met |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 95.0% | 96.7% / 95.0% | 96.7% / 95.0% | met |
+| Equivalence, RTL check, gate-level runs | pass | pass | pass | pass | met |
+| Router DRC, kit DRC, LVS | clean | clean | clean | clean | met |
+| Frozen ports, pins, outline, clock trees, placement | unchanged but listed | | pass | pass | met |
+| ECO cells added / removed / moved, nets rerouted (1.1 limits; 1.2 limits 400 / 10,000 to 11,720 / 10 / 33,000) | 750 / 270 / 25 / 2,000 | | 677 / 242 / 6 / 1,669 | 125 / 10,452 / 0 / 30,482 | met |
+| Die area | at most 45,126 um2 | 45,126 um2 | 45,126 um2 | 45,126 um2 | met |
+| Cells (synthesized) | about 48,000 estimated | 60,663 (80,487 placed) | 61,325 (80,922 placed) | 61,325 (70,595 placed) | the specification's planned size |
+| Delay cells (hold cells) | 1.2: at most 2,000 hold cells aimed at | | 13,543 (11,720) | 3,188 (1,363) | met in hold cells |
+| Cell area | 1.2: at most 12,300 um2 | 12,796.4 um2 | 12,843.8 um2 | 12,228.2 um2 | met |
+| Power on the workload | 1.2: at most 111.0 mW | 111.1 mW | 111.2 mW | 110.96 mW | met, estimate (macro views) |
 
 ## What is closed and what is open
 
@@ -78,7 +104,10 @@ in both modes at every corner, the whole sign-off run from a clean checkout with
 views built first (run 7), the own scripts, the hand-off views and their checks, the
 integration notes, and for release 1.1 the patches, the scripted ECO stage on the routed
 database, its sign-off configuration, its whole sign-off runs (runs 8 and 9), and the
-clean-checkout build of both levels with its release run (run 10).
+clean-checkout build of both levels with its release run (run 10), and for release 1.2 the
+diagnosis of the 1.1 delay cells, the scripted recovery ECO, its sign-off configuration and
+goals, its views with the scan chain listing, and its whole sign-off run on a clean-checkout
+build (run 12).
 
 Open or weak, as written down where they stand:
 
@@ -99,8 +128,24 @@ Open or weak, as written down where they stand:
 - The timed alignment runs cover one seed at SS (late delays) and one at FF (early delays),
   and their traffic has no eager packets, discards or token changes; the zero-delay runs have
   no traffic.
-- About 13,500 delay cells keep the hold margin, most on scan inputs of chains stitched by
-  location. The ECO appends its 36 new flops to one chain, whose links needed one more.
+- Release 1.2 is not released: its `--release` run, and one `make signoff` of the three
+  levels side by side from a clean checkout with its wall time, were not run. Run 12 rebuilt
+  the 1.0 and 1.1 layouts unchanged but did not repeat their sign-off runs; their scripts and
+  configurations are unchanged but for the hand-off's new scan chain listing and the
+  frozen-exception script, whose 1.1 check still passes.
+- Release 1.2 keeps 3,188 delay cells. 1,363 are hold cells (541 at macro pins, which the
+  fakeram views' 50 ps hold needs, and 652 on port paths); the other 1,825 are port buffers
+  and setup and slew buffers that the 1.0 flow sized to the same small cell.
+- Release 1.2's frozen table excepts each of the 18,810 registers whose scan input now comes
+  from another flop, because the logic item compares scan inputs too; the check took 2,609 s.
+  The function with the scan enable low rests on equiv and rtl, the chains on the scan shift
+  simulation.
+- The flow's hold on 1.2 read internal endpoints up to 7.1 ps above sign-off on trial 2
+  (nets extracted by the router), so the ECO's margins are 8 and 19 ps; release 1.2's worst
+  internal hold at sign-off is +6.4 ps, at an eager buffer address pin.
+- The 1.2 timing models move by up to 225 ps (`scan_in[6]` setup at SS) and 46 ps later
+  clock to output (`axil_bresp`), inside the port budgets; a top must be timed again with
+  them. Scan patterns for 1.0 or 1.1 do not fit the 1.2 chains.
 - `open_line_evict` (an eviction, up to five flows in between, a load 30 to 60 cycles after
   the park) holds the open line to `flush_cycles` plus 16 cycles, and release 1.1 wrote it
   after 115 cycles at a `flush_cycles` of 100, one cycle inside the bound. It runs one seed
@@ -118,22 +163,26 @@ OpenROAD, KLayout and sby.
 |---|---|
 | `make test` | lint, reference model tests, the testbench runs (on the 1.1 copy too for `flows_rate`, which the sign-off bench does not run), the four-state reset check on release 1.0 and on the 1.1 copy, and the own checks' tests |
 | `make ci-flow` | synthesis, floorplan and placement, the floorplan check, and equivalence of the placed netlist |
-| `make signoff` | both levels from a clean checkout: release 1.0 to GDS, its hand-off views, the sign-off command and the own checks, then the release 1.1 ECO on it with the same steps |
-| `make handoff` | the hand-off views from the routed layout, without rerunning it: GDS, LEF, Liberty at SS, TT and FF, the standalone SDC of each mode, netlist, SPEF per corner and the pin file, with their checks and the example top-level timing; `HANDOFF_FROM=build/eco1/flow HANDOFF_DIR=build/eco1/handoff` for release 1.1 |
+| `make signoff` | the three levels from a clean checkout: release 1.0 to GDS, the 1.1 ECO on it and the 1.2 ECO on that, then for each level side by side its hand-off views, the sign-off command, the own checks and the hand-off checks |
+| `make handoff` | the hand-off views from the routed layout, without rerunning it: GDS, LEF, Liberty at SS, TT and FF, the standalone SDC of each mode, netlist, SPEF per corner, the pin file and the scan chain listing, with their checks and the example top-level timing; `HANDOFF_FROM=build/eco1/flow HANDOFF_DIR=build/eco1/handoff` for release 1.1, `build/eco2` for 1.2 |
 | `make eco-source` | the release 1.1 copy of the sources with the patches of `eco/eco1` |
 | `make eco1-layout` | the release 1.1 ECO on the 1.0 final database, to GDS |
+| `make eco2-diagnosis` | the delay cells of the 1.1 layout by the path they serve, with area, power and hold without them |
+| `make eco2-layout` | the release 1.2 recovery ECO on the 1.1 final database, to GDS; `make signoff-eco2` for its views, sign-off run and own checks |
 | `make mutant-proof` | the equivalence proof of the register write-error mutant; `make eco1-mutant-proof` on the release 1.1 copy |
 | `make model` | the Murphi models (outside CI) |
 
 `make handoff` reads the routed layout in `build/flow` and its extraction
 (`make extract`), and nothing of the sign-off run, so `make signoff` builds the
 views before the sign-off command compares them with the committed ones in
-[views/](views) (release 1.0) and [views/eco1](views/eco1) (release 1.1), which
-are generated files. The integration notes describe them.
+[views/](views) (release 1.0), [views/eco1](views/eco1) (release 1.1) and
+[views/eco2](views/eco2) (release 1.2, with the scan chain listing), which are
+generated files. The integration notes describe them.
 
 CI (`.ci/run`) runs `make test`, the sign-off command's function checks with
 mutants and coverage, the same checks without mutants and coverage on the
-release 1.1 copy, `make ci-flow`, and the early check on the placed DEF.
+release 1.1 copy, the lock and design checks of the release 1.2 configuration,
+`make ci-flow`, and the early check on the placed DEF.
 It passed in 22 minutes on a clean clone of `540e630` with an empty HOME, while a sign-off
 run shared the machine.
 
