@@ -137,3 +137,62 @@ Before and after
    * - Scan link length (flop to flop, Manhattan)
      - 69.4 mm
      - 49.6 mm
+
+The sign-off run
+----------------
+
+``make signoff-eco2`` took 74 minutes with eight jobs. Its memory use peaked near 28 GB on
+this machine while other runs shared it, which leaves no room for a second whole run beside
+it.
+
+.. code-block:: text
+
+    PASS  frozen       8 of 8 items passed, 2609 s
+            note: logic: frozen.except allows 18810 changes
+            note: placement: frozen.except allows 10452 changes
+    PASS  goals        11 of 11 items passed, 0 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS erx_eco2: 30 passed; not applicable: antenna, levels, faults, record
+
+The frozen figures were 125 cells added, 10,452 removed, 2 resized, 0 moved and 30,482 nets
+rerouted, and the goals held: power 110.96 mW against at most 111.0 mW, cell area
+12,228.2 um2 against at most 12,300 um2. Coverage (98.7% of lines, 96.7% of branches) and
+mutants (96.7% and 95.0%) are those of the 1.1 sources, which 1.2 shares. The worst hold
+paths at FF:
+
+.. code-block:: text
+
+    internal  +6.4 ps  u_place/u_diverter/written[6]$_DFF_P_/QN to u_place/u_diverter/u_eager_high/u_macro/addr_in[6]
+    port      +19.9 ps u_cmd_event/u_axil_slave/write_address[11]$_DFFE_PP_/D from axil_awaddr[13] (shift)
+    port      +21.9 ps u_receive/u_link_rx/flit_valid$_SDFF_PP0_/D from rx_valid (func)
+
+Own scripts and hand-off checks
+-------------------------------
+
+All passed on the 1.2 layout:
+
+- Clock trees: ``clk`` 260.3 to 303.6 ps at SS (skew 43.2 ps), ``clk_div2`` 279.6 to 290.2 ps,
+  ``clk_div4`` 263.3 to 286.5 ps, crossing pairs within 24.4 ps.
+- Crossings: every path among the three clocks timed, worst hold within ``clk`` 6.4 ps,
+  within ``clk_div2`` 8.9 ps, within ``clk_div4`` 15.5 ps.
+- SLVT share 5.9%, utilization 59.7%.
+- Alignment: three seeds at zero delay, one with the SS delays (divided leaves 0.250 to
+  0.273 ns after ``clk``) and one with the FF delays (0.149 to 0.166 ns), 18,092 of 18,092
+  payload bytes written in each timed run.
+- Scan shift: chains of 3,129, 3,129, 3,128, 3,128, 3,128, 3,128, 751 and 234 flops, 256 bits
+  shifted through each, 19,755 flops.
+- Hand-off: the abstract equals 1.0's byte for byte and passes ``check_lef.py``, the pin file
+  passes, the scan chain listing matches the hand-off netlist, and the example top agrees
+  with the flat run within 1.82 ps (setup) and 1.24 ps (hold).
+
+The flow against sign-off on 1.2 (``make eco2-hold-comparison``): internal endpoints read at
+most 5.75 ps above sign-off (99% within 2.71 ps), port endpoints in shift mode at most
+7.80 ps, both inside the margins of 8 and 19 ps that trial 2 set.
+
+Not run
+-------
+
+The release run (``signoff run signoff/erx_eco2.toml --release``) and one ``make signoff``
+of the three levels side by side were not run, so release 1.2 is built and passes its whole
+sign-off run but is not released, and the wall time of the three-level command is not known.
+Run 12 rebuilt the 1.0 and 1.1 layouts unchanged but did not repeat their sign-off runs.
