@@ -129,7 +129,9 @@ Open or weak, as written down where they stand:
   and their traffic has no eager packets, discards or token changes; the zero-delay runs have
   no traffic.
 - Release 1.2 is not released: its `--release` run, and one `make signoff` of the three
-  levels side by side from a clean checkout with its wall time, were not run. Run 12 rebuilt
+  levels side by side from a clean checkout with its wall time, were not run. Whether three
+  whole sign-off runs fit in memory side by side is not known; one run of 1.2 with eight
+  jobs peaked near 28 GB while other work shared the machine. Run 12 rebuilt
   the 1.0 and 1.1 layouts unchanged but did not repeat their sign-off runs; their scripts and
   configurations are unchanged but for the hand-off's new scan chain listing and the
   frozen-exception script, whose 1.1 check still passes.
