@@ -35,10 +35,15 @@ settings; each took one to four minutes to GDS with eight threads.
      - 3,138 (about 1,310)
      - 54 / 10,452 / 0
      - hand-off models: ``hw_addr`` clock to output +146 ps at SS
-   * - release
+   * - 4
      - chains run through windows of 20 um; buffers on scan links over 30 um
      - 3,190 (1,365)
      - 127 / 10,452 / 0
+     - a clean rebuild gave another scan order; its whole sign-off run was stopped
+   * - release
+     - trial 4 with ties in the scan order broken by name
+     - 3,188 (1,363)
+     - 125 / 10,452 / 0
      - run 12
 
 Trial 1
@@ -122,3 +127,14 @@ with a 158 um link to its last flop, which stays as released, and the ``clk_div2
 crosses twice between its flops at the south and the north edge; those links get buffers. The setup stage's limit
 check had also read an empty report, since the report command prints and returns nothing, so
 slew repair did not run on this trial; the stage now captures the report.
+
+Trial 4
+-------
+
+With the windows and the link buffers the stage gave 3,190 delay cells, and the hand-off
+models moved by less than 100 ps on every output. Its whole sign-off run was started, but a
+build of the same commit from a clean checkout gave another scan order (18,797 relinked inputs
+against 18,803): the greedy order broke ties between equally near flops by the iteration
+order of a Python set, which depends on the process's string hashing. The run was stopped,
+ties now go by flop name, two processes gave the same order, and run 12 was built from a
+clean checkout with that order. A second build of its 1.2 stage gave the same database.
