@@ -144,6 +144,9 @@ two minutes on run 6 with four threads.
    * - ``erx_pins.csv``
      - every signal port with its direction, edge, layer, x and y in um
        (centre of the pin), bus and bit, in order along each edge
+   * - ``erx_scan_chains.txt``
+     - every chain with its ports, length and output polarity, and its flops in
+       shift order from the scan input, traced in ``erx.v``
 
 Each Liberty model is written in a session of its own, with only that
 corner's cell libraries and that corner's parasitics loaded. With several
@@ -170,7 +173,7 @@ The LEF and the Liberty models carry no date and no path, and two builds from
 the run 4 database gave the same files, the constraints and the pin file
 included. They may therefore be committed as generated views.
 
-Two checks run in ``make handoff``, each with failing cases in
+Three checks run in ``make handoff``, each with failing cases in
 ``tests/cases/``:
 
 - ``scripts/check_lef.py`` compares the abstract with the DEF: the outline,
@@ -180,6 +183,9 @@ Two checks run in ``make handoff``, each with failing cases in
   holds host write, link receive, and command and event from west to east,
   the north edge holds scan, then clock, alignment and resets, then
   AXI4-Lite, and every bus is in monotonic bit order along its edge.
+- ``scripts/scan_chains.py check`` traces the chains in the hand-off netlist
+  again and fails on any flop, position, length or polarity that differs from
+  the listing.
 
 Timing the divided-clock ports at the top
 -----------------------------------------
