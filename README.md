@@ -185,7 +185,7 @@ CI (`.ci/run`) runs `make test`, the sign-off command's function checks with
 mutants and coverage, the same checks without mutants and coverage on the
 release 1.1 copy, the lock and design checks of the release 1.2 configuration,
 `make ci-flow`, and the early check on the placed DEF.
-It passed in 22 minutes on a clean clone of `540e630` with an empty HOME, while a sign-off
+It passed in 15 minutes on a clean clone of `c6a0722` with an empty HOME, while no other
 run shared the machine.
 
 ## Documents
