@@ -454,7 +454,14 @@ the largest change over a bus:
   where a hold cell beside the register took the scan load before.
 - ``axil_rready`` and ``axil_arvalid`` need more hold at the port because the
   ECO took hold cells off their paths, as far as the block's margin allows.
-  The small rise of ``axil_wdata`` setup was not traced to a cell.
+- ``axil_wdata`` setup rises in one bit, ``axil_wdata[7]`` (+4.3 ps at SS
+  in the model; slack -4.3 ps rising and -3.3 ps falling in a timing
+  session of the SS corner alone on the 1.1 and 1.2 layouts with their
+  hand-off extraction). Its port buffer's output net keeps its wires, but
+  the relinked scan net from the slave's ``data_held`` register to the
+  scan input of ``write_data[23]`` now runs on the next M3 track beside it
+  for about 6 um and adds 0.30 fF of coupling: the buffer's slew goes from
+  35.8 to 40.9 ps and the path from port to register gains 4.3 ps.
 
 Every changed arc stays inside the port budgets of the specification, which
 the block meets at sign-off in both releases. A top that was timed with the
