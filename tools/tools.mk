@@ -194,13 +194,18 @@ signoff-run: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png $(FLOW_DIR)/rcx.spef
 
 # Three levels. The layouts chain: release 1.0, the 1.1 ECO on it, then the 1.2 recovery on
 # that. The sign-off runs of the levels do not, so they run side by side with a share of the
-# cores each, and every level's checks run even if another level fails.
-SIGNOFF_SHARED_JOBS ?= 4
+# cores each, and every level's checks run even if another level fails. Three runs side by
+# side took all of the machine's 48 GB and one was killed for memory (first attempt of run
+# 13), while two took at most 34 GB: two run at a time, the 1.2 and 1.1 levels first, since
+# their frozen checks make them the longest, and 1.0 when one of them ends.
+SIGNOFF_SHARED_JOBS ?= 6
+SIGNOFF_LEVELS      ?= 2
 
 signoff:
 	$(MAKE) --no-print-directory $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png $(FLOW_DIR)/rcx.spef \
 	    eco1-layout eco2-layout
-	$(MAKE) --no-print-directory -k -j 3 SIGNOFF_JOBS=$(SIGNOFF_SHARED_JOBS) signoff-run signoff-eco1 signoff-eco2
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_LEVELS) SIGNOFF_JOBS=$(SIGNOFF_SHARED_JOBS) \
+	    signoff-eco2 signoff-eco1 signoff-run
 
 # SIMULATOR FOR THE OWN NETLIST CHECKS
 # signoff/checks.mk runs the alignment and scan shift checks with these commands, which take
