@@ -193,19 +193,15 @@ signoff-run: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png $(FLOW_DIR)/rcx.spef
 	exit $$status
 
 # Three levels. The layouts chain: release 1.0, the 1.1 ECO on it, then the 1.2 recovery on
-# that. The sign-off runs of the levels do not, so they run side by side with a share of the
-# cores each, and every level's checks run even if another level fails. Three runs side by
-# side took all of the machine's 48 GB and one was killed for memory (first attempt of run
-# 13), while two took at most 34 GB: two run at a time, the 1.2 and 1.1 levels first, since
-# their frozen checks make them the longest, and 1.0 when one of them ends.
-SIGNOFF_SHARED_JOBS ?= 6
-SIGNOFF_LEVELS      ?= 2
-
+# that. The sign-off runs of the levels run one after another, and every level's checks run
+# even if another level fails. A whole run holds about 9 GB in the sign-off command itself
+# and 3.3 GB in each of its six timing sessions, which start together: three runs side by
+# side at four jobs each (first attempt of run 13) and two at six jobs each (second attempt)
+# ran out of the machine's 48 GB, and the kernel killed a run each time.
 signoff:
 	$(MAKE) --no-print-directory $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png $(FLOW_DIR)/rcx.spef \
 	    eco1-layout eco2-layout
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_LEVELS) SIGNOFF_JOBS=$(SIGNOFF_SHARED_JOBS) \
-	    signoff-eco2 signoff-eco1 signoff-run
+	$(MAKE) --no-print-directory -k signoff-run signoff-eco1 signoff-eco2
 
 # SIMULATOR FOR THE OWN NETLIST CHECKS
 # signoff/checks.mk runs the alignment and scan shift checks with these commands, which take
