@@ -155,8 +155,20 @@ in runs 3 to 6 and the macros take 13,412 um2 of it. Clock figures are in the ru
      - 0
      - 25,841
      - :doc:`run12-release12`
+   * - 13
+     - release 1.2's release run: the three levels from a clean checkout, whole sign-off of
+       1.1 and 1.2 one at a time (side by side ran out of memory), ``make handoff`` and
+       ``--release`` for 1.2
+     - +18.6 (clk, flow; 1.1 level +15.6)
+     - 0
+     - +8.0 (+6.4 sign-off, ports +19.9)
+     - 0
+     - 0
+     - 25,841
+     - :doc:`run13-release12`
 
-Run 12 built the three levels from a clean checkout. Its 1.0 and 1.1 layouts equal run 11's
+Run 13 built the same three layouts again from a clean checkout and gave the release run of
+1.2; its 1.1 and 1.2 sign-off figures equal runs 10 and 12. Run 12 built the three levels from a clean checkout. Its 1.0 and 1.1 layouts equal run 11's
 byte for byte, and a second build of its 1.2 ECO from the same 1.1 database gave the same
 routed database. Its hold figure is that of the ECO's own session at FF alone; the final
 stage's session of both corners reads the same 8.0 ps.

@@ -13,16 +13,24 @@ is one flat level, `erx`, in ASAP7 at 1.0 GHz, with 16 SRAM macros and on-block
 The picture is the routed block (`make final-picture readme-picture`); macros
 are green, M5 to M7 wiring pink and blue.
 
-**Status: release 1.2 passes its whole sign-off run; release 1.1 signed off, on top of release
-1.0.1.** Release 1.2 is release 1.1's function on a recovered layout: a second ECO on the routed
-1.1 database orders the scan chains anew and removes the hold cells that the new chains and
-the block's hold margins no longer need (hold cells 11,720 to 1,363, delay cells 13,543 to
-3,188). Run 12 built the three levels from a clean checkout (`make eco2-layout` at commit
-`367892d`; the 1.0 and 1.1 layouts equal run 11's byte for byte), and `make signoff-eco2
-SIGNOFF_ARGS=--record` at commit `4a1e88e` gave `SIGNOFF PASS erx_eco2: 30 passed; not
-applicable: antenna, levels, faults, record`, with the own scripts and hand-off checks as
-listed below. The release run of 1.2 (`--release`) and one `make signoff` of all three levels
-side by side were not run yet, so 1.2 is not released.
+**Status: release 1.2 released (run 13); release 1.1 signed off, on top of release 1.0.1.**
+Release 1.2 is release 1.1's function on a recovered layout: a second ECO on the routed 1.1
+database orders the scan chains anew and removes the hold cells that the new chains and the
+block's hold margins no longer need. Against 1.1 (run 10) it has 10,327 fewer placed cells
+(70,595), hold cells 11,720 to 1,363, delay cells 13,543 to 3,188, cell area 12,843.8 to
+12,228.2 um2, workload power 111.21 to 110.96 mW and wire 753,042 to 728,839 um, with setup
++33.9 ps, hold +6.4 ps inside the block and +19.9 ps on port paths, IR drop 1.34% and DRC
+clean, as before. Run 13 built the three levels from a clean clone of commit `a4d925b` with
+`build/` empty (`make signoff SIGNOFF_ARGS=--record`; layouts equal to run 12's byte for
+byte), ran the 1.2 and 1.1 levels' whole sign-off runs, own scripts and hand-off checks
+(`SIGNOFF PASS erx_eco2: 30 passed; not applicable: antenna, levels, faults, record` and
+`SIGNOFF PASS erx_eco1: 30 passed; ...`), `make handoff` for 1.2 (views equal the committed
+ones) and `signoff run signoff/erx_eco2.toml --release`, which gave `SIGNOFF PASS erx_eco2: 31
+passed; not applicable: antenna, levels, faults`. Three whole runs side by side, and then two,
+ran out of the machine's 48 GB, so the levels ran one at a time and `make signoff` now runs
+them one after another; the 1.0 level's whole run was not repeated in run 13 (its layout and
+configuration are run 11's, which passed) and the committed `make signoff` was not timed in
+one piece (runs/: run 13).
 
 Release 1.1: one `make signoff
 SIGNOFF_ARGS=--record` on a clean checkout of commit `9357d7d` with `build/` empty built both
@@ -69,13 +77,16 @@ Release 1.1 figures are from run 10: both levels built by one `make signoff` fro
 checkout of commit `9357d7d`, with the whole sign-off run of `signoff/erx_eco1.toml`, the own
 scripts on the ECO layout and the release run ([runs/](runs/README.rst), records of runs 7,
 8 and 9, and 10). Release 1.2 figures are from run 12, the whole sign-off run of
-`signoff/erx_eco2.toml` and the own scripts on its layout, built from a clean checkout. Run 10's 1.0 level equalled run 7 in every figure that run 7 recorded. Macro timing rests on typical-only
+`signoff/erx_eco2.toml` and the own scripts on its layout, built from a clean checkout; run
+13's whole run and release run on the same layout gave the same figures. Port-path hold for
+1.0.1 and 1.1 is read from run 11's sign-off timing on the same layouts. Run 10's 1.0 level equalled run 7 in every figure that run 7 recorded. Macro timing rests on typical-only
 views and is an estimate.
 
-| Target | Limit | 1.0.1 (run 7) | 1.1 (run 10) | 1.2 (run 12) | State |
+| Target | Limit | 1.0.1 (run 7) | 1.1 (run 10) | 1.2 (runs 12, 13) | State |
 |---|---|---|---|---|---|
 | Setup slack, every mode, SS, 5% OCV | >= 0 | +56.2 ps | +30.5 ps | +33.9 ps | met |
-| Hold slack, every mode, FF | >= 0 (+10 ps kept for the top) | +14.3 ps | +13.6 ps | +6.4 ps (ports +19.9 ps) | met |
+| Hold slack inside the block, every mode, FF, 5% OCV, 10 ps uncertainty | >= 0 | +14.3 ps | +13.6 ps | +6.4 ps | met |
+| Hold slack on paths from or to a port, every mode, FF | +10 ps kept at the ports for the chip's skew | +15.6 ps | +16.5 ps | +19.9 ps | met |
 | Insertion delay clk / clk_div2 / clk_div4 (SS) | 350 / 420 / 420 ps | 303.5 / 290.2 / 286.5 ps | 303.8 / 290.2 / 286.5 ps | 303.6 / 290.2 / 286.5 ps | met (own script) |
 | Skew within clk / clk_div2 / clk_div4 (SS) | 80 ps | 43.5 / 10.7 / 23.5 ps | 43.7 / 10.7 / 23.7 ps | 43.2 / 10.6 / 23.2 ps | met (own script) |
 | Port register skew (clk) | 50 ps | 26.2 ps | 26.4 ps | 26.2 ps | met |
@@ -106,8 +117,8 @@ integration notes, and for release 1.1 the patches, the scripted ECO stage on th
 database, its sign-off configuration, its whole sign-off runs (runs 8 and 9), and the
 clean-checkout build of both levels with its release run (run 10), and for release 1.2 the
 diagnosis of the 1.1 delay cells, the scripted recovery ECO, its sign-off configuration and
-goals, its views with the scan chain listing, and its whole sign-off run on a clean-checkout
-build (run 12).
+goals, its views with the scan chain listing, its whole sign-off runs on clean-checkout
+builds (runs 12 and 13) and its release run (run 13).
 
 Open or weak, as written down where they stand:
 
@@ -128,13 +139,12 @@ Open or weak, as written down where they stand:
 - The timed alignment runs cover one seed at SS (late delays) and one at FF (early delays),
   and their traffic has no eager packets, discards or token changes; the zero-delay runs have
   no traffic.
-- Release 1.2 is not released: its `--release` run, and one `make signoff` of the three
-  levels side by side from a clean checkout with its wall time, were not run. Whether three
-  whole sign-off runs fit in memory side by side is not known; one run of 1.2 with eight
-  jobs peaked near 28 GB while other work shared the machine. Run 12 rebuilt
-  the 1.0 and 1.1 layouts unchanged but did not repeat their sign-off runs; their scripts and
-  configurations are unchanged but for the hand-off's new scan chain listing and the
-  frozen-exception script, whose 1.1 check still passes.
+- `make signoff` of the three levels fits no session on this machine with the release run:
+  a whole run holds about 9 GB in the sign-off command and 3.3 GB in each of six timing
+  sessions, three runs side by side (four jobs each) and two (six jobs each) were killed for
+  memory in run 13, and one after another the command takes about 4 h 45 min by its parts,
+  not measured in one piece. Run 13 ran the 1.1 and 1.2 levels' whole runs; the 1.0 level's
+  was not repeated after run 11.
 - Release 1.2 keeps 3,188 delay cells. 1,363 are hold cells (541 at macro pins, which the
   fakeram views' 50 ps hold needs, and 652 on port paths); the other 1,825 are port buffers
   and setup and slew buffers that the 1.0 flow sized to the same small cell.
@@ -165,7 +175,7 @@ OpenROAD, KLayout and sby.
 |---|---|
 | `make test` | lint, reference model tests, the testbench runs (on the 1.1 copy too for `flows_rate`, which the sign-off bench does not run), the four-state reset check on release 1.0 and on the 1.1 copy, and the own checks' tests |
 | `make ci-flow` | synthesis, floorplan and placement, the floorplan check, and equivalence of the placed netlist |
-| `make signoff` | the three levels from a clean checkout: release 1.0 to GDS, the 1.1 ECO on it and the 1.2 ECO on that, then for each level side by side its hand-off views, the sign-off command, the own checks and the hand-off checks |
+| `make signoff` | the three levels from a clean checkout: release 1.0 to GDS, the 1.1 ECO on it and the 1.2 ECO on that, then for each level in turn its hand-off views, the sign-off command, the own checks and the hand-off checks (one level at a time: two whole runs side by side ran out of the machine's 48 GB) |
 | `make handoff` | the hand-off views from the routed layout, without rerunning it: GDS, LEF, Liberty at SS, TT and FF, the standalone SDC of each mode, netlist, SPEF per corner, the pin file and the scan chain listing, with their checks and the example top-level timing; `HANDOFF_FROM=build/eco1/flow HANDOFF_DIR=build/eco1/handoff` for release 1.1, `build/eco2` for 1.2 |
 | `make eco-source` | the release 1.1 copy of the sources with the patches of `eco/eco1` |
 | `make eco1-layout` | the release 1.1 ECO on the 1.0 final database, to GDS |
