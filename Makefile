@@ -11,7 +11,7 @@ include eco/eco.mk
 -include signoff/checks.mk
 include tb/formal/formal.mk
 
-.PHONY: help test lint bench eco1-bench model-test xcheck eco1-xcheck script-tests layout-tests model ci signoff readme-picture plan-picture clean
+.PHONY: help test lint bench eco1-bench model-test xcheck eco1-xcheck script-tests layout-tests python-deps model ci signoff readme-picture plan-picture clean
 
 help:
 	@echo "make test      lint, reference model tests, testbench runs"
@@ -56,6 +56,13 @@ script-tests:
 
 layout-tests:
 	$(PYTHON) -m pytest -q $(LAYOUT_TESTS)
+
+# pytest runs the own checks' tests; a new machine lacks it. make signoff on a new machine
+# (run 14) failed its 1.0 layout and hand-off tests with "No module named pytest" before this.
+python-deps:
+	$(PYTHON) -c "import pytest" 2>/dev/null || $(PYTHON) -m pip install --quiet pytest
+
+script-tests layout-tests handoff-tests signoff: python-deps
 
 OWN_CHECKS += layout-tests
 

@@ -166,7 +166,21 @@ in runs 3 to 6 and the macros take 13,412 um2 of it. Clock figures are in the ru
      - 0
      - 25,841
      - :doc:`run13-release12`
+   * - 14
+     - ``make signoff`` of the three levels in one piece from a clean checkout on a new
+       machine: 1.0 and 1.1 levels pass, the 1.2 level's run ended unfinished by the
+       session's stop; pytest missing on the new machine
+     - +18.6 (clk, flow; 1.1 level +15.6)
+     - 0
+     - +8.0 (layouts equal run 13's)
+     - 0
+     - 0
+     - 25,841
+     - :doc:`run14-make-signoff`
 
+Run 14 ran the committed ``make signoff`` in one piece on a new machine: layouts equal run
+13's, the 1.0 level's whole run passed again (29 checks), the 1.1 level's too (30), and the
+two levels took 15 minutes of layout and about 70 minutes each.
 Run 13 built the same three layouts again from a clean checkout and gave the release run of
 1.2; its 1.1 and 1.2 sign-off figures equal runs 10 and 12. Run 12 built the three levels from a clean checkout. Its 1.0 and 1.1 layouts equal run 11's
 byte for byte, and a second build of its 1.2 ECO from the same 1.1 database gave the same

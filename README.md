@@ -30,7 +30,12 @@ passed; not applicable: antenna, levels, faults`. Three whole runs side by side,
 ran out of the machine's 48 GB, so the levels ran one at a time and `make signoff` now runs
 them one after another; the 1.0 level's whole run was not repeated in run 13 (its layout and
 configuration are run 11's, which passed) and the committed `make signoff` was not timed in
-one piece (runs/: run 13).
+one piece (runs/: run 13). Run 14 ran `make signoff SIGNOFF_ARGS=--record` in one piece from a
+clean clone of commit `20787ea` on a new machine: layouts equal run 13's byte for byte,
+`SIGNOFF PASS erx: 29 passed` and `SIGNOFF PASS erx_eco1: 30 passed`, with their own checks;
+the 1.0 level's pytest-based tests failed until pytest was installed (now a `python-deps`
+step) and passed when run again; the 1.2 level's run was cut off by the session's stop
+(runs/: run 14).
 
 Release 1.1: one `make signoff
 SIGNOFF_ARGS=--record` on a clean checkout of commit `9357d7d` with `build/` empty built both
@@ -139,12 +144,13 @@ Open or weak, as written down where they stand:
 - The timed alignment runs cover one seed at SS (late delays) and one at FF (early delays),
   and their traffic has no eager packets, discards or token changes; the zero-delay runs have
   no traffic.
-- `make signoff` of the three levels fits no session on this machine with the release run:
-  a whole run holds about 9 GB in the sign-off command and 3.3 GB in each of six timing
-  sessions, three runs side by side (four jobs each) and two (six jobs each) were killed for
-  memory in run 13, and one after another the command takes about 4 h 45 min by its parts,
-  not measured in one piece. Run 13 ran the 1.1 and 1.2 levels' whole runs; the 1.0 level's
-  was not repeated after run 11.
+- `make signoff` of the three levels with the release run is long for one session on this
+  machine: a whole run holds about 9 GB in the sign-off command and 3.3 GB in each of six
+  timing sessions, three runs side by side (four jobs each) and two (six jobs each) were
+  killed for memory in run 13, and one after another the command took 15 minutes of layout
+  and about 70 minutes a level in run 14 (about 4 h in all, 5 h with the release run). Run 14
+  did not finish its 1.2 level, and `make signoff` with the new `python-deps` step has not
+  run in one piece.
 - Release 1.2 keeps 3,188 delay cells. 1,363 are hold cells (541 at macro pins, which the
   fakeram views' 50 ps hold needs, and 652 on port paths); the other 1,825 are port buffers
   and setup and slew buffers that the 1.0 flow sized to the same small cell.
