@@ -177,7 +177,20 @@ in runs 3 to 6 and the macros take 13,412 um2 of it. Clock figures are in the ru
      - 0
      - 25,841
      - :doc:`run14-make-signoff`
+   * - 15
+     - ``make signoff`` of the three levels in one piece from a clean checkout on a new
+       machine (all three levels pass, 2 h 18 min), ``make handoff`` and ``--release`` for 1.2
+     - +18.6 (clk, flow; 1.1 level +15.6)
+     - 0
+     - +8.0 (+6.4 sign-off, ports +19.9)
+     - 0
+     - 0
+     - 25,841
+     - :doc:`run15-make-signoff`
 
+Run 15 ran the committed ``make signoff`` in one piece on another new machine and finished all
+three levels (29, 30 and 30 checks passed, layouts equal run 14's) in 2 h 18 min, then the
+release run of 1.2 on the same build.
 Run 14 ran the committed ``make signoff`` in one piece on a new machine: layouts equal run
 13's, the 1.0 level's whole run passed again (29 checks), the 1.1 level's too (30), and the
 two levels took 15 minutes of layout and about 70 minutes each.

@@ -13,29 +13,27 @@ is one flat level, `erx`, in ASAP7 at 1.0 GHz, with 16 SRAM macros and on-block
 The picture is the routed block (`make final-picture readme-picture`); macros
 are green, M5 to M7 wiring pink and blue.
 
-**Status: release 1.2 released (run 13); release 1.1 signed off, on top of release 1.0.1.**
+**Status: release 1.2 released (runs 13 and 15); release 1.1 signed off, on top of release 1.0.1.**
 Release 1.2 is release 1.1's function on a recovered layout: a second ECO on the routed 1.1
 database orders the scan chains anew and removes the hold cells that the new chains and the
 block's hold margins no longer need. Against 1.1 (run 10) it has 10,327 fewer placed cells
 (70,595), hold cells 11,720 to 1,363, delay cells 13,543 to 3,188, cell area 12,843.8 to
 12,228.2 um2, workload power 111.21 to 110.96 mW and wire 753,042 to 728,839 um, with setup
 +33.9 ps, hold +6.4 ps inside the block and +19.9 ps on port paths, IR drop 1.34% and DRC
-clean, as before. Run 13 built the three levels from a clean clone of commit `a4d925b` with
-`build/` empty (`make signoff SIGNOFF_ARGS=--record`; layouts equal to run 12's byte for
-byte), ran the 1.2 and 1.1 levels' whole sign-off runs, own scripts and hand-off checks
-(`SIGNOFF PASS erx_eco2: 30 passed; not applicable: antenna, levels, faults, record` and
-`SIGNOFF PASS erx_eco1: 30 passed; ...`), `make handoff` for 1.2 (views equal the committed
-ones) and `signoff run signoff/erx_eco2.toml --release`, which gave `SIGNOFF PASS erx_eco2: 31
-passed; not applicable: antenna, levels, faults`. Three whole runs side by side, and then two,
-ran out of the machine's 48 GB, so the levels ran one at a time and `make signoff` now runs
-them one after another; the 1.0 level's whole run was not repeated in run 13 (its layout and
-configuration are run 11's, which passed) and the committed `make signoff` was not timed in
-one piece (runs/: run 13). Run 14 ran `make signoff SIGNOFF_ARGS=--record` in one piece from a
-clean clone of commit `20787ea` on a new machine: layouts equal run 13's byte for byte,
-`SIGNOFF PASS erx: 29 passed` and `SIGNOFF PASS erx_eco1: 30 passed`, with their own checks;
-the 1.0 level's pytest-based tests failed until pytest was installed (now a `python-deps`
-step) and passed when run again; the 1.2 level's run was cut off by the session's stop
-(runs/: run 14).
+clean, as before. Run 15 ran `make signoff SIGNOFF_ARGS=--record` in one piece from a clean
+clone of commit `7a42c84` with `build/` empty and an empty `HOME`, on a new machine: the three
+layouts equal runs 11 to 14 byte for byte, and every level passed its whole sign-off run, own
+scripts and hand-off checks (`SIGNOFF PASS erx: 29 passed`, `SIGNOFF PASS erx_eco1: 30
+passed`, `SIGNOFF PASS erx_eco2: 30 passed; not applicable: antenna, levels, faults, record`)
+in 2 h 18 min; on the same build `make handoff` for 1.2 gave views equal to the committed ones,
+and `signoff run signoff/erx_eco2.toml --release` gave `SIGNOFF PASS erx_eco2: 31
+passed; not applicable: antenna, levels, faults`, 2 h 53 min after the start (runs/: run 15).
+Run 13 had given the first release run of 1.2 (`SIGNOFF PASS erx_eco2: 31 passed; not
+applicable: antenna, levels, faults`) on the same layout, from a clean clone of commit
+`a4d925b`, with the levels' sign-off runs finished one at a time after two side-by-side
+attempts ran out of the machine's 48 GB; `make signoff` now runs them one after another.
+Run 14 finished the 1.0 and 1.1 levels of one `make signoff` and showed that a new machine
+lacked pytest, which the `python-deps` step now installs.
 
 Release 1.1: one `make signoff
 SIGNOFF_ARGS=--record` on a clean checkout of commit `9357d7d` with `build/` empty built both
@@ -83,11 +81,11 @@ checkout of commit `9357d7d`, with the whole sign-off run of `signoff/erx_eco1.t
 scripts on the ECO layout and the release run ([runs/](runs/README.rst), records of runs 7,
 8 and 9, and 10). Release 1.2 figures are from run 12, the whole sign-off run of
 `signoff/erx_eco2.toml` and the own scripts on its layout, built from a clean checkout; run
-13's whole run and release run on the same layout gave the same figures. Port-path hold for
+13's and run 15's whole runs and release runs on the same layout gave the same figures. Port-path hold for
 1.0.1 and 1.1 is read from run 11's sign-off timing on the same layouts. Run 10's 1.0 level equalled run 7 in every figure that run 7 recorded. Macro timing rests on typical-only
 views and is an estimate.
 
-| Target | Limit | 1.0.1 (run 7) | 1.1 (run 10) | 1.2 (runs 12, 13) | State |
+| Target | Limit | 1.0.1 (run 7) | 1.1 (run 10) | 1.2 (runs 12, 13, 15) | State |
 |---|---|---|---|---|---|
 | Setup slack, every mode, SS, 5% OCV | >= 0 | +56.2 ps | +30.5 ps | +33.9 ps | met |
 | Hold slack inside the block, every mode, FF, 5% OCV, 10 ps uncertainty | >= 0 | +14.3 ps | +13.6 ps | +6.4 ps | met |
@@ -123,7 +121,8 @@ database, its sign-off configuration, its whole sign-off runs (runs 8 and 9), an
 clean-checkout build of both levels with its release run (run 10), and for release 1.2 the
 diagnosis of the 1.1 delay cells, the scripted recovery ECO, its sign-off configuration and
 goals, its views with the scan chain listing, its whole sign-off runs on clean-checkout
-builds (runs 12 and 13) and its release run (run 13).
+builds (runs 12, 13 and 15), its release runs (runs 13 and 15), and one `make signoff` of the
+three levels in one piece (run 15).
 
 Open or weak, as written down where they stand:
 
@@ -144,13 +143,12 @@ Open or weak, as written down where they stand:
 - The timed alignment runs cover one seed at SS (late delays) and one at FF (early delays),
   and their traffic has no eager packets, discards or token changes; the zero-delay runs have
   no traffic.
-- `make signoff` of the three levels with the release run is long for one session on this
-  machine: a whole run holds about 9 GB in the sign-off command and 3.3 GB in each of six
-  timing sessions, three runs side by side (four jobs each) and two (six jobs each) were
-  killed for memory in run 13, and one after another the command took 15 minutes of layout
-  and about 70 minutes a level in run 14 (about 4 h in all, 5 h with the release run). Run 14
-  did not finish its 1.2 level, and `make signoff` with the new `python-deps` step has not
-  run in one piece.
+- The levels' sign-off runs cannot run side by side on this machine's 48 GB: a whole run
+  holds about 9 GB in the sign-off command and 3.3 GB in each of six timing sessions, and
+  three runs side by side (four jobs each) and two (six jobs each) were killed for memory in
+  run 13. One after another, `make signoff` took 2 h 18 min in run 15 (11 minutes of layout,
+  47, 44 and 36 minutes a level) and the release run of 1.2 35 minutes more; on run 14's
+  machine the same steps took about 70 minutes a level.
 - Release 1.2 keeps 3,188 delay cells. 1,363 are hold cells (541 at macro pins, which the
   fakeram views' 50 ps hold needs, and 652 on port paths); the other 1,825 are port buffers
   and setup and slew buffers that the 1.0 flow sized to the same small cell.
