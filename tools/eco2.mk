@@ -1,37 +1,26 @@
-# RELEASE 1.2 LAYOUT
-# The recovery ECO on the routed 1.1 database: the scan chains in a new order, the delay cells
-# that the new links and the internal margin no longer need removed, hold repaired where an
-# internal path falls under its margin. The function is release 1.1's. Results go to
-# build/eco2/flow.
-ECO2_DIR     := build/eco2
+# HOLD RECOVERY
+# The last stage of the layout, on the routed database: the scan chains in an order taken
+# from the layout's clock arrivals, the delay cells that the new links and the internal margin
+# no longer need removed, hold repaired where an internal path falls under its margin. Results
+# go to build/recovery/flow, which holds the final layout.
+ECO2_DIR     := build/recovery
 ECO2_FLOW    := $(ECO2_DIR)/flow
 ECO2_REPORTS := $(ECO2_FLOW)/reports
-ECO2_START   := $(ECO1_FLOW)/final.odb
-ECO2_SPEF    := $(ECO1_FLOW)/rcx.spef
+ECO2_START   := $(FLOW_DIR)/final.odb
+ECO2_SPEF    := $(FLOW_DIR)/rcx.spef
 include flow/eco2_settings.mk
 
-.PHONY: eco2-layout eco2-frozen eco2-diagnosis signoff-eco2 eco2-hold-comparison
+.PHONY: eco2-layout signoff-run eco2-hold-comparison
 
-# The final stage writes each level's netlist beside its DEF, so that a clean build can chain
-# the levels in one make call.
+# The final stage writes the netlist beside the DEF.
 $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.def ;
-$(ECO1_FLOW)/final.v: $(ECO1_FLOW)/final.def ;
-
-# DIAGNOSIS
-# The delay cells of the 1.1 layout by the paths they serve, with the power of the 1.1
-# sign-off run.
-eco2-diagnosis:
-	python3 scripts/hold_cells.py --def $(ECO1_FLOW)/final.def --verilog $(ECO1_FLOW)/final.v \
-	    --spef-dir build/signoff/erx_eco1/parasitics --flow-spef $(ECO1_FLOW)/rcx.spef \
-	    --power build/signoff/erx_eco1/power/instances.tsv --threads 4 --build-dir $(ECO2_DIR)/diagnosis \
-	    > $(ECO2_DIR)/diagnosis.rpt 2>&1; status=$$?; cat $(ECO2_DIR)/diagnosis.rpt; exit $$status
 
 # SCAN ORDER
-# Clock arrivals of the 1.1 layout at FF, from its extraction with the platform's rules.
-$(ECO2_FLOW)/scan_order.tsv: $(ECO1_FLOW)/final.def $(ECO2_SPEF) $(ECO1_FLOW)/final.v scripts/scan_order.py \
+# Clock arrivals of the routed layout at FF, from its extraction with the platform's rules.
+$(ECO2_FLOW)/scan_order.tsv: $(FLOW_DIR)/final.def $(ECO2_SPEF) $(FLOW_DIR)/final.v scripts/scan_order.py \
         scripts/scan_order.tcl scripts/timing_session.tcl scripts/timing_run.py flow/eco2_settings.mk
 	mkdir -p $(ECO2_REPORTS)
-	python3 scripts/scan_order.py --def $(ECO1_FLOW)/final.def --verilog $(ECO1_FLOW)/final.v \
+	python3 scripts/scan_order.py --def $(FLOW_DIR)/final.def --verilog $(FLOW_DIR)/final.v \
 	    --spef-dir $(ECO2_FLOW)/no-spef --flow-spef $(ECO2_SPEF) --threads 4 \
 	    --margin-ps $(ECO2_HOLD_MARGIN) --weight $(ECO2_ORDER_WEIGHT) \
 	    --delay-cell-um $(ECO2_ORDER_DELAY_CELL_UM) --window-um $(ECO2_ORDER_WINDOW_UM) --build-dir $(ECO2_FLOW)/scan_order \
@@ -78,28 +67,23 @@ $(ECO2_FLOW)/rcx.spef: $(ECO2_FLOW)/final.def flow/extract.tcl flow/read.tcl
 eco2-layout: $(ECO2_FLOW)/final.gds $(ECO2_FLOW)/final.png $(ECO2_FLOW)/rcx.spef
 
 # SIGN-OFF
-# The ECO's views, its frozen exceptions against the committed list, the sign-off run of
-# erx_eco2, then the own checks on the ECO layout and the hand-off checks of its views.
-ECO2_CHECKS := CHECKS_DIR=$(ECO2_DIR)/checks FINAL_DEF=$(ECO2_FLOW)/final.def FINAL_NETLIST=$(ECO2_FLOW)/final.v \
-               SIGNOFF_SPEF=build/signoff/erx_eco2/parasitics FLOW_SPEF=$(ECO2_FLOW)/final.spef \
-               ALIGN_BENCH_DIR=$(ECO1_SRC)/tb
-ECO2_HANDOFF := HANDOFF_FROM=$(ECO2_FLOW) HANDOFF_DIR=$(ECO2_DIR)/handoff
+# The hand-off views, the whole sign-off run, which compares them with the committed ones,
+# then the own checks on the final layout, the hand-off checks of its views and the flow's
+# hold against sign-off's. All run even if one fails. The later steps are called as plain
+# make, so that make -n shows this recipe without starting them.
+ECO2_CHECKS := CHECKS_DIR=$(ECO2_DIR)/checks
 
-eco2-frozen: $(ECO2_FLOW)/route.odb scripts/eco_frozen.py
-	python3 scripts/eco_frozen.py --changes $(ECO2_REPORTS)/eco_changes.tsv --config signoff/erx_eco2.toml
-
-signoff-eco2: eco2-layout
+signoff-run: eco2-layout
 	status=0; \
-	make --no-print-directory handoff-views $(ECO2_HANDOFF) || status=1; \
-	make --no-print-directory eco2-frozen || status=1; \
-	signoff run signoff/erx_eco2.toml -j $(SIGNOFF_JOBS) --out build/signoff/erx_eco2 $(SIGNOFF_ARGS) || status=1; \
-	make --no-print-directory own-checks $(ECO2_CHECKS) || status=1; \
-	make --no-print-directory handoff-checks $(ECO2_HANDOFF) || status=1; \
+	make --no-print-directory handoff-views || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/erx $(SIGNOFF_ARGS) || status=1; \
+	for check in $(OWN_CHECKS); do make --no-print-directory $$check $(ECO2_CHECKS) || status=1; done; \
+	make --no-print-directory handoff-checks || status=1; \
 	make --no-print-directory eco2-hold-comparison || status=1; \
 	exit $$status
 
-# The flow's hold at the ECO's end against sign-off's, by path class, for the margins of
+# The flow's hold at the stage's end against sign-off's, by path class, for the margins of
 # flow/eco2_settings.mk.
 eco2-hold-comparison:
-	python3 scripts/compare_hold.py --flow $(ECO2_REPORTS)/eco2_end_hold.rpt --signoff build/signoff/erx_eco2/timing \
+	python3 scripts/compare_hold.py --flow $(ECO2_REPORTS)/eco2_end_hold.rpt --signoff build/signoff/erx/timing \
 	    > $(ECO2_DIR)/hold_comparison.rpt 2>&1; status=$$?; cat $(ECO2_DIR)/hold_comparison.rpt; exit $$status

@@ -2,7 +2,7 @@
 # Every view comes from the routed layout and the hand-off extraction; no layout stage runs
 # again, and nothing is read from the sign-off run, which compares these views with the
 # committed ones.
-HANDOFF_FROM    ?= $(FLOW_DIR)
+HANDOFF_FROM    ?= build/recovery/flow
 HANDOFF_DIR     ?= build/handoff
 HANDOFF_CORES   ?= 4
 HANDOFF_DEF     := $(HANDOFF_FROM)/final.def

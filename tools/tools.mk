@@ -124,7 +124,7 @@ define stage_timing
 	cat $(FLOW_REPORTS)/$(1)_arrivals.rpt
 endef
 
-.PHONY: cts groute route final gds final-picture signoff-run signoff
+.PHONY: cts groute route final gds final-picture signoff
 
 # CLOCK TREES: trees, macro clock pins, timing repair
 cts: $(FLOW_DIR)/cts.odb
@@ -181,27 +181,11 @@ $(FLOW_DIR)/rcx.spef: $(FLOW_DIR)/final.def flow/extract.tcl flow/read.tcl
 	$(call logged,NUM_CORES=$(LAYOUT_CORES) EXTRACT_DEF=$< EXTRACT_SPEF=$@ openroad -exit flow/extract.tcl,$(FLOW_DIR)/extract.log)
 
 # SIGN-OFF
-# The layout to GDS and its hand-off views, then the whole sign-off run, which compares those
-# views with the committed ones, then the project's own scripts and the hand-off checks. All
-# run even if one fails. The later steps are called as plain make, so that make -n shows
-# this recipe without starting them.
-signoff-run: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png $(FLOW_DIR)/rcx.spef
-	status=0; \
-	make --no-print-directory handoff-views || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/erx $(SIGNOFF_ARGS) || status=1; \
-	for check in $(OWN_CHECKS) handoff-checks; do make --no-print-directory $$check || status=1; done; \
-	exit $$status
-
-# Three levels. The layouts chain: release 1.0, the 1.1 ECO on it, then the 1.2 recovery on
-# that. The sign-off runs of the levels run one after another, and every level's checks run
-# even if another level fails. A whole run holds about 9 GB in the sign-off command itself
-# and 3.3 GB in each of its six timing sessions, which start together: three runs side by
-# side at four jobs each (first attempt of run 13) and two at six jobs each (second attempt)
-# ran out of the machine's 48 GB, and the kernel killed a run each time.
+# The layout to GDS, then its hold recovery stage, then the sign-off run of the final layout
+# with the own checks (tools/eco2.mk, signoff-run).
 signoff:
-	$(MAKE) --no-print-directory $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png $(FLOW_DIR)/rcx.spef \
-	    eco1-layout eco2-layout
-	$(MAKE) --no-print-directory -k signoff-run signoff-eco1 signoff-eco2
+	$(MAKE) --no-print-directory $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png $(FLOW_DIR)/rcx.spef eco2-layout
+	$(MAKE) --no-print-directory signoff-run
 
 # SIMULATOR FOR THE OWN NETLIST CHECKS
 # signoff/checks.mk runs the alignment and scan shift checks with these commands, which take
@@ -212,5 +196,4 @@ NETLIST_SIM = poppy sim -nospecify --threads 1 -initreg random:{seed}
 NETLIST_TIMED_SIM = poppy sim --threads 1 -initreg random:{seed} -notimingchecks
 export NETLIST_SIM NETLIST_TIMED_SIM
 include tools/handoff.mk
-include tools/eco.mk
 include tools/eco2.mk
