@@ -6,12 +6,11 @@ SHELL := /bin/bash
 PYTHON ?= python3
 NPROC  ?= 4
 
-include eco/eco.mk
 -include tools/tools.mk
 -include signoff/checks.mk
 include tb/formal/formal.mk
 
-.PHONY: help test lint bench eco1-bench model-test xcheck eco1-xcheck script-tests layout-tests python-deps model ci signoff readme-picture plan-picture clean
+.PHONY: help test lint bench model-test xcheck script-tests layout-tests python-deps model ci signoff readme-picture plan-picture clean
 
 help:
 	@echo "make test      lint, reference model tests, testbench runs"
@@ -20,7 +19,7 @@ help:
 	@echo "make signoff   everything from a clean checkout to GDS, then the sign-off command and own scripts"
 
 # FUNCTION
-test: lint model-test bench eco1-bench xcheck eco1-xcheck script-tests
+test: lint model-test bench xcheck script-tests
 
 lint:
 	verilator --lint-only -Wno-fatal -Wno-MULTITOP -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module erx \
@@ -33,19 +32,8 @@ model-test:
 bench:
 	scripts/run_bench.sh
 
-# The release 1.1 copy runs the sign-off bench in the sign-off command. The runs that are
-# not in the sign-off bench run here. The misses listed in signoff/pending are release 1.0's,
-# and 1.1 has none.
-eco1-bench: eco-source
-	BENCH_RTL=$(ECO1_SRC)/rtl BENCH_TB=$(ECO1_SRC)/tb BENCH_BUILD=$(ECO1_DIR)/bench BENCH_MISSES=/dev/null \
-	  scripts/run_bench.sh flows_rate open_line_evict
-
 xcheck:
 	scripts/xcheck_reset.sh
-
-# The same check on the release 1.1 copy (make eco-source).
-eco1-xcheck: eco-source
-	XCHECK_SOURCE=$(ECO1_SRC) XCHECK_LOG_DIR=$(ECO1_DIR)/xcheck scripts/xcheck_reset.sh
 
 # The project's own checks, each on its good and bad cases. The netlist
 # simulations need the routed netlist, so their tests run after the layout.
@@ -71,7 +59,7 @@ model:
 	model/murphi/run.sh
 
 # The README's layout picture, scaled down from the routed picture of the latest release.
-README_PICTURE_FROM ?= build/eco2/flow/final.png
+README_PICTURE_FROM ?= build/recovery/flow/final.png
 
 readme-picture:
 	convert $(README_PICTURE_FROM) -resize 480x -colors 64 PNG8:doc/images/erx_layout.png

@@ -22,7 +22,7 @@ REASON_DISABLED = 10
 REASON_RING = 11
 REASON_MISMATCH = 12
 
-ID_VALUE = 0x45525801
+ID_VALUE = 0x45525803
 CONTROL_RESET = 0x40
 RING_REGION = 0x1000
 RING_STRIDE = 0x20
@@ -284,6 +284,8 @@ class Engine:
         packet.route = "discard"
         packet.reason = reason
         self.counters.add("discards")
+        if reason == REASON_RING:
+            self.counters.add("ring_discards")
         if reason == REASON_CRC:
             event = packet_event(KIND_DISCARD, reason)
         else:
@@ -389,6 +391,7 @@ class Engine:
             0x1C: self.counters.range("discards")[0],
             0x20: self.counters.range("direct")[0],
             0x24: self.counters.range("eager")[0],
+            0x28: self.counters.range("ring_discards")[0],
         }
         if address in fixed:
             return fixed[address], OKAY
@@ -409,7 +412,7 @@ class Engine:
             self.control = merge(self.control)
             return OKAY
         if address < RING_REGION:
-            return OKAY if address <= 0x24 and address % 4 == 0 else SLVERR
+            return OKAY if address <= 0x28 and address % 4 == 0 else SLVERR
         ring, offset = self.ring_register(address)
         if ring is None:
             return SLVERR
@@ -425,7 +428,8 @@ class Engine:
 
     def counter_range(self, address):
         names = {0x10: "crc", 0x14: "ecc_corrected", 0x18: "ecc_uncorrectable",
-                 0x1C: "discards", 0x20: "direct", 0x24: "eager"}
+                 0x1C: "discards", 0x20: "direct", 0x24: "eager",
+                 0x28: "ring_discards"}
         return self.counters.range(names[address])
 
 
@@ -659,13 +663,13 @@ def build_scenario(seed, contexts=FEWEST_CONTEXTS):
     for flow in list(flows) + [7, 8, 12, 13, 14]:
         scenario.flow_read(flow)
     scenario.barrier(20)
-    for address in (0x10, 0x14, 0x18, 0x1C, 0x20, 0x24):
+    for address in (0x10, 0x14, 0x18, 0x1C, 0x20, 0x24, 0x28):
         scenario.read_counter(address)
     for context in range(6):
         scenario.read(RING_REGION + RING_STRIDE * context + 0x10)
     scenario.read(0x00)
     scenario.read_context_count()
-    scenario.read(0x28)
+    scenario.read(0x2C)
     return scenario
 
 

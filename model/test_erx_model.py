@@ -96,9 +96,13 @@ class ModelTest(unittest.TestCase):
     def test_registers(self):
         for contexts in (8, 16, 20):
             engine = model.Engine(contexts)
-            assert engine.register_read(0x0) == (0x45525801, 0)
+            assert engine.register_read(0x0) == (0x45525803, 0)
             assert engine.register_read(0xC) == (contexts, 0)
-            assert engine.register_read(0x28) == (0, 2)
+            assert engine.register_read(0x28) == (0, 0)
+            assert engine.register_write(0x28, 0x1234_5678) == 0
+            assert engine.register_read(0x28) == (0, 0)
+            assert engine.register_read(0x2C) == (0, 2)
+            assert engine.register_write(0x2C, 0) == 2
             assert engine.register_read(0x1000 + 0x20 * (contexts - 1) + 0x10) == (0, 0)
             for context in (contexts, 31):
                 assert engine.register_write(0x1000 + 0x20 * context + 8, 0x8000_0004) == 2
@@ -114,6 +118,26 @@ class ModelTest(unittest.TestCase):
         engine.flit(0, 0, 1)
         assert engine.events[-1] == model.packet_event(3, 11, 4, 8, 0, 0, 40, 1)
         assert engine.memory == {}
+
+    def test_ring_discards_count_reason_11_only(self):
+        engine = model.Engine(8)
+        engine.command(2 | (4 << 16) | (0xF << 24) | (1 << 56) | (1 << 61) | (1 << 62))
+
+        # ring disabled, then ring of 16 slots for a packet of 20
+        engine.flit(model.make_header(4, 1, 0, 0, 0, 40), 1, 1)
+        engine.register_write(0x1000 + 0x20 * 1 + 8, (1 << 31) | 4)
+        engine.flit(model.make_header(4, 1, 0, 0, 0, 600), 1, 1)
+
+        # CRC, length and disabled flow
+        engine.flit(model.make_header(4, 1, 0, 0, 0, 40, crc_flip=1), 1, 1)
+        engine.flit(model.make_header(4, 1, 0, 0, 0, 0), 1, 1)
+        engine.flit(model.make_header(5, 1, 0, 0, 0, 40), 1, 1)
+
+        reasons = [(event >> 4) & 0xF for event in engine.events if event & 0xF == 3]
+        assert reasons == [11, 11, 8, 9, 10]
+        assert engine.register_read(0x1C) == (5, 0)
+        assert engine.register_read(0x28) == (2, 0)
+        assert engine.counter_range(0x28) == (2, 2)
 
     def test_scenario_same_for_every_context_count(self):
         first = model.build_scenario(7, 8)

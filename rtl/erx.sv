@@ -149,6 +149,7 @@ module erx
   logic [127:0]                  evt_post_data;
   logic                          evt_release;
   logic                          cnt_discard;
+  logic                          cnt_ring_discard;
   logic                          cnt_direct;
   logic                          cnt_eager;
 
@@ -180,6 +181,7 @@ module erx
     .evt_post_data  (evt_post_data),
     .evt_release    (evt_release),
     .cnt_discard    (cnt_discard),
+    .cnt_ring_discard (cnt_ring_discard),
     .cnt_direct     (cnt_direct),
     .cnt_eager      (cnt_eager)
   );
@@ -239,6 +241,7 @@ module erx
     .cnt_ecc_corrected     (cnt_ecc_corrected),
     .cnt_ecc_uncorrectable (cnt_ecc_uncorrectable),
     .cnt_discard           (cnt_discard),
+    .cnt_ring_discard      (cnt_ring_discard),
     .cnt_direct            (cnt_direct),
     .cnt_eager             (cnt_eager),
     .ring_base             (ring_base),

@@ -70,6 +70,7 @@ module erx_cmd_event
   input  logic                          cnt_ecc_corrected,
   input  logic                          cnt_ecc_uncorrectable,
   input  logic                          cnt_discard,
+  input  logic                          cnt_ring_discard,
   input  logic                          cnt_direct,
   input  logic                          cnt_eager,
 
@@ -204,6 +205,7 @@ module erx_cmd_event
     .cnt_ecc_corrected     (cnt_ecc_corrected),
     .cnt_ecc_uncorrectable (cnt_ecc_uncorrectable),
     .cnt_discard           (cnt_discard),
+    .cnt_ring_discard      (cnt_ring_discard),
     .cnt_direct            (cnt_direct),
     .cnt_eager             (cnt_eager),
     .ring_base             (ring_base),

@@ -150,8 +150,10 @@ module erx_event_queue
       read_pointer <= read_after;
   end
 
+  // The core reset clears the output itself, because a clk_div4 edge that is
+  // also the first core edge of the reset still sees clear_request low.
   always_ff @(posedge clk_div4) begin
-    if (!cmd_rst_n || clear_request) begin
+    if (!cmd_rst_n || !rst_n || clear_request) begin
       evt_valid   <= 1'b0;
       read_issued <= 1'b0;
     end else begin

@@ -32,7 +32,7 @@ module erx_host_gearbox
   output logic [63:0]  staged_enable,
   output logic [511:0] staged_data,
 
-  output logic         staging_short,        // fewer free lines than the reserve
+  output logic         staging_short,        // fewer free lines than the reserve, or a queue at its pace level
   output logic         flush_room
 );
 
@@ -116,21 +116,45 @@ module erx_host_gearbox
   assign stage_free     = ~staged_valid | staged_taken;
 
   // WRITE QUEUES
-  logic [1:0]   low_count;
-  logic [6:0]   low_line [2];
-  logic [255:0] low_data [2];
-  logic [1:0]   high_count;
-  logic [6:0]   high_line [2];
-  logic [255:0] high_data [2];
+  // Five lines each. Where the host port sets the rate, a macro that takes a
+  // half of every line needs every write slot that the reads leave, while the
+  // link brings a half with each flit whenever credits are out. Credits are
+  // then held on alternate cycles while a queue holds three or more lines and
+  // staging is within eight lines of its reserve. The two lines above that
+  // level take the halves still in flight when the hold is seen, and the three
+  // below keep the write slots busy while the link is slowed, so no read slot
+  // is lost. Away from the reserve the link is not slowed.
+  localparam int QUEUE_LINES = 5;
+  localparam int PACE_LINES  = 3;
+  localparam int PACE_ROOM   = 8;
+
+  logic [2:0]   low_count;
+  logic [2:0]   low_head;          // entry written to the macro next
+  logic [2:0]   low_tail;          // entry that takes the next half
+  logic [6:0]   low_line [QUEUE_LINES];
+  logic [255:0] low_data [QUEUE_LINES];
+  logic [6:0]   low_head_line;
+  logic [255:0] low_head_data;
+  logic [2:0]   high_count;
+  logic [2:0]   high_head;
+  logic [2:0]   high_tail;
+  logic [6:0]   high_line [QUEUE_LINES];
+  logic [255:0] high_data [QUEUE_LINES];
+  logic [6:0]   high_head_line;
+  logic [255:0] high_head_data;
   logic         push_low;
   logic         push_high;
 
   assign push_low       = line_valid & ~line_low[5];
   assign push_high      = line_valid & line_high[5];
-  assign low_full       = low_count == 2'd2;
-  assign high_full      = high_count == 2'd2;
-  assign low_head_next  = (low_count != 2'd0) & (low_line[0] == read);
-  assign high_head_next = (high_count != 2'd0) & (high_line[0] == read);
+  assign low_full       = low_count == 3'(QUEUE_LINES);
+  assign high_full      = high_count == 3'(QUEUE_LINES);
+  assign low_head_line  = low_line[low_head];
+  assign low_head_data  = low_data[low_head];
+  assign high_head_line = high_line[high_head];
+  assign high_head_data = high_data[high_head];
+  assign low_head_next  = (low_count != 3'd0) & (low_head_line == read);
+  assign high_head_next = (high_count != 3'd0) & (high_head_line == read);
 
   // Queues hold lines in order and no line ahead of the next one to present,
   // so a half is in its macro unless it heads its queue.
@@ -142,9 +166,9 @@ module erx_host_gearbox
                     & (stage_free | (at_div2 & staged_pick));
   assign low_read   = read_now & next_low;
   assign high_read  = read_now & next_high;
-  assign low_write  = (low_count != 2'd0) & ~low_read
+  assign low_write  = (low_count != 3'd0) & ~low_read
                     & (~at_div2 | low_full | ~low_head_next | host_in_reset);
-  assign high_write = (high_count != 2'd0) & ~high_read
+  assign high_write = (high_count != 3'd0) & ~high_read
                     & (~at_div2 | high_full | ~high_head_next | host_in_reset);
   assign bypass     = ~at_div2 & stage_free & ~host_in_reset & next_at_heads
                     & (~next_low | low_write) & (~next_high | high_write);
@@ -159,8 +183,8 @@ module erx_host_gearbox
     .clk   (clk),
     .ce    (low_read | low_write),
     .we    (low_write),
-    .addr  (low_read ? read[5:0] : low_line[0][5:0]),
-    .wdata (low_data[0]),
+    .addr  (low_read ? read[5:0] : low_head_line[5:0]),
+    .wdata (low_head_data),
     .rdata (low_read_data)
   );
 
@@ -168,47 +192,50 @@ module erx_host_gearbox
     .clk   (clk),
     .ce    (high_read | high_write),
     .we    (high_write),
-    .addr  (high_read ? read[5:0] : high_line[0][5:0]),
-    .wdata (high_data[0]),
+    .addr  (high_read ? read[5:0] : high_head_line[5:0]),
+    .wdata (high_head_data),
     .rdata (high_read_data)
   );
 
   // QUEUE UPDATE
+  // Each queue is a ring of entries, so that a half is stored once, where it
+  // arrives, and only the head pointer moves when the head is written.
+  function automatic logic [2:0] queue_next(input logic [2:0] entry);
+    return (entry == 3'(QUEUE_LINES - 1)) ? 3'd0 : entry + 3'd1;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       low_count  <= '0;
+      low_head   <= '0;
+      low_tail   <= '0;
       high_count <= '0;
+      high_head  <= '0;
+      high_tail  <= '0;
     end else begin
-      low_count  <= low_count - {1'b0, low_write} + {1'b0, push_low};
-      high_count <= high_count - {1'b0, high_write} + {1'b0, push_high};
+      low_count  <= low_count - 3'(low_write) + 3'(push_low);
+      high_count <= high_count - 3'(high_write) + 3'(push_high);
+      if (low_write)
+        low_head <= queue_next(low_head);
+      if (push_low)
+        low_tail <= queue_next(low_tail);
+      if (high_write)
+        high_head <= queue_next(high_head);
+      if (push_high)
+        high_tail <= queue_next(high_tail);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (low_write) begin
-      low_line[0] <= low_full ? low_line[1] : allocated;
-      low_data[0] <= low_full ? low_data[1] : line_data[255:0];
-    end else if (low_count == 2'd0) begin
-      low_line[0] <= allocated;
-      low_data[0] <= line_data[255:0];
-    end
-    if (low_write || low_count != 2'd0) begin
-      low_line[1] <= allocated;
-      low_data[1] <= line_data[255:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (high_write) begin
-      high_line[0] <= high_full ? high_line[1] : allocated;
-      high_data[0] <= high_full ? high_data[1] : line_data[511:256];
-    end else if (high_count == 2'd0) begin
-      high_line[0] <= allocated;
-      high_data[0] <= line_data[511:256];
-    end
-    if (high_write || high_count != 2'd0) begin
-      high_line[1] <= allocated;
-      high_data[1] <= line_data[511:256];
+  for (genvar index = 0; index < QUEUE_LINES; index++) begin : g_queue
+    always_ff @(posedge clk) begin
+      if (push_low && low_tail == 3'(index)) begin
+        low_line[index] <= allocated;
+        low_data[index] <= line_data[255:0];
+      end
+      if (push_high && high_tail == 3'(index)) begin
+        high_line[index] <= allocated;
+        high_data[index] <= line_data[511:256];
+      end
     end
   end
 
@@ -257,14 +284,18 @@ module erx_host_gearbox
     if (load) begin
       staged_line   <= range_line[read[5:0]];
       staged_enable <= range_enable;
-      staged_data   <= capture ? {high_read_data, low_read_data} : {high_data[0], low_data[0]};
+      staged_data   <= capture ? {high_read_data, low_read_data} : {high_head_data, low_head_data};
     end
   end
 
   // CREDIT HOLD AND FLUSH ROOM
   // A flush that no flit pays for must leave the reserve intact, and the room
   // flag is one cycle old, so it asks for two lines above the reserve.
-  assign staging_short = free_lines < 7'(RESERVE);
+  logic queue_deep;
+
+  assign queue_deep    = (low_count >= 3'(PACE_LINES)) | (high_count >= 3'(PACE_LINES));
+  assign staging_short = (free_lines < 7'(RESERVE))
+                       | (before_div2 & queue_deep & (free_lines < 7'(RESERVE + PACE_ROOM)));
 
   always_ff @(posedge clk) begin
     if (!rst_n)

@@ -37,13 +37,15 @@ module erx_host_port
 );
 
   // ARBITRATION
-  // The two streams take turns whenever both have a beat waiting.
+  // The two streams take turns whenever both have a beat waiting. Nothing is
+  // loaded while the core is in reset, because a clk_div2 edge that is also
+  // the first core edge of the reset still sees the beats of dropped packets.
   logic        prefer_eager;
   logic        load;
   logic        choose_staged;
   logic [63:0] eager_enable;
 
-  assign load          = (~host_valid | hw_ready) & (staged_valid | eager_valid);
+  assign load          = (~host_valid | hw_ready) & (staged_valid | eager_valid) & rst_n;
   assign choose_staged = staged_valid & (~eager_valid | ~prefer_eager);
   assign staged_pick   = choose_staged;
   assign eager_pick    = eager_valid & ~choose_staged;

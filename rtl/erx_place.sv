@@ -36,6 +36,7 @@ module erx_place
   output logic [127:0]                  evt_post_data,
   output logic                          evt_release,
   output logic                          cnt_discard,
+  output logic                          cnt_ring_discard,
   output logic                          cnt_direct,
   output logic                          cnt_eager
 );
@@ -310,6 +311,7 @@ module erx_place
       evt_post    <= 1'b0;
       evt_release <= 1'b0;
       cnt_discard <= 1'b0;
+      cnt_ring_discard <= 1'b0;
       cnt_direct  <= 1'b0;
       cnt_eager   <= 1'b0;
       near_full   <= 1'b0;
@@ -317,6 +319,7 @@ module erx_place
       evt_post    <= discard_post | eager_event_valid;
       evt_release <= direct_end & ~aligned_length_error;
       cnt_discard <= discard_post;
+      cnt_ring_discard <= discard_post & (discard_reason == RS_RING_FULL);
       cnt_direct  <= direct_end;
       cnt_eager   <= eager_event_taken;
       near_full   <= staging_short | eager_short;

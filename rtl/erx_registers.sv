@@ -29,6 +29,7 @@ module erx_registers
   input  logic                          cnt_ecc_corrected,
   input  logic                          cnt_ecc_uncorrectable,
   input  logic                          cnt_discard,
+  input  logic                          cnt_ring_discard,
   input  logic                          cnt_direct,
   input  logic                          cnt_eager,
 
@@ -41,8 +42,8 @@ module erx_registers
   output logic [15:0]                   flush_cycles
 );
 
-  localparam logic [31:0] BLOCK_ID       = 32'h45525801;
-  localparam int          COUNTERS       = 6;
+  localparam logic [31:0] BLOCK_ID       = 32'h45525803;  // [7:0] revision
+  localparam int          COUNTERS       = 7;
   localparam int          GLOBAL_WORDS   = 4 + COUNTERS;
   localparam int          CONTEXT_WORDS  = 5;
   localparam logic [3:0]  CONTEXT_REGION = 4'h1;
@@ -217,7 +218,7 @@ module erx_registers
     if (!rst_n)
       count_pulse <= '0;
     else
-      count_pulse <= {cnt_eager, cnt_direct, cnt_discard, cnt_ecc_uncorrectable, cnt_ecc_corrected, cnt_crc};
+      count_pulse <= {cnt_ring_discard, cnt_eager, cnt_direct, cnt_discard, cnt_ecc_uncorrectable, cnt_ecc_corrected, cnt_crc};
   end
 
   always_ff @(posedge clk) begin
@@ -248,6 +249,7 @@ module erx_registers
       4'd7:    global_word = {count_high[3], count_low[3]};
       4'd8:    global_word = {count_high[4], count_low[4]};
       4'd9:    global_word = {count_high[5], count_low[5]};
+      4'd10:   global_word = {count_high[6], count_low[6]};
       default: global_word = 32'd0;
     endcase
   end

@@ -4,10 +4,10 @@ endif
 
 PYTHON        ?= python3
 CHECKS_DIR    ?= build/checks
-FINAL_DEF     ?= build/flow/final.def
-FINAL_NETLIST ?= build/flow/final.v
+FINAL_DEF     ?= build/recovery/flow/final.def
+FINAL_NETLIST ?= build/recovery/flow/final.v
 SIGNOFF_SPEF  ?= build/signoff/erx/parasitics
-FLOW_SPEF     ?= build/flow/final.spef
+FLOW_SPEF     ?= build/recovery/flow/final.spef
 CORE_REPORT   ?= build/flow/core.rpt
 ALIGN_BENCH_DIR ?= tb
 CHECK_TARGETS := check-clock-tree check-crossings check-slvt-utilization check-alignment check-scan-shift

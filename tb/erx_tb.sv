@@ -9,7 +9,7 @@ module erx_tb;
   localparam int CREDITS         = 16;
   localparam int EVENT_SLOTS     = 64;
   localparam int SETTLE          = 16;  // cycles for a register write or a packet to reach the core
-  localparam logic [31:0] BLOCK_ID = 32'h4552_5801;
+  localparam logic [31:0] BLOCK_ID = 32'h4552_5803;
 
   // Resets act synchronously, so a divided-clock output may stay high until the
   // second edge of its clock after the reset is asserted.
@@ -403,6 +403,23 @@ module erx_tb;
   longint probe_line = 0;
   int     probe_cycles = -1;
 
+  // CORE RESET WATCH
+  bit           watch_on = 1'b0;
+  longint       watch_assert = -1;      // core_rst_n falls between this clk edge and the next
+  longint       watch_div2 [2];         // first and second clk_div2 edges after the assertion
+  longint       watch_div4 [2];
+  bit           watch_ready_before = 1'b0;
+  bit           watch_held = 1'b0;      // beat of the first clk_div2 edge, not yet accepted
+  logic [63:0]  watch_addr;
+  logic [511:0] watch_data;
+  logic [63:0]  watch_be;
+  bit           watch_reported [4];     // event, command, AXI4-Lite and host port, once each
+  string        watch_faults [$];
+  longint       mid_reset_cycle = -1;   // core_rst_n falls half a clk cycle after this edge
+
+  // SHAPE RATES
+  string        shape_misses [$];
+
   // RESETS
   logic   next_core_rst_n = 1'b0;
   logic   next_host_rst_n = 1'b0;
@@ -612,6 +629,8 @@ module erx_tb;
       packet.route = ROUTE_DISCARD;
       packet.reason = reason;
       tally(COUNT_DISCARDS, 1'b1);
+      if (reason == REASON_RING)
+        tally(COUNT_RING_DISCARDS, 1'b1);
       if (reason == REASON_CRC)
         expect_packet_event(packet, packet_event(KIND_DISCARD, reason, 0, 0, 0, 0, 0, 0, 0));
       else
@@ -1352,6 +1371,64 @@ module erx_tb;
         probe_cycles = int'(cycle - packet.header_edge);
     endfunction
 
+    // Under core_rst_n every ready and valid output of a divided-clock port
+    // must be low from the second edge of its clock after the assertion, and
+    // hw_* may only go on showing the beat it held at the first. Findings are
+    // kept and not fatal, so that the run tries every assertion point.
+    static function void watch_fault(input int group, input string what);
+      if (watch_reported[group])
+        return;
+      watch_reported[group] = 1'b1;
+      watch_faults.push_back(what);
+      $display("reset_phases: %s", what);
+    endfunction
+
+    static function void reset_watch();
+      if (!watch_on)
+        return;
+      if (cycle == watch_assert)
+        watch_ready_before = {s_evt_valid, s_cmd_ready, s_awready, s_wready, s_arready, s_hw_valid} === 6'b111111 &&
+                             credits == 0 && link_queue.size() > 0;
+      if (cycle <= watch_assert || core_held == 0)
+        return;
+
+      // EVENT AND COMMAND PORTS
+      // evt_ready rises for the second clk_div4 edge, so that an event still
+      // shown there is taken.
+      if (cycle == watch_div4[0])
+        evt_ready_percent = 100;
+      if (cycle == watch_div4[1] && evt_ready !== 1'b1)
+        fail("bench: evt_ready is not high at the second clk_div4 edge after the assertion");
+      if (cycle >= watch_div4[1] && s_evt_valid !== 1'b0)
+        watch_fault(0, $sformatf("evt_valid high at clk edge +%0d after the assertion, the second clk_div4 edge is +%0d%s",
+                                 cycle - watch_assert, watch_div4[1] - watch_assert,
+                                 is_div_edge(cycle, 4) && evt_ready ? ", and evt_ready takes the event" : ""));
+      if (cycle >= watch_div4[1] && s_cmd_ready !== 1'b0)
+        watch_fault(1, $sformatf("cmd_ready high at clk edge +%0d after the assertion, the second clk_div4 edge is +%0d",
+                                 cycle - watch_assert, watch_div4[1] - watch_assert));
+
+      // AXI4-LITE
+      if (cycle >= watch_div2[1] && {s_awready, s_wready, s_arready} !== 3'b000)
+        watch_fault(2, $sformatf("AXI4-Lite ready high at clk edge +%0d after the assertion (awready %b wready %b arready %b), the second clk_div2 edge is +%0d",
+                                 cycle - watch_assert, s_awready, s_wready, s_arready, watch_div2[1] - watch_assert));
+
+      // HOST PORT
+      if (cycle == watch_div2[0]) begin
+        watch_held = s_hw_valid === 1'b1 && !hw_ready;
+        watch_addr = s_hw_addr;
+        watch_data = s_hw_data;
+        watch_be = s_hw_be;
+      end
+      if (cycle >= watch_div2[1]) begin
+        if (s_hw_valid !== 1'b0 && (!watch_held || s_hw_addr !== watch_addr || s_hw_data !== watch_data ||
+                                    s_hw_be !== watch_be))
+          watch_fault(3, $sformatf("hw_* shows a beat for 0x%0h at clk edge +%0d after the assertion, not one held at the first clk_div2 edge (+%0d)",
+                                   s_hw_addr, cycle - watch_assert, watch_div2[0] - watch_assert));
+        if (is_div_edge(cycle, 2) && hw_ready && s_hw_valid === 1'b1)
+          watch_held = 1'b0;
+      end
+    endfunction
+
     static function void align_edge();
       if (cycle == align_at) begin
         anchor_before = anchor;
@@ -1372,6 +1449,7 @@ module erx_tb;
       sample_outputs();
       align_edge();
       check_ports();
+      reset_watch();
       if (is_div_edge(cycle, 4))
         command_edge();
       link_edge();
@@ -1531,6 +1609,40 @@ module erx_tb;
           fail($sformatf("counter at 0x%04h reads %0d, expected %0d to %0d", 16'h0010 + 16'(4 * index), value,
                          count_low[index], count_high[index]));
       end
+    endtask
+
+    // RING_DISCARDS against the count of reason 11 discards since the last reset.
+    static task check_ring_discards(input string what);
+      logic [31:0] value;
+      logic [1:0] response;
+      axil_read(16'h0028, value, response);
+      if (response !== 2'b00 || $isunknown(value) || int'(value) < count_low[COUNT_RING_DISCARDS] ||
+          int'(value) > count_high[COUNT_RING_DISCARDS])
+        fail($sformatf("%s: RING_DISCARDS reads %0d response %0d, expected %0d to %0d", what, value, response,
+                       count_low[COUNT_RING_DISCARDS], count_high[COUNT_RING_DISCARDS]));
+    endtask
+
+    // Discards for other reasons leave RING_DISCARDS alone.
+    static task read_discards(output logic [31:0] discards, output logic [31:0] ring_discards);
+      logic [1:0] response;
+      axil_read(16'h001C, discards, response);
+      if (response !== 2'b00)
+        fail("DISCARDS read failed");
+      axil_read(16'h0028, ring_discards, response);
+      if (response !== 2'b00)
+        fail("RING_DISCARDS read failed");
+    endtask
+
+    static task check_other_discards(input logic [31:0] discards_before, input logic [31:0] ring_before,
+                                     input string what);
+      logic [31:0] discards;
+      logic [31:0] ring_discards;
+      read_discards(discards, ring_discards);
+      if (discards == discards_before)
+        fail($sformatf("bench: %s discarded nothing", what));
+      if (ring_discards !== ring_before)
+        fail($sformatf("%s: RING_DISCARDS moved from %0d to %0d while DISCARDS moved from %0d to %0d", what,
+                       ring_before, ring_discards, discards_before, discards));
     endtask
 
     // COMMANDS
@@ -1817,6 +1929,7 @@ module erx_tb;
       context_count = int'(value);
       check_register(16'h0004, 32'h0000_0040);
       check_register(16'h0008, 32'h0000_0001, 32'h0000_0003);
+      check_register(16'h0028, 32'd0);
     endtask
 
     // ALIGNMENT IN MID-TRAFFIC
@@ -2317,10 +2430,10 @@ module erx_tb;
     static task register_rules();
       logic [31:0] value;
       logic [1:0] response;
-      axil_write(16'h0028, 32'h1234_5678, 4'hF, response);
+      axil_write(16'h002C, 32'h1234_5678, 4'hF, response);
       if (response !== 2'b10)
-        fail($sformatf("write to unmapped address 0x0028 answered %0d, expected SLVERR", response));
-      check_register(16'h0028, 32'd0, 32'hFFFF_FFFF, 2'b10);
+        fail($sformatf("write to unmapped address 0x002C answered %0d, expected SLVERR", response));
+      check_register(16'h002C, 32'd0, 32'hFFFF_FFFF, 2'b10);
       check_register(16'h1014, 32'd0, 32'hFFFF_FFFF, 2'b10);
 
       // contexts without ring registers
@@ -2347,8 +2460,10 @@ module erx_tb;
       // read-only registers keep their value
       write_register(16'h0000, 32'hFFFF_FFFF);
       write_register(16'h000C, 32'h0000_0000);
+      write_register(16'h0028, 32'hFFFF_FFFF);
       check_register(16'h0000, BLOCK_ID);
       check_register(16'h000C, 32'(context_count));
+      check_ring_discards("after a write to RING_DISCARDS");
 
       // byte strobes and the ring base low bits
       axil_write(16'h0004, 32'h0000_1234, 4'b0010, response);
@@ -2652,6 +2767,8 @@ module erx_tb;
     static task test_events_full();
       Command command;
       longint stalled;
+      logic [31:0] discards_before;
+      logic [31:0] ring_before;
       watchdog_cycles = 20000;
       start_block();
       fork
@@ -2660,6 +2777,7 @@ module erx_tb;
       ring_setup(3, ring_alloc(10), 10, 1'b1);
       token_setup(310, page_alloc(0), 0, 8'h01, 3, 1'b1, 7, 30);
       flow_setup(50, 3, 8'h01, 16'd0);
+      read_discards(discards_before, ring_before);
       evt_ready_percent = 0;
       owed_watch = 1'b1;
       stalled = zero_credit_cycles;
@@ -2684,6 +2802,7 @@ module erx_tb;
       wait_idle();
       if (events_owed_max > EVENT_SLOTS + 1)
         fail($sformatf("%0d events owed while the queue holds %0d", events_owed_max, EVENT_SLOTS));
+      check_other_discards(discards_before, ring_before, "error traffic with evt_ready low");
       finish_run();
     endtask
 
@@ -2824,6 +2943,10 @@ module erx_tb;
       direct_flow(60, 320, 1, 4, 8'h03);
       eager_flow(61, 1);
       write_register(16'h0004, 32'h0000_0100);
+      eager_flow(63, 7);
+      packet = send_eager(63, 40);
+      wait_idle();
+      check_ring_discards("before the core reset");
 
       // RESET IN MID-TRAFFIC WITH A BEAT HELD AT THE HOST PORT
       for (int index = 0; index < 160; index++)
@@ -2847,6 +2970,7 @@ module erx_tb;
       wait_cycles(60);
       if (credits != CREDITS)
         fail($sformatf("%0d credits returned after rx_link_up rose, expected exactly %0d", credits, CREDITS));
+      check_register(16'h0028, 32'd0);
       check_register(16'h0004, 32'h0000_0040);
       check_register(16'h000C, 32'(context_count));
       check_register(ring_register(1, 8), 32'h0000_0000);
@@ -3237,6 +3361,8 @@ module erx_tb;
       int rate;
       int context_id;
       logic [1:0] response;
+      logic [31:0] discards_before;
+      logic [31:0] ring_before;
       watchdog_cycles = 20000;
       start_block();
       ring_setup(3, ring_alloc(4), 4, 1'b1);
@@ -3251,6 +3377,7 @@ module erx_tb;
       wait_idle();
       if (packet.route != ROUTE_DISCARD)
         fail("bench: expected the ring to be full");
+      check_ring_discards("after a ring filled");
 
       // DIRECT TRAFFIC BESIDE THE FULL RING
       token_cursor[350] = 48;
@@ -3299,7 +3426,9 @@ module erx_tb;
         wait_idle();
         if (packet.route != ROUTE_DISCARD || packet.reason != REASON_RING || packet.context_id != 5'(context_id))
           fail("bench: expected a context without a ring to discard");
+        check_ring_discards($sformatf("after packets of context %0d, which has no ring", context_id));
       end
+      read_discards(discards_before, ring_before);
 
       // THREE HEADERS IN CONSECUTIVE CYCLES
       direct_flow(95, 353, 1, 4);
@@ -3354,6 +3483,7 @@ module erx_tb;
       wait_idle();
       flow_read(93, command);
       flow_read(94, command);
+      check_other_discards(discards_before, ring_before, "short, bad-CRC and bad-length packets");
       finish_run();
     endtask
 
@@ -3451,6 +3581,7 @@ module erx_tb;
       wait_idle();
       check_ring_discard(trigger, gen, "out-of-sequence packet with its ring full");
       check_ring_discard(packet, gen, "in-order packet of the diverting flow with its ring full");
+      check_ring_discards("after reason 11 with the ring full");
       flow_read(100, read);
       check_flow_result(read, gen, 1'b1, "after reason 11");
 
@@ -3472,6 +3603,7 @@ module erx_tb;
       check_ring_discard(stale, gen - 8'd1, "stale packet of the old generation");
       check_placed(first, page, "first packet of the new generation");
       check_placed(packet, page, "last packet of the new generation");
+      check_ring_discards("after the restart");
       flow_read(100, read);
       check_flow_result(read, gen, 1'b0, "after the restart");
       if (read.result[47:32] != 16'd11)
@@ -3488,6 +3620,7 @@ module erx_tb;
       wait_idle();
       check_ring_discard(trigger, gen, "out-of-sequence packet with its ring disabled");
       check_ring_discard(packet, gen, "in-order packet of the diverting flow with its ring disabled");
+      check_ring_discards("after reason 11 with the ring disabled");
       gen = gen + 8'd1;
       restart_flow(100, 400, 3, gen, 4);
       page = token_page(400);
@@ -4314,6 +4447,214 @@ module erx_tb;
       finish_run();
     endtask
 
+    // CORE RESET PHASES
+    // core_rst_n falls at eight points over two clk_div4 periods, a whole or a
+    // half clk cycle after an edge, so that each of the four clk_div4 phases is
+    // tried at both. Flow 181 is never enabled, and its packet leaves a discard
+    // event waiting on evt_* while evt_ready is low. Flow 180 sends 32-byte
+    // payloads at line offset 48, two beats for two flits, so the host port
+    // runs behind the link and staging holds a beat at the assertion.
+    static function longint div_edge_after(input longint edge_number, input int ratio);
+      longint found;
+      found = edge_number + 1;
+      while (!is_div_edge(found, ratio))
+        found++;
+      return found;
+    endfunction
+
+    static task reset_point(input int point, output string result);
+      Packet packet;
+      Packet stream [$];
+      longint release_edge;
+      longint stall_count;
+      int stalled;
+      int waited;
+      int phase;
+      bit half;
+      string first_edge;
+      half = point >= 4;
+      phase = point % 4;
+      first_edge = phase == 3 ? "a clk_div4 edge" : (phase == 1 ? "a clk_div2 edge" : "no divided-clock edge");
+
+      // SET-UP
+      evt_ready_percent = 100;
+      direct_flow(180, 480 + point, 1, 4);
+      evt_ready_percent = 0;
+      wait_cycles(8);
+      packet = send(181, 0, 8'd0, 16'(point), 24'd0, 16'd32);
+      waited = 0;
+      while (s_evt_valid !== 1'b1) begin
+        @(tick);
+        if (++waited > 200)
+          fail("bench: the discard event of the disabled flow did not reach evt_*");
+      end
+      for (int index = 0; index < 100; index++) begin
+        token_cursor[480 + point] = next_line(token_cursor[480 + point], 48);
+        stream.push_back(send_direct(180, 480 + point, 32));
+      end
+      wait_header(stream[20]);
+
+      // The block holds credits back only while staging is nearly full, so
+      // the assertion comes four cycles or more into such a stall.
+      stalled = 0;
+      waited = 0;
+      while (stalled < 4) begin
+        stall_count = zero_credit_cycles;
+        @(tick);
+        stalled = zero_credit_cycles > stall_count ? stalled + 1 : 0;
+        if (++waited > 400)
+          fail("bench: the link did not stall for credits behind the host port");
+      end
+
+      // ASSERTION
+      // The assertion is armed one edge ahead: a drive lands a tenth of a
+      // cycle after the next edge, and the mid-cycle process acts just after
+      // that edge's falling edge.
+      while (!is_div_edge(cycle + 1 - phase, 4))
+        @(tick);
+      watch_assert = cycle + 1;
+      watch_div2[0] = div_edge_after(watch_assert, 2);
+      watch_div2[1] = watch_div2[0] + 2;
+      watch_div4[0] = div_edge_after(watch_assert, 4);
+      watch_div4[1] = watch_div4[0] + 4;
+      watch_ready_before = 1'b0;
+      watch_held = 1'b0;
+      foreach (watch_reported[group])
+        watch_reported[group] = 1'b0;
+      watch_faults.delete();
+      watch_on = 1'b1;
+      link_stop = 1'b1;
+      if (half)
+        mid_reset_cycle = watch_assert;
+      else
+        next_core_rst_n = 1'b0;
+      $display("reset_phases: core_rst_n falls %0d.%0d clk cycles after a clk_div4 edge, after clk edge %0d; the first clk edge after it is %s",
+               point, half ? 5 : 0, watch_assert, first_edge);
+      while (cycle < watch_div4[1] + 8)
+        @(tick);
+      if (!watch_ready_before)
+        fail("bench: evt_valid, cmd_ready, the AXI4-Lite readies and hw_valid were not all high, with credits held back, at the assertion");
+      if (core_rst_n)
+        fail("bench: core_rst_n was not asserted");
+
+      // DROPPED STATE
+      link_queue.delete();
+      mark_in_flight(cycle);
+      model_clear();
+      for (int context_id = 0; context_id < ALL_CONTEXTS; context_id++)
+        last_slot_valid[context_id] = 1'b0;
+      @(tick);
+      purge_expired();
+
+      // RELEASE AND BRING-UP
+      while (cycle < watch_assert + 24)
+        @(tick);
+      next_core_rst_n = 1'b1;
+      @(tick);
+      release_edge = cycle;
+      watch_on = 1'b0;
+      link_back(release_edge);
+      result = "";
+      foreach (watch_faults[index])
+        result = {result, index == 0 ? "" : "; ", watch_faults[index]};
+    endtask
+
+    static task test_reset_phases();
+      Packet packet;
+      string result;
+      string failed;
+      int failures;
+      watchdog_cycles = 20000;
+      start_block();
+      failed = "";
+      failures = 0;
+      for (int point = 0; point < 8; point++) begin
+        reset_point(point, result);
+        if (result == "") begin
+          $display("reset_phases: point %0d.%0d passes", point, point >= 4 ? 5 : 0);
+        end else begin
+          $display("reset_phases: point %0d.%0d FAILS: %s", point, point >= 4 ? 5 : 0, result);
+          failed = {failed, failures == 0 ? "" : ", ", $sformatf("%0d.%0d", point, point >= 4 ? 5 : 0)};
+          failures++;
+        end
+      end
+
+      // TRAFFIC AFTERWARDS
+      evt_ready_percent = 100;
+      direct_flow(180, 490, 1, 4);
+      for (int index = 0; index < 40; index++)
+        packet = send_direct(180, 490, $urandom_range(1, 200));
+      wait_idle();
+      if (failures > 0)
+        fail($sformatf("outputs still high under core_rst_n from the second edge of their clock at %0d of 8 assertion points (%s clk cycles after a clk_div4 edge)",
+                       failures, failed));
+      finish_run();
+    endtask
+
+    // SHAPE RATES
+    // One flow sends 600 packets of one shape, each at a fresh line with no
+    // contiguous successor, so a packet costs one beat for every line it
+    // touches and the link is due min(1, F / 2B) flits a cycle. The rate is
+    // taken between the headers of packets 100 and 500, after staging has
+    // filled and before the link runs dry.
+    static task shape_pattern(input int flow, input int token, input int offset, input int length);
+      Packet packet;
+      Packet first;
+      Packet last;
+      int flits;
+      int lines;
+      int beats_before;
+      int beats;
+      real rate;
+      real due;
+      wait_idle();
+      beats_before = beats_accepted;
+      for (int index = 0; index < 600; index++) begin
+        token_cursor[token] = next_line(token_cursor[token], offset);
+        packet = send_direct(flow, token, length);
+        if (index == 100)
+          first = packet;
+        if (index == 500)
+          last = packet;
+      end
+      wait_idle();
+      beats = beats_accepted - beats_before;
+      flits = 1 + (length + 31) / 32;
+      lines = (offset + length + 63) / 64;
+      due = real'(flits) / real'(2 * lines);
+      if (due > 1.0)
+        due = 1.0;
+      rate = real'(flits * (last.id - first.id)) / real'(last.header_edge - first.header_edge);
+      $display("%0d-byte payloads at line offset %0d: F %0d, B %0d, %0d beats for 600 packets, expected %0d, link rate %0.3f flits a cycle, due %0.3f",
+               length, offset, flits, lines, beats, 600 * lines, rate, due);
+      if (beats != 600 * lines)
+        shape_misses.push_back($sformatf("%0d bytes at %0d took %0d beats, not %0d", length, offset, beats, 600 * lines));
+
+      // Pass at 99% of due: a block at the bound loses a cycle or two at the window's ends, and one idle port cycle in six leaves 83%.
+      if (rate < 0.99 * due)
+        shape_misses.push_back($sformatf("%0d bytes at %0d ran at %0.3f of %0.3f", length, offset, rate, due));
+    endtask
+
+    static task test_shape_rate();
+      int offsets [13] = '{48, 8, 16, 56, 32, 24, 56, 40, 48, 0, 0, 16, 40};
+      int lengths [13] = '{64, 64, 64, 64, 64, 48, 48, 40, 96, 32, 64, 128, 200};
+      string missed;
+      watchdog_cycles = 80000;
+      start_block();
+      shape_misses.delete();
+      for (int index = 0; index < 13; index++) begin
+        direct_flow(160 + index, 460 + index, 1, 8);
+        shape_pattern(160 + index, 460 + index, offsets[index], lengths[index]);
+      end
+      if (shape_misses.size() > 0) begin
+        missed = "";
+        foreach (shape_misses[index])
+          missed = {missed, index == 0 ? "" : "; ", shape_misses[index]};
+        fail($sformatf("%0d of 13 shapes below min(1, F / 2B): %s", shape_misses.size(), missed));
+      end
+      finish_run();
+    endtask
+
   endclass
 
   // PORT DRIVE
@@ -4351,6 +4692,21 @@ module erx_tb;
       axil_araddr = next_araddr;
       axil_rready = next_rready;
       -> tick;
+    end
+  end
+
+  // MID-CYCLE CORE RESET
+  // core_rst_n falls just after the falling edge of clk, and the next drive
+  // keeps it low.
+  initial begin
+    forever begin
+      @(negedge clk);
+      #(drive_ns);
+      if (cycle == mid_reset_cycle) begin
+        core_rst_n = 1'b0;
+        next_core_rst_n = 1'b0;
+        mid_reset_cycle = -1;
+      end
     end
   end
 
@@ -4399,6 +4755,8 @@ module erx_tb;
         "straddle_rate":  Bench::test_straddle_rate();
         "flows_rate":     Bench::test_flows_rate();
         "open_line_evict": Bench::test_open_line_evict();
+        "reset_phases":   Bench::test_reset_phases();
+        "shape_rate":     Bench::test_shape_rate();
         default:          Bench::fail($sformatf("no run named %s", test_name));
       endcase
     end

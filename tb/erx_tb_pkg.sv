@@ -31,7 +31,8 @@ package erx_tb_pkg;
   localparam int COUNT_DISCARDS      = 3;
   localparam int COUNT_DIRECT        = 4;
   localparam int COUNT_EAGER         = 5;
-  localparam int COUNTERS            = 6;
+  localparam int COUNT_RING_DISCARDS = 6;
+  localparam int COUNTERS            = 7;
 
   // CRC-32 OF IEEE 802.3
   function automatic logic [31:0] crc32_header(input logic [255:0] flit);

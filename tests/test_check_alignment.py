@@ -9,10 +9,10 @@ import pytest
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases" / "alignment"
 # The routed layout of the flow, or another one named as make names it.
-NETLIST = pathlib.Path(os.environ.get("FINAL_NETLIST", ROOT / "build" / "flow" / "final.v"))
-LAYOUT = pathlib.Path(os.environ.get("FINAL_DEF", ROOT / "build" / "flow" / "final.def"))
+NETLIST = pathlib.Path(os.environ.get("FINAL_NETLIST", ROOT / "build" / "recovery" / "flow" / "final.v"))
+LAYOUT = pathlib.Path(os.environ.get("FINAL_DEF", ROOT / "build" / "recovery" / "flow" / "final.def"))
 SIGNOFF_SPEF = os.environ.get("SIGNOFF_SPEF", str(ROOT / "build" / "signoff" / "erx" / "parasitics"))
-FLOW_SPEF = os.environ.get("FLOW_SPEF", str(ROOT / "build" / "flow" / "final.spef"))
+FLOW_SPEF = os.environ.get("FLOW_SPEF", str(ROOT / "build" / "recovery" / "flow" / "final.spef"))
 MUXES = {"@clk": "u_clock_reset/u_core_mux/u_mux", "@clk_div2": "u_clock_reset/u_div2_mux/u_mux",
          "@clk_div4": "u_clock_reset/u_div4_mux/u_mux"}
 

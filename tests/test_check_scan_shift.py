@@ -5,7 +5,7 @@ import subprocess
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases" / "scan_shift"
 # The routed netlist of the flow.
-NETLIST = ROOT / "build" / "flow" / "final.v"
+NETLIST = ROOT / "build" / "recovery" / "flow" / "final.v"
 
 
 def edited_copy(recipe, target):

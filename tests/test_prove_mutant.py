@@ -23,13 +23,3 @@ def test_edit_that_matches_nothing_fails(tmp_path):
     assert "could not be planted" in result.stdout
     assert "edit 2 matches 0 times" in result.stderr
 
-
-def test_visible_mutant_is_not_proved_on_release_1_1(tmp_path):
-    made = subprocess.run(["make", "-s", "eco-source"], capture_output=True, text=True, cwd=ROOT)
-    assert made.returncode == 0, made.stdout + made.stderr
-    result = subprocess.run([str(ROOT / "scripts" / "prove_mutant.sh"), str(CASES / "error_inverted.json"),
-                             str(tmp_path / "proof"), str(ROOT / "build" / "eco1" / "src")],
-                            capture_output=True, text=True, cwd=ROOT)
-    assert result.returncode == 1, result.stdout + result.stderr
-    assert "NOT EQUIVALENT, counterexample" in result.stdout
-    assert "PROVED" not in result.stdout
