@@ -79,14 +79,16 @@ First review
      - ``align`` (eight pulses in mid-traffic moving the phase by 0 to 3
        cycles), netlist alignment simulation (``check-alignment``)
    * - R6
-     - 96-byte packets alternating between two flows at host offset 48 need
+     - 96-byte payloads alternating between two flows at host offset 48 need
        two writes to staging macro B per packet but get 1.5 write slots, so
        the backlog grows by one line every six cycles, and the pipeline
        cannot stall.
      - high
-     - A short write queue per staging macro, which takes a read slot when
-       full, a credit reserve on the staging lines, and the open-line table.
-     - ``straddle`` (that traffic, every byte checked)
+     - A write queue of five lines per staging macro, credits held on
+       alternate cycles while a queue holds three lines near the staging
+       reserve, a credit reserve on the staging lines, and the open-line
+       table (specification, Credits).
+     - ``straddle`` (that traffic, every byte checked), ``shape_rate``
    * - R7
      - Back-to-back 64-byte packets of two interleaved flows at offsets 48 and
        16 need 1.5 host beats each, so credits hold the link to 67%, and to
@@ -154,7 +156,7 @@ Second review
        in the open-line table. Software reuses the page, and the old write
        lands in it later.
      - high
-     - The completion event waits until all host writes of the packets that
+     - The completion event waits until all page writes of the packets that
        read the old entry have been accepted, with their open lines flushed
        (interface specification, Commands).
      - ``commands`` (token invalidate with ``hw_ready`` low, not complete
@@ -255,19 +257,22 @@ models confirm the fixes of C1, R1 and R5.
        only with one-flit packets, need more read slots than a header can
        wait for.
      - medium
-     - The middle header gives up its check and is discarded with reason 12
-       and context 0, changing no flow state (interface specification,
+     - A header that has waited two cycles for its read slot gives up its
+       check when the next header follows it at once, and is discarded with
+       reason 12 and context 0, changing no flow state. In the other slot
+       phase the header is checked and ended early (interface specification,
        Direct placement).
-     - ``ring_full`` (three headers in consecutive cycles, then a flow read)
+     - ``ring_full`` (three headers in consecutive cycles, then a flow read),
+       in the slot phase that discards the middle header
    * - U2
      - The last flit of a packet with a missing or early ``rx_eop`` can
        reach steer before the next flit shows that the packet ends there, so
        it cannot be marked as last.
      - medium
      - Steer holds such a flit until the next flit arrives. The last packet
-       of a burst that stops before its ``rx_eop`` stays in the block, with
-       its event outstanding, until the link sends again (interface
-       specification, Direct placement).
+       of a burst that stops before both its length and its ``rx_eop`` stays
+       in the block, with its event outstanding, until the link sends again
+       (interface specification, Direct placement).
      - ``random`` (missing, early and surplus ``rx_eop`` with idle link
        cycles), ``burst_no_eop`` (bursts that end on a missing ``rx_eop``, a
        cut payload or an early ``rx_eop``, direct and eager, then an idle
@@ -316,3 +321,41 @@ models confirm the fixes of C1, R1 and R5.
      - The directed receive-group simulation now passes in both orders and
        both slot phases, and the ``ring_full`` run now sends a bad-CRC header
        after a two-cycle wait in both phases
+
+After release 1.2
+-----------------
+
+These faults were found in the released function and fixed in release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Back-to-back direct packets of 64-byte payloads at line offset 48
+       with no contiguous successor (F = 3, B = 2) ran at 0.625 flits a
+       cycle against ``min(1, F / 2B)`` = 0.75. Staging macro B takes a half
+       of both lines of every packet, so it needs every write slot that the
+       reads leave, while credits let the link bring two halves in three
+       cycles. Its queue of two lines filled, and each write that took a
+       read slot lost a host beat.
+     - high
+     - Queues of five lines, and credits held on alternate cycles while a
+       queue holds three or more lines and staging is within eight lines of
+       its reserve (specification, Credits).
+     - ``shape_rate`` (13 shapes against ``min(1, F / 2B)``)
+   * - A2
+     - With ``core_rst_n`` asserted in the last ``clk`` cycle before a
+       ``clk_div4`` edge, ``evt_valid`` was still high at the second
+       ``clk_div4`` edge, and with it asserted before a ``clk_div2`` edge the
+       host register loaded a beat of a dropped packet. Those edges sampled
+       core registers that the reset clears only at the same edge.
+     - high
+     - The event output register is cleared by the core reset itself, and
+       the host register loads nothing while the core is in reset.
+     - ``reset_phases`` (eight assertion points, every divided-clock ready
+       and valid and ``hw_*``)

@@ -154,15 +154,18 @@ Clocks and alignment
 ``clk_div2`` and ``clk_div4`` are made on the block from ``clk``. Both rise on
 a rising edge of ``clk``. When ``clk_align`` is sampled high at ``clk`` edge
 ``k``, both divided clocks rise at edge ``k + 8`` and then every second
-(``clk_div2``) and every fourth (``clk_div4``) edge. A pulse that agrees with
-the current phase changes nothing. Every rising edge of ``clk_div4`` is also a
-rising edge of ``clk_div2``, also while the phase moves. A pulse that disagrees moves the phase by
-stretching the current high or low level by whole ``clk`` cycles. No level is
-ever shorter than one ``clk`` cycle for ``clk_div2`` and two for ``clk_div4``.
-Before the first pulse the phase is free. The chip's hub makes its own divided
-clocks from the same root and the same pulse, so it sees the same phase at
-the boundary. A pulse may come at any time, also in mid-traffic, and no
-transfer or macro access is lost or corrupted by it.
+(``clk_div2``) and every fourth (``clk_div4``) edge. The pulse changes
+nothing up to edge ``k + 3``. With ``p = 2 × clk_div4 + clk_div2`` after edge
+``k + 3``, both divided clocks keep their levels for ``(4 − p) mod 4`` more
+``clk`` cycles and then run in the new phase, rising together at ``k + 8``. A
+pulse that agrees with the current phase gives ``p = 0`` and changes nothing.
+A later pulse takes over from its own edge ``k + 4``. Every rising edge of
+``clk_div4`` is also a rising edge of ``clk_div2``, also while the phase
+moves. No level is ever shorter than one ``clk`` cycle for ``clk_div2`` and
+two for ``clk_div4``. Before the first pulse the phase is free. The chip's
+hub makes its own divided clocks from the same root and the same pulse, so it
+sees the same phase at the boundary. A pulse may come at any time, also in
+mid-traffic, and no transfer or macro access is lost or corrupted by it.
 
 In shift mode (``scan_mode`` high) all three clock nets carry ``scan_clk``.
 Shift mode serves the scan chains only. The slot logic keeps following the
@@ -176,7 +179,8 @@ Resets
 Each reset is asserted asynchronously and released synchronously in its own
 domain. Configuration and context state live in the core domain. Ready and
 valid outputs fall at the first rising edge of the port's clock after
-assertion, and a transfer at that edge is not taken.
+assertion, and a transfer at that edge is not taken, except on the AXI4-Lite
+port at a core reset (see the table).
 
 .. list-table::
    :header-rows: 1
@@ -191,11 +195,14 @@ assertion, and a transfer at that edge is not taken.
        all token entries and flow states are cleared in 256 cycles (token
        invalid with correct check bits, flow disabled with all fields zero).
        ``rx_link_up`` and ``cmd_ready`` stay low until the clear ends. Then
-       ``rx_link_up`` rises and exactly 16 credits are returned. A beat that
-       the host port holds when the reset comes is still presented until it
-       is accepted. AXI4-Lite ready outputs are low while it is asserted. A
-       response already presented stays until it is taken, and an access
-       taken before the reset completes after it.
+       ``rx_link_up`` rises and exactly 16 credits are returned. A beat on
+       ``hw_*`` that is not accepted at the first ``clk_div2`` edge after
+       assertion is still presented until it is accepted, and no other beat
+       is presented until the core has left reset. AXI4-Lite ready outputs
+       fall at the first ``clk_div2`` edge after assertion and stay low while
+       it is asserted, but a handshake at that edge is taken. An access taken at that edge or
+       before completes after the reset, and a response already presented
+       stays until it is taken.
    * - ``host_rst_n``
      - ``hw_valid`` and every AXI4-Lite ready and valid output are low while
        it is asserted. An AXI4-Lite transaction in progress is dropped with no
@@ -394,11 +401,17 @@ lines with byte enables. A beat may hold bytes of several packets of one flow,
 since the block keeps a packet's last partial line open for the next
 contiguous packet of the flow and writes it together with the first line of
 that packet, when another packet needs the table entry, on a token write's
-fence, or after ``CONTROL.flush_cycles`` core cycles. A packet's first line is never held. Beats of one flow are
-issued in packet order; the order among flows is free. An eager or discarded
-packet of the flow that arrives between two contiguous direct packets may
-cause the open line to be written on its own, so that the shared line takes
-two beats, but it never holds the line past ``CONTROL.flush_cycles``.
+fence, or after ``CONTROL.flush_cycles`` core cycles. With ``hw_ready`` high
+and no other beat waiting for the host port, a line written on that timer is
+presented on ``hw_*`` (``hw_valid`` sampled high) at most
+``CONTROL.flush_cycles + 16`` core cycles after the edge that takes its
+packet's last flit. A direct packet that ends on its header flit restarts
+that count for the open line of the direct packet just before it. A packet's
+first line is never held. Beats of one flow are issued in packet order; the
+order among flows is free. An eager or discarded packet of the flow that
+arrives between two contiguous direct packets may cause the open line to be
+written on its own, so that the shared line takes two beats, but it never
+holds the line past that bound.
 
 If ``rx_eop`` comes before the length is reached, the bytes received are
 placed and the rest are not written. If the length is reached before
@@ -409,18 +422,19 @@ posts a discard event with reason 12 after its last flit, and an eager packet
 posts its eager event with reason 12 in place of its own. Its unused ring
 slots stay reserved and unwritten.
 
-A header waits at most two cycles for the flow state. A well-framed packet
-has at least two flits, so this holds for any legal traffic. When three
-headers that need a flow check arrive in consecutive cycles, the middle one,
-which then has no payload flit, is discarded with reason 12 and context 0 and
-changes no flow state. To frame a packet exactly, the block may hold its
-latest flit until the next flit arrives, so the last packet of a burst that
-stops before its ``rx_eop`` stays in the block, with its event outstanding,
-until the link sends again. The open line that such a packet shares with the
-packet ahead of it is still written within ``CONTROL.flush_cycles``, with the
-bytes received so far, and the held flit's bytes go in a second beat. Release
-1.0 kept that line until the link sent again when the held flit carried part
-of it.
+A header waits at most two cycles for the flow state. A header followed at
+once by another header has no payload flit, which only malformed framing
+gives. It is either checked and ended early as above, or, when it has waited
+two cycles for the flow state, discarded with reason 12 and context 0 without
+changing any flow state. Which one happens depends on the phase of the
+flow-state read slot, which comes every second cycle. To frame a packet
+exactly, the block may hold its latest flit until the next flit arrives, so
+the last packet of a burst that stops before both its length and its
+``rx_eop`` stays in the block, with its event outstanding, until the link
+sends again. For such a packet the bound above counts from the edge that
+takes that next flit. The open line that such a packet shares with the packet
+ahead of it is still written on its timer, within the bound above, with the
+bytes received so far, and the held flit's bytes go in a second beat.
 
 Back-to-back 64-byte packets (a header and one payload flit of 32 bytes) to
 one flow at contiguous offsets cost one beat each at any starting offset, so
@@ -433,8 +447,11 @@ Eager ring
 
 Each receive context has a ring of 32-byte slots in host memory, set up by
 the ring registers. An eager packet takes ``1 + ceil(length / 32)`` slots,
-reserved at once in the order the packets pass the check: the header flit as
-received, then each payload flit as received. Slot ``n`` of a ring lives at
+which hold the header flit as received and then each payload flit as
+received. They are reserved at once, in arrival order, when the header has
+been framed. A header without ``rx_eop`` is framed only once the flit after it
+has been taken, so a pause on the link after such a header delays its
+reservation and the change of ``RING_WRITE``. Slot ``n`` of a ring lives at
 ``RING_BASE + 32 * (n mod size)``. It is written as one beat whose ``hw_addr``
 is that address with bits [5:0] cleared and whose enables cover its 32 bytes.
 Once the last slot of a packet is accepted at the host port, the block posts
@@ -488,6 +505,8 @@ for its completion, so no event is ever lost.
      - [79:64] length, [95:80] ring index of the header slot (16-bit, as ``RING_WRITE`` counts, not reduced modulo the size), [106:96] token
      - [79:64] length, [106:96] token, zero for reason 8
 
+Bits that the table does not name are zero.
+
 Commands
 --------
 
@@ -518,10 +537,13 @@ reset or clearing, and while no event entry can be set aside.
 
 A token write stores the entry with its check bits, then inverts the chosen
 codeword bits (0 to 55 data, 56 to 63 check), which lets software test the
-error handling. Its completion event is posted only when every packet that
-read the old entry has passed the check, and every host write of those
-packets has been accepted at the host port, open lines included. After the
-event no write can reach the old page.
+error handling. When both flip fields name the same bit, it is inverted twice
+and keeps its value. The completion event is posted only when every packet
+that read the old entry has passed the check, and every page write of those
+packets has been accepted at the host port, open lines included. Ring writes
+are not waited for, so an eager packet that read the old entry may still wait
+at the host port with its ring slots. After the event no write can reach the
+old page.
 
 A flow write takes effect in pipeline order: packets of the flow checked
 before it keep their outcome, its selected fields then replace the state left
@@ -535,11 +557,12 @@ Other opcodes complete at once with status 1 and change nothing.
 Registers
 ---------
 
-AXI4-Lite, 32-bit data, 16-bit byte address. Writes honour ``axil_wstrb``.
-An address that maps no register reads zero and answers both reads and
-writes with SLVERR (2'b10). Otherwise the response is OKAY. One read and one
-write are handled at a time. A read in the same cycle as a write to the same
-register returns the old value.
+AXI4-Lite, 32-bit data, 16-bit byte address. Address bits [1:0] are ignored,
+so 0x0001 reaches ``ID``. Writes honour ``axil_wstrb``. Bits outside the named
+fields read zero and ignore writes. An address that maps no register reads
+zero and answers both reads and writes with SLVERR (2'b10). Otherwise the
+response is OKAY. One read and one write are handled at a time. A read in the
+same cycle as a write to the same register returns the old value.
 
 .. list-table::
    :header-rows: 1
@@ -552,14 +575,14 @@ register returns the old value.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x45525802
-     - block identity, [7:0] revision
+     - 0x45525803
+     - [31:0] block identity, with the revision in [7:0]
    * - 0x0004
      - ``CONTROL``
      - RW
      - 0x00000040
-     - [15:0] ``flush_cycles``, core cycles an open line may wait; 0 writes
-       it at once
+     - [15:0] ``flush_cycles``, core cycles an open line may wait, bounded
+       at the port as in Direct placement; 0 writes it at once
    * - 0x0008
      - ``STATUS``
      - RO
@@ -609,7 +632,7 @@ register returns the old value.
      - ``RING_BASE_LO``
      - RW
      - 0
-     - context ``c`` ring address bits [31:6]; [5:0] read zero
+     - [31:6] context ``c`` ring address bits [31:6]
    * - 0x1004 + 0x20 × c
      - ``RING_BASE_HI``
      - RW
@@ -639,11 +662,10 @@ packet of its context is in the block. Contexts from ``NUM_CONTEXTS`` to 31
 have no ring registers (their addresses answer SLVERR) and their rings count
 as disabled, so their eager packets are discarded with reason 11.
 
-The low byte of ``ID`` is the revision, which is 0x02 in release 1.1.
-Release 1.0 lacks ``RING_DISCARDS`` (address 0x0028 answers SLVERR) and
-reads 0x45525801 from ``ID``. The revision counts functional revisions only.
-Release 1.2 changes the layout and not the function, so it reads 0x45525802
-as release 1.1 does.
+The low byte of ``ID`` is the revision, which is 0x03 in release 1.3. The
+revision counts functional revisions only, so releases 1.1 and 1.2, which
+share a function, read 0x45525802. Release 1.0 reads 0x45525801 and lacks
+``RING_DISCARDS`` (address 0x0028 answers SLVERR).
 
 Where requests meet
 -------------------
@@ -665,13 +687,19 @@ Where requests meet
        the edge that accepts the command sees the old entry, and one taken
        after the completion event has been transferred sees the new one
    * - An AXI4-Lite write to ``RING_READ`` and a reservation on that ring
-     - The reservation sees the old or the new index
+     - The reservation sees the old or the new index. Counted from the edge
+       that takes the flit after the header (or the header, when it carries
+       ``rx_eop``), a write whose address and data were both taken at an
+       earlier edge is seen, and one whose last handshake comes five or more
+       cycles later is not
    * - An AXI4-Lite write and a command
      - No register is written by both
    * - An AXI4-Lite read and write to one register in one cycle
      - The read returns the old value
    * - Direct and eager beats at the host port
-     - Either may go first; each stream keeps its own order
+     - Either may go first. Direct beats keep their order within a flow, and
+       eager beats are written in the arrival order of their flits across all
+       rings
 
 Software sequences
 ------------------

@@ -535,7 +535,7 @@ free.
      - 2
      - 2
      - 50%
-   * - 96-byte packets at offset 48, not contiguous
+   * - 96-byte payloads at offset 48, not contiguous
      - 4
      - 3
      - 67%
@@ -557,8 +557,8 @@ no data is lost.
 The bench measures these rates on the whole block. The ``straddle_rate`` run
 sends 600 packets of two flows that alternate with no contiguous successor and
 counts host beats; ``workload`` and ``straddle`` give the contiguous cases,
-with the link rate only. In run 10 (Layout runs), on release 1.0 and 1.1
-alike:
+with the link rate only. In the sign-off run of release 1.3 (run 16, Layout
+runs):
 
 .. list-table::
    :header-rows: 1
@@ -584,7 +584,7 @@ alike:
      - 2
      - 50%
      - 50%
-   * - 96-byte packets of two flows at offset 48, not contiguous
+   * - 96-byte payloads of two flows at offset 48, not contiguous
      - 3
      - 66%
      - 66%
@@ -596,10 +596,55 @@ alike:
 The bench computes the bound in whole percent, so two thirds read 66 there
 against 67 in the table above.
 
+The ``shape_rate`` run sends 600 back-to-back packets of one flow for each
+shape below, each packet on a fresh line with no contiguous successor, and
+measures the link rate between packets 100 and 500 against ``min(1, F / 2B)``,
+which it must reach to within 1%. It also counts one beat per line. On the
+release 1.3 copy (``make test`` at the commit that added the run) every shape
+reached its rate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Payloads
+     - ``F``
+     - ``B``
+     - Link rate
+     - Bound
+   * - 64 bytes at offsets 48, 8, 16 and 56
+     - 3
+     - 2
+     - 0.752
+     - 0.750
+   * - 64 bytes at offset 32, 40 bytes at offset 40
+     - 3
+     - 2
+     - 0.751
+     - 0.750
+   * - 48 bytes at offsets 24 and 56
+     - 3
+     - 2
+     - 0.752
+     - 0.750
+   * - 96 bytes at offset 48
+     - 4
+     - 3
+     - 0.667
+     - 0.667
+   * - 128 bytes at offset 16
+     - 5
+     - 3
+     - 0.833
+     - 0.833
+   * - 32 bytes at offset 0, 64 bytes at offset 0, 200 bytes at offset 40
+     - 2, 3, 8
+     - 1, 1, 4
+     - 1.000
+     - 1.000
+
 The ``flows_rate`` run sends 600 back-to-back 64-byte packets of several
 contiguous flows in turn and counts host beats against the rule above.
-``make test`` runs it on release 1.0 and on the 1.1 copy, and both gave these
-figures at the commit that added the run:
+``make test`` runs it, and on release 1.3 it gave these figures:
 
 .. list-table::
    :header-rows: 1
@@ -685,10 +730,26 @@ lines free (the reserve plus two, because the room flag is one cycle old).
 The event margin is derived under Events and counters.
 
 The write queues fill with rate, not with occupancy. Each staging macro has
-a queue of two lines, and the eager buffer one of two flits. A write takes
+a queue of five lines, and the eager buffer one of two flits. A write takes
 any cycle without a read, and a read is not issued while a queue that it
-needs is full, so a queue cannot overflow. A full queue costs a read slot at
-the host port, and staging then reaches its reserve and holds credits.
+needs is full, so a queue cannot overflow, but a write that takes a read slot
+loses a beat at the host port for good.
+
+Where the host port sets the rate and every line of a packet has a half in
+the same staging macro (64-byte payloads at offset 48, for example), that
+macro needs every write slot that the reads leave, one per clk_div2 cycle.
+While credits are out the link brings up to two such halves in three cycles,
+so the queue grows by about one line in six cycles. Credits are therefore
+also held in every second cycle while a staging queue holds three or more
+lines and fewer than 34 staging lines are free (the reserve plus eight). The
+paced link brings two halves in six cycles, so the queue shrinks by about one
+line in six cycles. About twelve cycles pass between a change of the hold and
+the first flit that follows it (the two response cycles, the hub and the
+receive and placement pipeline), so the queue level swings by up to two lines
+either way around three. Five lines keep it between one and five, where no
+write slot finds the queue empty and no read slot is taken by a write. Away
+from the reserve, where staging still has room for a burst, the link is not
+slowed.
 
 Eager flits become one 32-byte ring beat each, and the port takes one beat
 per clk_div2 cycle, so eager traffic runs at one flit every second core
@@ -711,8 +772,8 @@ no configuration. No domain reset touches the dividers.
 
 A ready or valid output falls at the latest at the first rising edge of its
 own clock after the reset is asserted. It can therefore still be sampled
-high at that edge, where no transfer is taken, and is low from the second
-edge on.
+high at that edge, where no transfer is taken except on the AXI4-Lite port at
+a core reset alone, and is low from the second edge on.
 
 - A core reset alone takes the link down within three cycles, drops all
   packets and commands in the core and empties the event queue. After release
@@ -722,11 +783,16 @@ edge on.
   ``rx_link_up`` and ``cmd_ready`` stay low until the clear ends, so
   ``rx_link_up`` rises no earlier than 256 cycles after release. Then 16
   credits are returned. A beat held at the host port stays presented until
-  it is accepted, and the core does not count it again.
-- A core reset alone holds the AXI4-Lite readies low. An access taken before
-  the reset stays in the slave's clk_div2 registers and completes after the
-  core leaves reset, and a response already presented stays until it is
-  taken.
+  it is accepted, and the core does not count it again. The host register
+  loads no other beat while the core is in reset, and the event output
+  register is cleared by the core reset itself, because a divided-clock edge
+  that is also the first core edge of the reset still sees the core's
+  registers as they were before it.
+- A core reset alone holds the AXI4-Lite readies low. A handshake at the
+  first clk_div2 edge after the reset is asserted is still taken. An access
+  taken then or before stays in the slave's clk_div2 registers and completes
+  after the core leaves reset, and a response already presented stays until
+  it is taken.
 - A host reset alone stops the host port and the AXI4-Lite port. The core
   keeps the staged beats and eager flits, presents again a beat that was not
   accepted, and holds credits through the buffer reserves while the port
@@ -766,11 +832,11 @@ divider flops use a blocking assignment on purpose, so that in RTL
 simulation the divided clocks change before any register of the same edge
 updates.
 
-Between a pulse sampled at ``k`` and edge ``k + 8`` only the stretch rule is
-specified. Each divided edge falls on a clk rising edge, no level is shorter
+Between a pulse sampled at ``k`` and edge ``k + 8`` these registers place
+every divided edge, as the interface specification states under Clocks and
+alignment. Each divided edge falls on a clk rising edge, no level is shorter
 than its nominal length, and every rise of clk_div4 is also a rise of
-clk_div2. Where the divided edges fall inside that window is not specified,
-and the bench does not judge it.
+clk_div2. The bench does not judge the edges inside that window.
 
 A stretch cannot shorten a timed path, for three reasons.
 
@@ -833,13 +899,13 @@ A token write stores the entry in a cycle in which no header in the port
 register reads its bank. In that cycle a fence enters the delay line on the
 entry of the port register, so it follows every packet whose header came
 before it or with it. These are the packets that may have read the old entry.
-A fence never passes a held flit. The fence is done when every host write of
+A fence never passes a held flit. The fence is done when every page write of
 those packets has been accepted at the host port, their open lines flushed
-rather than waiting for a successor. Up to four fences wait in order, and
-more merge into the last. Only then is the completion event posted, because
-software may reuse the page as soon as it sees the event, and no write to the
-page may still be pending. With ``hw_ready`` low the fence waits, and
-``cmd_ready`` stays low meanwhile.
+rather than waiting for a successor. Ring writes are not waited for. Up to
+four fences wait in order, and more merge into the last. Only then is the
+completion event posted, because software may reuse the page as soon as it
+sees the event, and no write to the page may still be pending. With
+``hw_ready`` low the fence waits, and ``cmd_ready`` stays low meanwhile.
 
 A header with a bad CRC has no field trusted. Its CRC result must reach its
 own check, and both the load of the update register and the bypass are
@@ -1220,22 +1286,23 @@ Hold margins and scan order
 Hold is judged at FF with 5% OCV and 10 ps of uncertainty. Inside the block the
 bar is 0 ps. Paths from and to ports keep 10 ps at sign-off, because the chip's
 clock skew adds to them. The flow repairs to a margin above the bar that covers
-its own error against sign-off. Releases 1.0 and 1.1 repaired at 20 ps in a
-session of both corners, which left 11,720 hold cells, most of them on scan
-links (record of the release 1.2 diagnosis). Release 1.2 judges hold in a
-session of the fast corner alone at 8 ps for internal paths and 19 ps for port
-paths, the bar plus the largest error that its trials measured against
-sign-off (7.1 and 8.8 ps).
+its own error against sign-off. The clock tree and routing stages repair at
+20 ps in a session of both corners, which on release 1.1 left 11,720 hold
+cells, most of them on scan links (record of the release 1.2 diagnosis). The
+hold recovery stage that ends the layout judges hold in a session of the fast
+corner alone at 8 ps for internal paths and 19 ps for port paths, the bar plus
+the largest error that the release 1.2 trials measured against sign-off (7.1
+and 8.8 ps).
 
 A scan link is a path from one flop's output to the next flop's scan input on
 the same tree. At FF a link between flops of one clock leaf keeps 27.4 ps of
 hold (median of 9,860 direct links of 1.1, 20.1 ps at the first percentile), so
 such a link needs no delay cell. Between leaves the capture leaf may arrive up
-to 20 ps later. Release 1.2 therefore orders each chain on its clock leaves and
+to 20 ps later. The recovery stage therefore orders each chain on its clock leaves and
 steps to a leaf whose arrival, with the common clock path credited, leaves the
 link at least its margin (``scripts/scan_order.py``). The chains of one tree
 are cut to equal lengths, run through windows of their flops 20 um wide, and
-keep the first and last flops that release 1.0 gave them. A link over 30 um is
+keep the first and last flops that the stitching after placement gave them. A link over 30 um is
 driven by a buffer beside the flop ahead, so that its wire does not load that
 flop's functional output.
 
@@ -1354,7 +1421,7 @@ count from ``CONTEXTS``, so it runs at any count from 8 to 20.
      - eight pulses in mid-traffic moving the phase by 1, 2, 3, 0, 3, 2, 1
        and 0 cycles, with a flow read after each
    * - ``straddle``
-     - 64- and 96-byte packets of two flows alternating at offset 48, two
+     - 64- and 96-byte payloads of two flows alternating at offset 48, two
        interleaved contiguous flows from offsets 48 and 16, random offsets
        with ``hw_ready`` at 60%, open-line flushes at ``flush_cycles``
        300 and 0, and an out-of-sequence packet behind an open line at
@@ -1386,6 +1453,17 @@ count from ``CONTEXTS``, so it runs at any count from 8 to 20.
    * - ``straddle_rate``
      - straddling payloads without a contiguous successor, with their rate
        against the bound given under Host port throughput
+   * - ``reset_phases``
+     - ``core_rst_n`` asserted at eight points, a whole or a half clk cycle
+       after each edge of two ``clk_div4`` periods, with an event waiting on
+       ``evt_*``, the readies high and direct traffic at the host port. From
+       the second edge of its clock after the assertion every divided-clock
+       ready and valid is low, and ``hw_*`` shows only the beat it held at
+       the first (fails on releases 1.0 to 1.2, passes on 1.3)
+   * - ``shape_rate``
+     - 13 payload shapes without a contiguous successor, each 600 packets of
+       one flow, with the link rate against ``min(1, F / 2B)`` under Host port
+       throughput (fails on releases 1.0 to 1.2, passes on 1.3)
    * - ``open_line_evict``
      - the open line of a packet ahead of a held packet with one to eight
        packets of other flows in between (an eviction, a full table, a load
@@ -1428,14 +1506,12 @@ three. The ``straddle_rate`` and ``flows_rate`` runs print their rates as well
      - 100
      - ``straddle``
 
-The measured values come from ``make test`` on the current RTL, where all
-runs but ``burst_open_line`` and ``open_line_evict`` pass on release 1.0 and
-all pass on release 1.1.
-The sign-off bench takes at most twelve entries, so the last six runs share
-one entry, which the bench runs in turn with a reset between them. On the same bench, RTL coverage is 98.8% of lines and
-97.1% of branches. The mutants check, run on its own on the current bench
-(``signoff run --only mutants``), killed 29 of 30 mutants (96.7%) and 19 of
-20 control mutants (95%).
+The measured values come from ``make test`` on the current RTL, where all 21
+runs pass. The sign-off bench takes at most twelve entries, so the last eight
+runs share one entry, which the bench runs in turn with a reset between them.
+In the sign-off run of release 1.3 (run 16), RTL coverage on the same bench is
+98.7% of lines and 96.6% of branches, and the mutants check killed 29 of 30
+mutants (96.7%) and 19 of 20 control mutants (95%).
 
 The clock-select mutant that survived an earlier draw (the divide-by-4 mux
 never selecting ``scan_clk``) is now caught by the ``core_reset`` run, which
@@ -1451,18 +1527,16 @@ stops ``clk`` and shows through the ports that every clock net carries
 - The register unit's write-error condition inverted. The mutant reloads the
   error flag in every cycle but the decode cycle, and the slave samples it
   only once the write is done, from the same held address. It is proved
-  equivalent by ``make mutant-proof``. The planted mutant and the frozen
+  equivalent by ``make mutant-proof``. The planted mutant and the
   register unit, each behind its own AXI4-Lite slave and fed by the block's
   clock divider and reset synchronizers, give equal values on every slave
   output and every register unit output in every step, from a start of
   zeros, under any AXI4-Lite traffic, resets, scan enable and alignment
-  pulses in functional mode (87 s). The mutants check cannot decide it on the
-  whole block within its time, so it stays a survivor there. Release 1.1's
-  register unit has a seventh count input (ring discards); its miter gets that
-  input free as well, and ``make eco1-mutant-proof`` proves the same mutant
-  in the 1.1 copy (181 s on this machine, beside a layout run). The proof
-  script fails on a visible mutant (the condition inverted without the
-  reload) in both releases, which its tests show.
+  pulses in functional mode, with the register unit's seventh count input
+  (ring discards) free as well (46 s on release 1.3, beside a layout run).
+  The mutants check cannot decide it on the whole block within its time, so
+  it stays a survivor there. The proof script fails on a visible mutant (the
+  condition inverted without the reload), which its tests show.
 
 The open-line table's direct-header flag stuck at 1, a survivor of the first
 run, is caught by the ``straddle`` run. With it, the header of an eager packet
@@ -1485,9 +1559,8 @@ in release 1.0 and in 1.1.
 
 A four-state reset check (``make xcheck``) simulates the block from unknown
 state through each reset and fails if a control output is unknown
-afterwards. ``make eco1-xcheck`` runs it on the release 1.1 copy. Both pass
-in ``make test``, and the check fails when one reset is left out
-(``+skip_reset=core``).
+afterwards. It passes in ``make test``, and it fails when one reset is left
+out (``+skip_reset=core``).
 
 Model checking
 ~~~~~~~~~~~~~~
