@@ -347,7 +347,9 @@ These faults were found in the released function and fixed in release 1.3.
      - Queues of five lines, and credits held on alternate cycles while a
        queue holds three or more lines and staging is within eight lines of
        its reserve (specification, Credits).
-     - ``shape_rate`` (13 shapes against ``min(1, F / 2B)``)
+     - ``shape_rate`` (13 shapes against ``min(1, F / 2B)``), ``mix_rate``
+       (pairs of shapes in turn; 64-byte with 128-byte payloads at offset 48
+       run 1.1% below their rate, a listed miss)
    * - A2
      - With ``core_rst_n`` asserted in the last ``clk`` cycle before a
        ``clk_div4`` edge, ``evt_valid`` was still high at the second

@@ -4655,6 +4655,73 @@ module erx_tb;
       finish_run();
     endtask
 
+    // MIXED SHAPE RATES
+    // Two flows take turns, each packet at a fresh line, so the link is due the
+    // sum of F over twice the sum of B of a pair.
+    static task mix_pattern(input int offsets [2], input int lengths [2]);
+      Packet packet;
+      Packet first;
+      Packet last;
+      int flits;
+      int lines;
+      int beats_before;
+      int beats;
+      real rate;
+      real due;
+      wait_idle();
+      beats_before = beats_accepted;
+      flits = 0;
+      lines = 0;
+      for (int index = 0; index < 600; index++) begin
+        int flow;
+        flow = index % 2;
+        token_cursor[480 + flow] = next_line(token_cursor[480 + flow], offsets[flow]);
+        packet = send_direct(180 + flow, 480 + flow, lengths[flow]);
+        if (index == 100)
+          first = packet;
+        if (index == 500)
+          last = packet;
+      end
+      wait_idle();
+      beats = beats_accepted - beats_before;
+      for (int flow = 0; flow < 2; flow++) begin
+        flits += 1 + (lengths[flow] + 31) / 32;
+        lines += (offsets[flow] + lengths[flow] + 63) / 64;
+      end
+      due = real'(flits) / real'(2 * lines);
+      if (due > 1.0)
+        due = 1.0;
+      rate = real'(flits * (last.id - first.id)) / real'(2 * (last.header_edge - first.header_edge));
+      $display("%0d bytes at %0d and %0d bytes at %0d in turn: %0d beats for 600 packets, expected %0d, link rate %0.4f flits a cycle, due %0.4f",
+               lengths[0], offsets[0], lengths[1], offsets[1], beats, 300 * lines, rate, due);
+      if (beats != 300 * lines)
+        shape_misses.push_back($sformatf("%0d at %0d with %0d at %0d took %0d beats, not %0d", lengths[0], offsets[0],
+                                         lengths[1], offsets[1], beats, 300 * lines));
+      if (rate < 0.99 * due)
+        shape_misses.push_back($sformatf("%0d at %0d with %0d at %0d ran at %0.4f of %0.4f", lengths[0], offsets[0],
+                                         lengths[1], offsets[1], rate, due));
+    endtask
+
+    static task test_mix_rate();
+      int offsets [4][2] = '{'{48, 48}, '{16, 16}, '{16, 48}, '{16, 48}};
+      int lengths [4][2] = '{'{64, 128}, '{64, 128}, '{128, 128}, '{64, 64}};
+      string missed;
+      watchdog_cycles = 80000;
+      start_block();
+      shape_misses.delete();
+      direct_flow(180, 480, 1, 8);
+      direct_flow(181, 481, 1, 8);
+      for (int index = 0; index < 4; index++)
+        mix_pattern(offsets[index], lengths[index]);
+      if (shape_misses.size() > 0) begin
+        missed = "";
+        foreach (shape_misses[index])
+          missed = {missed, index == 0 ? "" : "; ", shape_misses[index]};
+        fail($sformatf("%0d of 4 pairs below the sum of F over twice the sum of B: %s", shape_misses.size(), missed));
+      end
+      finish_run();
+    endtask
+
   endclass
 
   // PORT DRIVE
@@ -4756,6 +4823,7 @@ module erx_tb;
         "flows_rate":     Bench::test_flows_rate();
         "open_line_evict": Bench::test_open_line_evict();
         "reset_phases":   Bench::test_reset_phases();
+        "mix_rate":       Bench::test_mix_rate();
         "shape_rate":     Bench::test_shape_rate();
         default:          Bench::fail($sformatf("no run named %s", test_name));
       endcase
