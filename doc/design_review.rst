@@ -84,7 +84,7 @@ First review
        the backlog grows by one line every six cycles, and the pipeline
        cannot stall.
      - high
-     - A write queue of five lines per staging macro, credits held on
+     - A write queue of six lines per staging macro, credits held on
        alternate cycles while a queue holds three lines near the staging
        reserve, a credit reserve on the staging lines, and the open-line
        table (specification, Credits).
@@ -344,12 +344,11 @@ These faults were found in the released function and fixed in release 1.3.
        cycles. Its queue of two lines filled, and each write that took a
        read slot lost a host beat.
      - high
-     - Queues of five lines, and credits held on alternate cycles while a
+     - Queues of six lines, and credits held on alternate cycles while a
        queue holds three or more lines and staging is within eight lines of
        its reserve (specification, Credits).
      - ``shape_rate`` (13 shapes against ``min(1, F / 2B)``), ``mix_rate``
-       (pairs of shapes in turn; 64-byte with 128-byte payloads at offset 48
-       run 1.1% below their rate, a listed miss)
+       (pairs of shapes in turn)
    * - A2
      - With ``core_rst_n`` asserted in the last ``clk`` cycle before a
        ``clk_div4`` edge, ``evt_valid`` was still high at the second

@@ -730,7 +730,7 @@ lines free (the reserve plus two, because the room flag is one cycle old).
 The event margin is derived under Events and counters.
 
 The write queues fill with rate, not with occupancy. Each staging macro has
-a queue of five lines, and the eager buffer one of two flits. A write takes
+a queue of six lines, and the eager buffer one of two flits. A write takes
 any cycle without a read, and a read is not issued while a queue that it
 needs is full, so a queue cannot overflow, but a write that takes a read slot
 loses a beat at the host port for good.
@@ -746,13 +746,12 @@ paced link brings two halves in six cycles, so the queue shrinks by about one
 line in six cycles. About twelve cycles pass between a change of the hold and
 the first flit that follows it (the two response cycles, the hub and the
 receive and placement pipeline), so the queue level swings by up to two lines
-either way around three. Five lines keep it between one and five, where no
-write slot finds the queue empty and no read slot is taken by a write. Away
-from the reserve, where staging still has room for a burst, the link is not
-slowed. Two such flows in turn whose packets differ in length (64-byte and
-128-byte payloads at offset 48) run 1.1% below their rate, because the free
-lines then swing across 34 and the pacing stops while the queue is deep
-(``mix_rate``, a listed miss).
+either way around three. The pacing also stops while the free lines swing
+above 34, which two flows in turn with packets of different lengths bring
+about, and the queue then climbs one line further. Six lines keep it between
+one and six, where no write slot finds the queue empty and no read slot is
+taken by a write. Away from the reserve, where staging still has room for a
+burst, the link is not slowed.
 
 Eager flits become one 32-byte ring beat each, and the port takes one beat
 per clk_div2 cycle, so eager traffic runs at one flit every second core
@@ -1469,8 +1468,7 @@ count from ``CONTEXTS``, so it runs at any count from 8 to 20.
        throughput (fails on releases 1.0 to 1.2, passes on 1.3)
    * - ``mix_rate``
      - four pairs of shapes, two flows in turn, against the sum of ``F`` over
-       twice the sum of ``B`` (fails for 64-byte with 128-byte payloads at
-       offset 48, listed; in ``make test``, not in the sign-off bench)
+       twice the sum of ``B`` (in ``make test``, not in the sign-off bench)
    * - ``open_line_evict``
      - the open line of a packet ahead of a held packet with one to eight
        packets of other flows in between (an eviction, a full table, a load
@@ -1514,7 +1512,7 @@ three. The ``straddle_rate`` and ``flows_rate`` runs print their rates as well
      - ``straddle``
 
 The measured values come from ``make test`` on the current RTL, where all 22
-runs but ``mix_rate`` pass. The sign-off bench takes at most twelve entries, so the last eight
+runs pass. The sign-off bench takes at most twelve entries, so the last eight
 runs share one entry, which the bench runs in turn with a reset between them.
 In the sign-off run of release 1.3 (run 16), RTL coverage on the same bench is
 98.7% of lines and 96.6% of branches, and the mutants check killed 29 of 30

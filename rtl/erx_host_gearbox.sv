@@ -116,15 +116,16 @@ module erx_host_gearbox
   assign stage_free     = ~staged_valid | staged_taken;
 
   // WRITE QUEUES
-  // Five lines each. Where the host port sets the rate, a macro that takes a
+  // Six lines each. Where the host port sets the rate, a macro that takes a
   // half of every line needs every write slot that the reads leave, while the
   // link brings a half with each flit whenever credits are out. Credits are
   // then held on alternate cycles while a queue holds three or more lines and
-  // staging is within eight lines of its reserve. The two lines above that
-  // level take the halves still in flight when the hold is seen, and the three
-  // below keep the write slots busy while the link is slowed, so no read slot
-  // is lost. Away from the reserve the link is not slowed.
-  localparam int QUEUE_LINES = 5;
+  // staging is within eight lines of its reserve. The three lines above that
+  // level take the halves still in flight when the hold is seen, also when the
+  // free lines swing out of the eight and back, and the three below keep the
+  // write slots busy while the link is slowed, so no read slot is lost. Away
+  // from the reserve the link is not slowed.
+  localparam int QUEUE_LINES = 6;
   localparam int PACE_LINES  = 3;
   localparam int PACE_ROOM   = 8;
 

@@ -3,12 +3,13 @@ design = "design.json"
 # The port audit of the timing checks takes about 75 minutes at this size, past the default time-out.
 patience = 2
 
-# A trial layout in another build folder can be judged with -D flow=build/FOLDER.
+# The final layout is the hold recovery stage's. A trial layout in another build folder can be
+# judged with -D flow=build/FOLDER.
 [vars]
-flow = "build/flow"
+flow = "build/recovery/flow"
 
 [files]
-synth = "$flow/synth/erx.v"
+synth = "build/flow/synth/erx.v"
 def = "$flow/final.def"
 gds = "$flow/final.gds"
 
@@ -78,6 +79,21 @@ to = ["u_clock_reset.u_cmd_reset_sync.first_stage", "u_clock_reset.u_cmd_reset_s
 modes = ["func"]
 reason = "an asynchronous reset port; it reaches only its domain's two-stage synchronizer, which releases it on that domain's clock"
 
+# GOALS
+# Release 1.2's cell area (12,228.2 um2) and workload power (110.96 mW) plus the release 1.3
+# logic. Synthesis gives 1,100.8 um2 more than for release 1.1, and a tenth more is allowed
+# for the buffers and hold cells that layout adds to it. Outside the macros (82.9 mW) release
+# 1.2 spent 28.1 mW, 1.42 uW for each of its 19,770 registers with their share of logic and
+# clock tree; the 2,118 new registers add about 3.0 mW, and a tenth more is allowed as for
+# area.
+[[goal]]
+figure = "cell_area_um2"
+max = 13440
+
+[[goal]]
+figure = "power_mw"
+max = 114.3
+
 # HAND-OFF VIEWS
 # The committed abstract and timing models of the release equal the ones make handoff builds.
 [[rebuilt]]
@@ -95,3 +111,7 @@ built = "build/handoff/erx_TT.lib"
 [[rebuilt]]
 committed = "views/erx_FF.lib"
 built = "build/handoff/erx_FF.lib"
+
+[[rebuilt]]
+committed = "views/erx_scan_chains.txt"
+built = "build/handoff/erx_scan_chains.txt"
