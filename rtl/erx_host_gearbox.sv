@@ -227,17 +227,44 @@ module erx_host_gearbox
     end
   end
 
+  // Each entry has its own clock gate, as the byte ranges do, so that the
+  // queues clock only the entry that takes a half.
   for (genvar index = 0; index < QUEUE_LINES; index++) begin : g_queue
-    always_ff @(posedge clk) begin
-      if (push_low && low_tail == 3'(index)) begin
-        low_line[index] <= allocated;
-        low_data[index] <= line_data[255:0];
-      end
-      if (push_high && high_tail == 3'(index)) begin
-        high_line[index] <= allocated;
-        high_data[index] <= line_data[511:256];
-      end
+    logic         low_clock;
+    logic         high_clock;
+    logic [6:0]   low_stored_line;
+    logic [255:0] low_stored_data;
+    logic [6:0]   high_stored_line;
+    logic [255:0] high_stored_data;
+
+    erx_clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (push_low && low_tail == 3'(index)),
+      .test_enable (scan_en),
+      .gated_clk   (low_clock)
+    );
+
+    erx_clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (push_high && high_tail == 3'(index)),
+      .test_enable (scan_en),
+      .gated_clk   (high_clock)
+    );
+
+    always_ff @(posedge low_clock) begin
+      low_stored_line <= allocated;
+      low_stored_data <= line_data[255:0];
     end
+
+    always_ff @(posedge high_clock) begin
+      high_stored_line <= allocated;
+      high_stored_data <= line_data[511:256];
+    end
+
+    assign low_line[index]  = low_stored_line;
+    assign low_data[index]  = low_stored_data;
+    assign high_line[index] = high_stored_line;
+    assign high_data[index] = high_stored_data;
   end
 
   // POINTER UPDATE

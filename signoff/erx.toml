@@ -81,14 +81,14 @@ reason = "an asynchronous reset port; it reaches only its domain's two-stage syn
 
 # GOALS
 # Release 1.2's cell area (12,228.2 um2) and workload power (110.96 mW) plus the release 1.3
-# logic. Synthesis gives 1,100.8 um2 more than for release 1.1, and a tenth more is allowed
-# for the buffers and hold cells that layout adds to it. Outside the macros (82.9 mW) release
+# logic. Synthesis gives 618.5 um2 more than for release 1.1, and a tenth more is allowed for
+# the buffers and hold cells that layout adds to it. Outside the macros (82.9 mW) release
 # 1.2 spent 28.1 mW, 1.42 uW for each of its 19,770 registers with their share of logic and
 # clock tree; the 2,118 new registers add about 3.0 mW, and a tenth more is allowed as for
 # area.
 [[goal]]
 figure = "cell_area_um2"
-max = 13440
+max = 12910
 
 [[goal]]
 figure = "power_mw"

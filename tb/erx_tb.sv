@@ -2279,7 +2279,10 @@ module erx_tb;
       Command command;
       watchdog_cycles = 36000;
       start_block();
-      for (int context_id = 0; context_id < 4; context_id++)
+      // Context 0 has a ring of 32 slots, so that its eager packets wrap and
+      // bit 3 of its size field is clear.
+      ring_setup(0, ring_alloc(5), 5, 1'b1);
+      for (int context_id = 1; context_id < 4; context_id++)
         ring_setup(context_id, ring_alloc(11), 11, 1'b1);
       ring_setup(4, ring_alloc(4), 3, 1'b1);
       ring_setup(5, ring_alloc(4), 4, 1'b1);
