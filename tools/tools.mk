@@ -75,15 +75,16 @@ check-floorplan: $(FLOW_DIR)/place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place.def --settings flow/settings.mk
 
 # EQUIVALENCE
-# The checker refuses paths through links and inputs in its own folder, so it runs in the
-# real folder with its inputs one level down. The scan outputs come off both designs, and
-# the scan enable is held low.
+# The placed netlist against the synthesized one, which the checker proves in about a minute.
+# Against the RTL it gave no answer on the release 1.3 RTL (README.rst, Notes), so CI checks
+# the RTL against the synthesized netlist with the sign-off command's rtl check. The checker
+# refuses paths through links and inputs in its own folder, so it runs in the real folder
+# with its inputs one level down. The scan outputs come off both designs, and the scan
+# enable is held low.
 eqcheck: $(FLOW_DIR)/place.odb
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	$(call logged,gatesyn ref --top erx $(addprefix --lib ,$(CORNER_LIBS)) --remove-port scan_out \
-	    -o $(EQ_DIR)/in/ref.v $(RTL_FILES),$(EQ_DIR)/ref.log)
+	$(call logged,laypnr -exit tools/eq_synth_netlist.tcl,$(EQ_DIR)/synth_netlist.log)
 	$(call logged,laypnr -exit tools/eq_netlist.tcl,$(EQ_DIR)/netlist.log)
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	sed -e 's#@LIBS@#$(subst $(space),$(comma) ,$(strip $(CORNER_LIBS)))#' \
 	    -e 's#@THREADS@#$(NUM_CORES)#' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
