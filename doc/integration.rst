@@ -32,9 +32,12 @@ The chip distributes only the root clock ``clk`` and the one-cycle alignment
 pulse ``clk_align``. The block makes ``clk_div2`` and ``clk_div4`` itself, and
 the hub and the command processor make theirs from the same root and the same
 pulse, so all three sides see one phase. After a pulse sampled at ``clk`` edge
-``k``, both divided clocks rise at edge ``k + 8``. The chip must pulse
-``clk_align`` at least once while the block is in reset, and may pulse it
-again at any time.
+``k``, both divided clocks rise at edge ``k + 8``. The dividers of the hub and
+of the command processor must follow the block's rule for the edges in
+between as well (interface specification, Clocks and alignment), so that all
+divided clocks rise on the same edges and no transfer across a pulse is lost
+or doubled. The chip must pulse ``clk_align`` at least once while the block
+is in reset, and may pulse it again at any time.
 
 The clock trees of run 6, from the ``clk`` port to the register clock pins
 with extracted parasitics and the late derate, and the mean arrival at the
@@ -110,14 +113,14 @@ workload current.
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff`` from the routed
-layout in ``build/flow``: its DEF and GDS, and its extraction with the
-platform's rules (``make extract``), which equals the sign-off run's line for
-line. It runs no layout stage and reads nothing of the sign-off run, so
-``make signoff`` builds the views first and the sign-off run compares them with
-the committed ones. ``HANDOFF_FROM`` points it at another layout, such as
-``build/eco1/flow``. The whole target, the checks below included, took about
-two minutes on run 6 with four threads.
+``make handoff`` writes the views into ``build/handoff`` from the final
+layout in ``build/recovery/flow``: its DEF and GDS, and its extraction with
+the platform's rules, which equals the sign-off run's line for line. It runs
+no layout stage and reads nothing of the sign-off run, so ``make signoff``
+builds the views first and the sign-off run compares them with the committed
+ones in ``views/``. ``HANDOFF_FROM`` points it at another layout. The whole
+target, the checks below included, took about two minutes on run 6 with four
+threads.
 
 .. list-table::
    :header-rows: 1
@@ -263,8 +266,8 @@ Release 1.1
 
 Release 1.1 is a functional ECO on the routed layout of release 1.0. It adds
 ``RING_DISCARDS`` at 0x0028 and reads ``ID`` as 0x45525802, whose low byte is
-the revision, and it writes an open line shared with a held packet within
-``CONTROL.flush_cycles`` (interface specification, Registers and Direct
+the revision, and it writes an open line shared with a held packet on its
+``CONTROL.flush_cycles`` timer (interface specification, Registers and Direct
 placement). Software tells the releases apart by that byte. A 1.0 block
 answers SLVERR at 0x0028.
 
@@ -500,3 +503,85 @@ The power saving is small beside the macros' 82.9 mW, but each removed cell on a
 toggled with functional data. The chip's power budget and its grid feed for the block stay
 those of release 1.1.
 
+Release 1.3
+-----------
+
+Release 1.3 changes the function in two places and is laid out anew. ``ID``
+reads 0x45525803.
+
+- At a core reset the event and host ports now follow the interface
+  specification in every clock phase. ``evt_valid`` is low from the second
+  ``clk_div4`` edge after the assertion, and the host register takes no new
+  beat once the reset is asserted, so a beat of a dropped packet is never
+  written. A hub that raised ``evt_ready`` at that second edge could take a
+  discarded event from release 1.2.
+- Direct packets reach ``min(1, F / 2B)`` of the link rate for every shape
+  (specification, Host port throughput). Where the host port sets the rate,
+  the block now holds credits on alternate cycles while a staging write
+  queue is deep, so the hub sees credits come back more evenly. Its credit
+  count and rules are unchanged.
+
+The layout is the release 1.0 flow on the new RTL, followed by the release
+1.2 hold recovery as its last stage, with the same outline, pins, power grid
+and floorplan scripts. The 1.3 abstract equals the 1.0 to 1.2 ones byte for
+byte, so the floorplan, the pin file and the power connection stay as they
+are. The clock trees, the placement and the scan chains are new.
+
+Timing models
+~~~~~~~~~~~~~
+
+Every path behind a port is new, so a top must be timed again with the 1.3
+models. ``scripts/compare_liberty.py`` gives the largest changes against 1.2,
+1.3 minus 1.2, the largest in size over a bus:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port and arc
+     - SS
+     - TT
+     - FF
+   * - ``core_rst_n`` setup
+     - +351.7 ps
+     - +237.8 ps
+     - +173.5 ps
+   * - ``host_rst_n`` setup
+     - +224.9 ps
+     - +153.9 ps
+     - +113.8 ps
+   * - ``scan_in`` setup
+     - -197.6 ps
+     - -118.4 ps
+     - -74.1 ps
+   * - ``hw_addr`` clock to output
+     - -188.4 ps
+     - -118.9 ps
+     - -80.4 ps
+   * - ``cmd_valid`` setup
+     - -149.1 ps
+     - -90.2 ps
+     - -57.4 ps
+   * - ``scan_out`` clock to output
+     - +127.4 ps
+     - +86.1 ps
+     - +63.7 ps
+   * - ``cmd_ready`` clock to output
+     - -118.8 ps
+     - -78.8 ps
+     - -51.1 ps
+
+``core_rst_n`` and ``host_rst_n`` now need 199 and 78 ps of setup at SS
+(1.2: -152 and -147 ps) at the first stage of their synchronizers. The
+constraints bound the resets' assertion paths to one core cycle and time no
+release at the port, so these arcs stay well inside it. The sign-off run
+checks every port budget on the layout.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains keep their ports and clock trees. Chains 0 to 5 on ``clk`` hold
+3,482, 3,482, 3,481, 3,481, 3,481 and 3,481 flops, chain 6 on ``clk_div2``
+751 and chain 7 on ``clk_div4`` 234. Chains 0, 1 and 7 deliver their input
+unchanged and chains 2 to 6 inverted. The order is in
+``views/erx_scan_chains.txt``, and patterns built for earlier releases do not
+fit.
