@@ -557,7 +557,7 @@ no data is lost.
 The bench measures these rates on the whole block. The ``straddle_rate`` run
 sends 600 packets of two flows that alternate with no contiguous successor and
 counts host beats; ``workload`` and ``straddle`` give the contiguous cases,
-with the link rate only. In the sign-off run of release 1.3 (run 16, Layout
+with the link rate only. In the sign-off run of release 1.3 (run 18, Layout
 runs):
 
 .. list-table::
@@ -1514,7 +1514,7 @@ three. The ``straddle_rate`` and ``flows_rate`` runs print their rates as well
 The measured values come from ``make test`` on the current RTL, where all 22
 runs pass. The sign-off bench takes at most twelve entries, so the last eight
 runs share one entry, which the bench runs in turn with a reset between them.
-In the sign-off run of release 1.3 (run 16), RTL coverage on the same bench is
+In the sign-off run of release 1.3 (run 18), RTL coverage on the same bench is
 98.7% of lines and 96.6% of branches, and the mutants check killed 29 of 30
 mutants (96.7%) and 19 of 20 control mutants (95%).
 

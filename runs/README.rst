@@ -188,6 +188,42 @@ in runs 3 to 6 and the macros take 13,412 um2 of it. Clock figures are in the ru
      - 25,841
      - :doc:`run15-make-signoff`
 
+   * - 16
+     - release 1.3: two ECO trials on the 1.2 database (not converged), then a new layout
+       with five-line staging queues, whole sign-off stopped after 24 checks had passed
+     - +51.2 / +165.2 / +173.4
+     - 0
+     - +8.0 (flow, FF)
+     - 0
+     - 0
+     - 26,781
+     - :doc:`run16-release13`
+   * - 17
+     - release 1.3 with six-line queues: ``make signoff`` from a clean checkout, whole
+       sign-off (28 passed, the power goal missed), own checks in part
+     - +30.9 / +202.5 / +158.5
+     - 0
+     - +8.0 (+6.8 sign-off)
+     - 0
+     - 0
+     - 27,017
+     - :doc:`run17-release13`
+   * - 18
+     - release 1.3 with clock-gated queue entries: ``make signoff`` from a clean checkout,
+       whole sign-off (28 passed, the area goal missed), own checks, hand-off checks
+     - +71.1 / +166.8 / +187.6
+     - 0
+     - +7.9 (+4.8 sign-off)
+     - 0
+     - 0
+     - 26,844
+     - :doc:`run18-release13`
+
+Runs 17 and 18 built release 1.3 from a clean checkout: the release 1.0 flow on the 1.3 RTL
+with the hold recovery as its last stage, one level. Each passed every check of the limits
+and missed one of its own goals, run 17 the power goal and run 18, with clock-gated queue
+entries, the area goal. Run 16 tried the release as an ECO on the 1.2 database and then laid
+out a first form of it. Runs 1 to 15 are releases 1.0 to 1.2, built at commit ``ca76801``.
 Run 15 ran the committed ``make signoff`` in one piece on another new machine and finished all
 three levels (29, 30 and 30 checks passed, layouts equal run 14's) in 2 h 18 min, then the
 release run of 1.2 on the same build.
