@@ -258,8 +258,9 @@ models confirm the fixes of C1, R1 and R5.
        wait for.
      - medium
      - A header that has waited two cycles for its read slot gives up its
-       check when the next header follows it at once, and is discarded with
-       reason 12 and context 0, changing no flow state. In the other slot
+       check when the next header follows it at once with a length of 1 to
+       4,096, and is discarded with reason 12 and context 0, changing no
+       flow state. In the other slot
        phase the header is checked and ended early (interface specification,
        Direct placement).
      - ``ring_full`` (three headers in consecutive cycles, then a flow read),

@@ -425,9 +425,10 @@ slots stay reserved and unwritten.
 A header waits at most two cycles for the flow state. A header followed at
 once by another header has no payload flit, which only malformed framing
 gives. It is either checked and ended early as above, or, when it has waited
-two cycles for the flow state, discarded with reason 12 and context 0 without
-changing any flow state. Which one happens depends on the phase of the
-flow-state read slot, which comes every second cycle. To frame a packet
+two cycles for the flow state and the next header has a length of 1 to 4,096,
+discarded with reason 12 and context 0 without changing any flow state.
+Which one happens depends on the phase of the flow-state read slot, which
+comes every second cycle. To frame a packet
 exactly, the block may hold its latest flit until the next flit arrives, so
 the last packet of a burst that stops before both its length and its
 ``rx_eop`` stays in the block, with its event outstanding, until the link
