@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-RUNS=(workload model random commands events_full core_reset host_reset cmd_reset align straddle ring_full restart command_stream burst_no_eop burst_open_line axil_reset straddle_rate flows_rate open_line_evict reset_phases shape_rate mix_rate)
+RUNS=(workload model random commands events_full core_reset host_reset cmd_reset align straddle ring_full restart command_stream burst_no_eop burst_open_line axil_reset straddle_rate flows_rate open_line_evict reset_phases shape_rate mix_rate late_credit_rate)
 if [ $# -gt 0 ]; then
   RUNS=("$@")
 fi
@@ -59,7 +59,7 @@ for run in "${RUNS[@]}"; do
   log="$BUILD/$run.log"
   rm -f "$log"
   start=$(date +%s.%N)
-  timeout 120 "$BUILD/obj/Verx_tb" "+test=$run" "+cases=$CASES" +period_ns=1 > "$log" 2>&1
+  timeout 300 "$BUILD/obj/Verx_tb" "+test=$run" "+cases=$CASES" +period_ns=1 > "$log" 2>&1
   status=$?
   seconds=$(awk -v start="$start" -v end="$(date +%s.%N)" 'BEGIN { printf "%.2f", end - start }')
   total=$(awk -v total="$total" -v seconds="$seconds" 'BEGIN { printf "%.2f", total + seconds }')

@@ -291,7 +291,9 @@ module erx_tb;
   } flit_t;
 
   flit_t  link_queue [$];
-  int     credits = 0;
+  int     credits = 0;             // credits the link model may spend now
+  int     credit_delay = 0;        // edges a returned credit waits before the link model spends it
+  longint credit_ready [$];        // edges at which returned credits become spendable
   int     link_gap_percent = 0;
   bit     link_stop = 1'b0;
   Command link_gate = null;     // flits wait until this command is accepted
@@ -823,6 +825,7 @@ module erx_tb;
         flits_taken++;
       if (s_rx_link_up !== 1'b1) begin
         credits = 0;
+        credit_ready.delete();
         if (link_was_up) begin
           while (link_queue.size() > 0 && !link_queue[0].sop)
             void'(link_queue.pop_front());
@@ -836,14 +839,19 @@ module erx_tb;
         end
         link_was_up = 1'b1;
         if (s_rx_credit === 1'b1) begin
-          credits++;
+          credit_ready.push_back(cycle + credit_delay);
           credits_since_up++;
           if (credits_since_up == 1)
             first_credit_edge = cycle;
         end
       end
-      if (credits > CREDITS)
-        fail($sformatf("the link model holds %0d credits, more than the %0d the block may grant", credits, CREDITS));
+      while (credit_ready.size() > 0 && credit_ready[0] <= cycle) begin
+        void'(credit_ready.pop_front());
+        credits++;
+      end
+      if (credits + credit_ready.size() > CREDITS)
+        fail($sformatf("the link model holds %0d credits, more than the %0d the block may grant",
+                       credits + credit_ready.size(), CREDITS));
       if (credits_since_up > CREDITS + flits_since_up)
         fail($sformatf("%0d credits returned after %0d flits since rx_link_up rose", credits_since_up, flits_since_up));
       if (credits == 0 && link_queue.size() > 0)
@@ -1789,7 +1797,8 @@ module erx_tb;
         @(tick);
         waited++;
         if (waited > limit)
-          fail($sformatf("link model could not send its flits (%0d left, %0d credits)", link_queue.size(), credits));
+          fail($sformatf("link model could not send its flits (%0d left, %0d credits, %0d returned and not yet spendable)",
+                         link_queue.size(), credits, credit_ready.size()));
       end
     endtask
 
@@ -1872,6 +1881,7 @@ module erx_tb;
       hw_ready_percent = 100;
       evt_ready_percent = 100;
       link_gap_percent = 0;
+      credit_delay = 0;
       link_stop = 1'b0;
       collect_events = 1'b0;
       collect_writes = 1'b0;
@@ -4658,6 +4668,94 @@ module erx_tb;
       finish_run();
     endtask
 
+    // LATE CREDITS
+    // The link model spends each returned credit d edges late, a credit seen
+    // at edge e paying for a flit taken at edge e + 1 + d at the earliest.
+    // Back-to-back 64-byte packets (a header and a 32-byte payload) of one
+    // flow at contiguous offsets run at one flit a cycle up to d = 12, so the
+    // credit loop stays within the 16 cycles of the specification, Credits,
+    // and at each such d the shapes of shape_rate are due min(1, F / 2B). A
+    // pattern sends enough packets to keep the link busy for 7,000 cycles at
+    // its due rate, and the rate is the flits taken in the 6,000 cycles that
+    // follow 600 cycles of warm-up. The pass mark is 99.5% of due: staging
+    // may hold a few lines more at one end of the window than at the other.
+    static task late_pattern(input int flow, input int token, input int offset, input int length, input int delay,
+                             input bit contiguous = 1'b0);
+      Packet packet;
+      int flits;
+      int lines;
+      int count;
+      int beats_before;
+      int beats;
+      longint flits_start;
+      real rate;
+      real due;
+      wait_idle();
+      flits = 1 + (length + 31) / 32;
+      lines = (offset + length + 63) / 64;
+      due = contiguous ? 1.0 : real'(flits) / real'(2 * lines);
+      if (due > 1.0)
+        due = 1.0;
+      count = int'($ceil(7000.0 * due / real'(flits)));
+      beats_before = beats_accepted;
+      token_cursor[token] = next_line(token_cursor[token], offset);
+      for (int index = 0; index < count; index++) begin
+        if (!contiguous)
+          token_cursor[token] = next_line(token_cursor[token], offset);
+        packet = send_direct(flow, token, length);
+      end
+      wait_cycles(600);
+      flits_start = flits_taken;
+      wait_cycles(6000);
+      rate = real'(flits_taken - flits_start) / 6000.0;
+      wait_idle(20000);
+      beats = beats_accepted - beats_before;
+      $display("credits spent %0d edges late: %0d-byte payloads at line offset %0d%s, F %0d: link rate %0.3f flits a cycle, due %0.3f",
+               delay, length, offset, contiguous ? " and on, contiguous" : "", flits, rate, due);
+      // Contiguous 64-byte packets cost one beat each (specification, Direct placement).
+      if (contiguous) begin
+        if (beats != count)
+          shape_misses.push_back($sformatf("contiguous 64-byte packets took %0d beats, not %0d, with credits %0d edges late",
+                                           beats, count, delay));
+      end else if (beats != count * lines)
+        shape_misses.push_back($sformatf("%0d bytes at %0d took %0d beats, not %0d, with credits %0d edges late",
+                                         length, offset, beats, count * lines, delay));
+      if (rate < 0.995 * due)
+        shape_misses.push_back($sformatf("%0d bytes at %0d ran at %0.3f of %0.3f with credits %0d edges late",
+                                         length, offset, rate, due, delay));
+    endtask
+
+    static task test_late_credit_rate();
+      int offsets [13] = '{48, 8, 16, 56, 32, 24, 56, 40, 48, 0, 0, 16, 40};
+      int lengths [13] = '{64, 64, 64, 64, 64, 48, 48, 40, 96, 32, 64, 128, 200};
+      int last_delay;
+      string missed;
+      last_delay = 12;
+      void'($value$plusargs("late_max=%d", last_delay));
+      watchdog_cycles = 110000 * (last_delay + 1);
+      start_block();
+      shape_misses.delete();
+      for (int delay = 0; delay <= last_delay; delay++) begin
+        wait_idle();
+        credit_delay = delay;
+        // Contiguous 64-byte packets first: the credit loop's own test.
+        direct_flow(100 + 14 * delay, 500 + 14 * delay, 1, 8);
+        late_pattern(100 + 14 * delay, 500 + 14 * delay, 0, 32, delay, 1'b1);
+        for (int index = 0; index < 13; index++) begin
+          direct_flow(101 + 14 * delay + index, 501 + 14 * delay + index, 1, 8);
+          late_pattern(101 + 14 * delay + index, 501 + 14 * delay + index, offsets[index], lengths[index], delay);
+        end
+      end
+      if (shape_misses.size() > 0) begin
+        missed = "";
+        foreach (shape_misses[index])
+          missed = {missed, index == 0 ? "" : "; ", shape_misses[index]};
+        fail($sformatf("%0d of %0d patterns below due with credits spent late: %s", shape_misses.size(),
+                       14 * (last_delay + 1), missed));
+      end
+      finish_run();
+    endtask
+
     // MIXED SHAPE RATES
     // Two flows take turns, each packet at a fresh line, so the link is due the
     // sum of F over twice the sum of B of a pair.
@@ -4828,6 +4926,7 @@ module erx_tb;
         "reset_phases":   Bench::test_reset_phases();
         "mix_rate":       Bench::test_mix_rate();
         "shape_rate":     Bench::test_shape_rate();
+        "late_credit_rate": Bench::test_late_credit_rate();
         default:          Bench::fail($sformatf("no run named %s", test_name));
       endcase
     end
