@@ -84,10 +84,10 @@ First review
        the backlog grows by one line every six cycles, and the pipeline
        cannot stall.
      - high
-     - A write queue of six lines per staging macro, credits held on
-       alternate cycles while a queue holds three lines near the staging
-       reserve, a credit reserve on the staging lines, and the open-line
-       table (specification, Credits).
+     - A write queue of six lines per staging macro, credits held one cycle
+       in four while a queue holds two lines near the staging reserve, a
+       credit reserve on the staging lines, and the open-line table
+       (specification, Credits).
      - ``straddle`` (that traffic, every byte checked), ``shape_rate``
    * - R7
      - Back-to-back 64-byte packets of two interleaved flows at offsets 48 and
@@ -345,11 +345,13 @@ These faults were found in the released function and fixed in release 1.3.
        cycles. Its queue of two lines filled, and each write that took a
        read slot lost a host beat.
      - high
-     - Queues of six lines, and credits held on alternate cycles while a
-       queue holds three or more lines and staging is within eight lines of
-       its reserve (specification, Credits).
+     - Queues of six lines, and credits held one cycle in four while a
+       queue holds two or more lines and staging is within 16 lines of its
+       reserve, whenever the hub spends its credits (specification,
+       Credits).
      - ``shape_rate`` (13 shapes against ``min(1, F / 2B)``), ``mix_rate``
-       (pairs of shapes in turn)
+       (pairs of shapes in turn), ``late_credit_rate`` (the 13 shapes with
+       each credit spent 0 to 12 cycles late)
    * - A2
      - With ``core_rst_n`` asserted in the last ``clk`` cycle before a
        ``clk_div4`` edge, ``evt_valid`` was still high at the second

@@ -739,19 +739,25 @@ Where the host port sets the rate and every line of a packet has a half in
 the same staging macro (64-byte payloads at offset 48, for example), that
 macro needs every write slot that the reads leave, one per clk_div2 cycle.
 While credits are out the link brings up to two such halves in three cycles,
-so the queue grows by about one line in six cycles. Credits are therefore
-also held in every second cycle while a staging queue holds three or more
-lines and fewer than 34 staging lines are free (the reserve plus eight). The
-paced link brings two halves in six cycles, so the queue shrinks by about one
-line in six cycles. About twelve cycles pass between a change of the hold and
-the first flit that follows it (the two response cycles, the hub and the
-receive and placement pipeline), so the queue level swings by up to two lines
-either way around three. The pacing also stops while the free lines swing
-above 34, which two flows in turn with packets of different lengths bring
-about, and the queue then climbs one line further. Six lines keep it between
-one and six, where no write slot finds the queue empty and no read slot is
-taken by a write. Away from the reserve, where staging still has room for a
-burst, the link is not slowed.
+so the queue grows by about one line in six cycles. Such a packet spans at
+least two lines with a payload of more than 32 bytes, so its
+``min(1, F / 2B)`` is at least 0.75 (F = 3, B = 2), and for every such shape
+a link at 0.75 flits a cycle brings that macro at most one half per write
+slot. Credits are therefore also held in one cycle of four while a staging
+queue holds two or more lines and fewer than 42 staging lines are free (the
+reserve plus 16). The paced link runs at 0.75 at most, so the queue does not
+grow while the pacing holds, whenever the hub spends its credits, and the
+staging reserve slows the link further where it must. The queue grows only
+while the link is not paced: from below two lines, and while the free lines
+swing above 42, until the hold reaches the queue. That takes about 14 cycles
+(the two response cycles, the hub and the receive and placement pipeline)
+plus the time the hub keeps a credit before it spends it, at most 12 cycles
+within a credit loop of 16, so the queue climbs at most about four lines past
+the two at which the hold begins. Six lines hold that climb (the bench's hub,
+spending credits 0 to 12 cycles late, took a queue to five), and a write then
+never takes a read slot. A queue that runs empty only leaves a write slot
+unused while staging still holds lines for the port. Away from the reserve,
+where staging still has room for a burst, the link is not slowed.
 
 Eager flits become one 32-byte ring beat each, and the port takes one beat
 per clk_div2 cycle, so eager traffic runs at one flit every second core

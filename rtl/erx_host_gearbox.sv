@@ -116,18 +116,20 @@ module erx_host_gearbox
   assign stage_free     = ~staged_valid | staged_taken;
 
   // WRITE QUEUES
-  // Six lines each. Where the host port sets the rate, a macro that takes a
-  // half of every line needs every write slot that the reads leave, while the
-  // link brings a half with each flit whenever credits are out. Credits are
-  // then held on alternate cycles while a queue holds three or more lines and
-  // staging is within eight lines of its reserve. The three lines above that
-  // level take the halves still in flight when the hold is seen, also when the
-  // free lines swing out of the eight and back, and the three below keep the
-  // write slots busy while the link is slowed, so no read slot is lost. Away
-  // from the reserve the link is not slowed.
+  // Six lines each. Where the host port sets the rate and every line has a
+  // half in the same macro, that macro needs every write slot that the reads
+  // leave, one in two cycles, while the link brings up to two such halves in
+  // three cycles. Credits are then held one cycle in four while a queue holds
+  // two or more lines and staging is within sixteen lines of its reserve. The
+  // paced link runs at three quarters of a flit a cycle at most, the lowest
+  // min(1, F / 2B) of any shape with such a macro, so it brings that macro at
+  // most one half in two cycles and the queue does not grow however late the
+  // hub spends its credits. It grows only while the link is not paced, by
+  // about a line in six cycles until the hold reaches it. Away from the
+  // reserve the link is not slowed.
   localparam int QUEUE_LINES = 6;
-  localparam int PACE_LINES  = 3;
-  localparam int PACE_ROOM   = 8;
+  localparam int PACE_LINES  = 2;
+  localparam int PACE_ROOM   = 16;
 
   logic [2:0]   low_count;
   logic [2:0]   low_head;          // entry written to the macro next
@@ -317,13 +319,23 @@ module erx_host_gearbox
   end
 
   // CREDIT HOLD AND FLUSH ROOM
-  // A flush that no flit pays for must leave the reserve intact, and the room
-  // flag is one cycle old, so it asks for two lines above the reserve.
+  // The pace hold falls in every second cycle before a clk_div2 edge, one
+  // cycle in four. A flush that no flit pays for must leave the reserve
+  // intact, and the room flag is one cycle old, so it asks for two lines
+  // above the reserve.
   logic queue_deep;
+  logic pace_phase;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pace_phase <= 1'b0;
+    else if (before_div2)
+      pace_phase <= ~pace_phase;
+  end
 
   assign queue_deep    = (low_count >= 3'(PACE_LINES)) | (high_count >= 3'(PACE_LINES));
   assign staging_short = (free_lines < 7'(RESERVE))
-                       | (before_div2 & queue_deep & (free_lines < 7'(RESERVE + PACE_ROOM)));
+                       | (before_div2 & pace_phase & queue_deep & (free_lines < 7'(RESERVE + PACE_ROOM)));
 
   always_ff @(posedge clk) begin
     if (!rst_n)

@@ -4725,9 +4725,13 @@ module erx_tb;
                                          length, offset, rate, due, delay));
     endtask
 
-    static task test_late_credit_rate();
+    // The short form, for the sign-off bench, takes d = 4, 8 and 12 and the
+    // three shapes that release 1.3 ran below due there first: 64-byte
+    // payloads at offsets 48 and 8 and 128-byte payloads at offset 16.
+    static task test_late_credit_rate(input bit short_form = 1'b0);
       int offsets [13] = '{48, 8, 16, 56, 32, 24, 56, 40, 48, 0, 0, 16, 40};
       int lengths [13] = '{64, 64, 64, 64, 64, 48, 48, 40, 96, 32, 64, 128, 200};
+      int patterns;
       int last_delay;
       string missed;
       last_delay = 12;
@@ -4735,15 +4739,24 @@ module erx_tb;
       watchdog_cycles = 110000 * (last_delay + 1);
       start_block();
       shape_misses.delete();
+      patterns = 0;
       for (int delay = 0; delay <= last_delay; delay++) begin
+        if (short_form && delay % 4 != 0 || short_form && delay == 0)
+          continue;
         wait_idle();
         credit_delay = delay;
         // Contiguous 64-byte packets first: the credit loop's own test.
-        direct_flow(100 + 14 * delay, 500 + 14 * delay, 1, 8);
-        late_pattern(100 + 14 * delay, 500 + 14 * delay, 0, 32, delay, 1'b1);
+        if (!short_form) begin
+          direct_flow(100 + 14 * delay, 500 + 14 * delay, 1, 8);
+          late_pattern(100 + 14 * delay, 500 + 14 * delay, 0, 32, delay, 1'b1);
+          patterns++;
+        end
         for (int index = 0; index < 13; index++) begin
+          if (short_form && index != 0 && index != 1 && index != 11)
+            continue;
           direct_flow(101 + 14 * delay + index, 501 + 14 * delay + index, 1, 8);
           late_pattern(101 + 14 * delay + index, 501 + 14 * delay + index, offsets[index], lengths[index], delay);
+          patterns++;
         end
       end
       if (shape_misses.size() > 0) begin
@@ -4751,7 +4764,7 @@ module erx_tb;
         foreach (shape_misses[index])
           missed = {missed, index == 0 ? "" : "; ", shape_misses[index]};
         fail($sformatf("%0d of %0d patterns below due with credits spent late: %s", shape_misses.size(),
-                       14 * (last_delay + 1), missed));
+                       patterns, missed));
       end
       finish_run();
     endtask
@@ -4927,6 +4940,7 @@ module erx_tb;
         "mix_rate":       Bench::test_mix_rate();
         "shape_rate":     Bench::test_shape_rate();
         "late_credit_rate": Bench::test_late_credit_rate();
+        "late_credit_short": Bench::test_late_credit_rate(1'b1);
         default:          Bench::fail($sformatf("no run named %s", test_name));
       endcase
     end
