@@ -663,9 +663,9 @@ packet of its context is in the block. Contexts from ``NUM_CONTEXTS`` to 31
 have no ring registers (their addresses answer SLVERR) and their rings count
 as disabled, so their eager packets are discarded with reason 11.
 
-The low byte of ``ID`` is the revision, which is 0x03 in release 1.3. The
-revision counts functional revisions only, so releases 1.1 and 1.2, which
-share a function, read 0x45525802. Release 1.0 reads 0x45525801 and lacks
+The low byte of ``ID`` is the revision, which is 0x03 in releases 1.3 and
+1.4. The revision counts functional revisions only, so releases 1.1 and 1.2,
+which share a function, read 0x45525802, as releases 1.3 and 1.4 share one. Release 1.0 reads 0x45525801 and lacks
 ``RING_DISCARDS`` (address 0x0028 answers SLVERR).
 
 Where requests meet
