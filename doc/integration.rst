@@ -585,3 +585,76 @@ The chains keep their ports and clock trees. Chains 0 to 5 on ``clk`` hold
 unchanged and chains 2 to 6 inverted. The order is in
 ``views/erx_scan_chains.txt``, and patterns built for earlier releases do not
 fit.
+
+Release 1.4
+-----------
+
+Release 1.4 changes only when the block holds credits back, and is laid out
+anew. ``ID`` still reads 0x45525803: the registers, their reset values and
+the function of every port are those of release 1.3.
+
+- Direct packets reach ``min(1, F / 2B)`` of the link rate for every shape
+  with a hub that spends its credits up to 12 cycles after it sees them,
+  which keeps the credit loop within the 16 cycles of the specification,
+  Credits. Where the host port sets the rate, the block now holds credits
+  back in one cycle of four while a staging write queue holds two or more
+  lines and fewer than 42 staging lines are free (release 1.3: every second
+  cycle, from three lines and 34). The hub sees up to three credits in four
+  cycles come back while the pacing holds. Its credit count and rules are
+  unchanged.
+
+The layout is the release 1.3 flow on the new RTL, with the same outline,
+pins, power grid and floorplan scripts, and the hold recovery as its last
+stage. The abstract equals that of releases 1.0 to 1.3 byte for byte. The
+clock trees, the placement and the scan chains are new.
+
+Timing models
+~~~~~~~~~~~~~
+
+Every path behind a port is placed anew, so a top must be timed again with
+the 1.4 models. ``scripts/compare_liberty.py`` gives the largest changes
+against 1.3, 1.4 minus 1.3, the largest in size over a bus:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port and arc
+     - SS
+     - TT
+     - FF
+   * - ``host_rst_n`` setup
+     - -194.1 ps
+     - -139.1 ps
+     - -103.8 ps
+   * - ``evt_ready`` setup
+     - +183.4 ps
+     - +118.2 ps
+     - +84.0 ps
+   * - ``hw_addr`` clock to output
+     - +164.6 ps
+     - +113.0 ps
+     - +82.1 ps
+   * - ``hw_data`` clock to output
+     - +135.6 ps
+     - +87.5 ps
+     - +60.3 ps
+   * - ``core_rst_n`` setup
+     - -118.2 ps
+     - -80.5 ps
+     - -61.4 ps
+   * - ``scan_out`` clock to output
+     - -115.2 ps
+     - -73.6 ps
+     - -53.1 ps
+
+The sign-off run checks every port budget on the layout.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains keep their ports and clock trees. Chains 0 to 5 on ``clk`` hold
+3,482, 3,482, 3,482, 3,481, 3,481 and 3,481 flops (one more than in 1.3, the
+pacing phase), chain 6 on ``clk_div2`` 751 and chain 7 on ``clk_div4`` 234.
+Chains 0, 1, 2 and 7 deliver their input unchanged and chains 3 to 6
+inverted. The order is in ``views/erx_scan_chains.txt``, and patterns built for earlier
+releases do not fit.

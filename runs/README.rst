@@ -218,8 +218,19 @@ in runs 3 to 6 and the macros take 13,412 um2 of it. Clock figures are in the ru
      - 0
      - 26,844
      - :doc:`run18-release13`
+   * - 19
+     - release 1.4, credits held one cycle in four: layout in the working tree's build, whole
+       sign-off (28 passed, the area goal missed), own checks
+     - +34.4 (flow, worst of the three clocks)
+     - 0
+     - +8.1 (+5.8 sign-off)
+     - 0
+     - 0
+     - 26,717
+     - :doc:`run19-release14`
 
-Runs 17 and 18 built release 1.3 from a clean checkout: the release 1.0 flow on the 1.3 RTL
+Run 19 built release 1.4 in the working tree's build folder, not from a clean clone. Runs 17
+and 18 built release 1.3 from a clean checkout: the release 1.0 flow on the 1.3 RTL
 with the hold recovery as its last stage, one level. Each passed every check of the limits
 and missed one of its own goals, run 17 the power goal and run 18, with clock-gated queue
 entries, the area goal. Run 16 tried the release as an ECO on the 1.2 database and then laid

@@ -6,19 +6,19 @@ erx,bench_interleaved_rate_pct,100
 erx,bench_straddle_long_rate_pct,66
 erx,bench_straddle_mixed_rate_pct,67
 erx,bench_straddle_rate_pct,50
-erx,cell_area_um2,13231.9
+erx,cell_area_um2,13104.3
 erx,core_area_um2,43259.4
 erx,die_area_um2,45125.7
 erx,excepted_endpoints,24
 erx,exceptions,8
-erx,hold_slack_ns,0.004805
+erx,hold_slack_ns,0.005804
 erx,max_delays_ns,1
 erx,period_ns,1
-erx,power_mw,110.245
-erx,setup_slack_ns,0.084227
-erx,synth_cells,62195
-erx,timed_endpoints,92756
-erx,wire_length_um,794191
+erx,power_mw,109.563
+erx,setup_slack_ns,0.048138
+erx,synth_cells,62272
+erx,timed_endpoints,92760
+erx,wire_length_um,770477
 erx_eco1,bench_direct_rate_pct,100
 erx_eco1,bench_eager_rate_pct,50
 erx_eco1,bench_first_write_cycles,13

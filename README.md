@@ -13,31 +13,29 @@ is one flat level, `erx`, in ASAP7 at 1.0 GHz, with 16 SRAM macros and on-block
 The picture is the routed block (`make final-picture readme-picture`); macros
 are green, M5 to M7 wiring pink and blue.
 
-**Status: release 1.3 laid out and checked, not signed off: every limit of the specification is met, and the own cell area goal is missed (run 18).** Release 1.3 mends two faults of release 1.2's
-function. At a core reset, `evt_valid` is now low from the second `clk_div4` edge in every
-clock phase, and the host register loads no beat of a dropped packet. Direct packets of every
-shape reach `min(1, F / 2B)` of the link rate, where 64-byte payloads at line offset 48 without
-a contiguous successor ran at 0.625 flits a cycle against 0.75: each staging write queue holds
-six lines, each entry on a clock gate of its own, and credits are held on alternate cycles while
-a queue holds three or more near the staging reserve (the specification, Credits). `ID` reads
-0x45525803. Three new bench runs, `reset_phases`, `shape_rate` and `mix_rate`, fail on the
-release 1.2 RTL (the first two) or on a first form of the mend (the third) and pass on 1.3.
+**Status: release 1.4 laid out and checked, not signed off: every limit of the specification is met, and the own cell area goal is missed (run 19).** Release 1.4 changes only when credits are held back. Direct packets of every
+shape reach `min(1, F / 2B)` of the link rate also with a hub that spends each credit up to 12
+cycles late, as late as a credit loop of 16 cycles allows: credits are held in one cycle of
+four while a staging write queue holds two or more lines and fewer than 42 staging lines are
+free, so the paced link never runs faster than the slowest shape whose every line has a half
+in one staging macro (the specification, Credits). Release 1.3 held them on alternate cycles
+from three lines and 34 free, and with a hub 4 to 12 cycles late the F = 3, B = 2 shapes ran
+up to 3% below their rate. The new bench run `late_credit_rate` fails on release 1.3 (61 of
+182 patterns) and passes on 1.4; `ID` still reads 0x45525803, as the registers and the
+function of every port are those of 1.3 (integration notes, Release 1.4).
 
-Release 1.3 is a new layout. A functional ECO on the routed 1.2 database did not route (run
-16), so the release 1.0 flow builds the 1.3 RTL from synthesis, and the release 1.2 recovery
-(scan order from the layout's clock arrivals, delay cells removed, hold repaired at FF alone)
-runs as its last stage. The outline, pins and power grid are unchanged, and the abstract equals
-that of releases 1.0 to 1.2 byte for byte; the timing models and the scan chains are new
-(integration notes, Release 1.3). Run 18 ran `make signoff SIGNOFF_ARGS=--record` from a clean
-clone of commit `535fff6` with `build/` empty and an empty `HOME`. The layouts took 8.7
-minutes and equal a second build byte for byte; the sign-off run gave `SIGNOFF FAIL erx (not
-signed off): 28 passed; failed: goals`, the one failed item being the cell area of 13,232 um2
-against the goal of 12,910, and every own script and hand-off check passed. That miss now
-stands in signoff/pending, so the release run, which allows nothing open, was not run.
+Release 1.4 is a new layout by the release 1.3 flow, with the hold recovery as its last stage;
+the outline, pins, power grid and abstract are unchanged, and the timing models and scan
+chains are new. Run 19 built it in the working tree's build folder on a new machine (not a
+clean clone, and no second build was compared) and ran `make signoff-run
+SIGNOFF_ARGS=--record` at commit `d73dc95`: `SIGNOFF FAIL erx (not signed off): 28 passed;
+failed: goals`, the one failed item being the cell area of 13,104 um2 against the goal of
+12,910. That run's pending row for the miss had a key that the sign-off command does not
+read; it now reads `erx:goals:cell_area_um2`, the key form that the command's help gives for
+a goal, and no run has been made with it yet. No release run was made. The own scripts and hand-off checks of run 19 are in its record.
 
-Run 17, the same function without clock-gated queue entries, passed every check but its power
-goal (114.47 mW against 114.3; `SIGNOFF FAIL erx: 28 passed; failed: goals`), and its
-alignment bench still expected the old `ID`.
+Release 1.3 (run 18, commit `535fff6`) met every limit of the specification and missed the
+same goal (13,232 um2).
 
 Releases 1.0 to 1.2 (release 1.0 to GDS, the 1.1 functional ECO on it, the 1.2 recovery ECO on
 that) are built by `make signoff` at commit `ca76801`, which signed off all three in run 15.
@@ -47,31 +45,33 @@ Their ECO scripts, patches and configurations (`eco/`, `tools/eco.mk`, `flow/eco
 
 ## Targets and results
 
-Release 1.3 figures are from run 18's sign-off run and own scripts on a clean-checkout build
-of commit `535fff6`; release 1.2 figures are from run 12, repeated by runs 13 and 15. Macro
-timing and power rest on typical-only views and are estimates.
+Release 1.4 figures are from run 19's sign-off run on the build of commit `d73dc95`
+(own-script figures as its record gives them, or marked as not yet read); release 1.3
+figures are from run 18 on a clean-checkout build of commit `535fff6`; release 1.2 figures
+are from run 12, repeated by runs 13 and 15. Macro timing and power rest on typical-only
+views and are estimates.
 
-| Target | Limit | 1.2 (runs 12, 13, 15) | 1.3 (run 18) | State |
-|---|---|---|---|---|
-| Setup slack, every mode, SS, 5% OCV | >= 0 | +33.9 ps | +84.2 ps | met |
-| Hold slack inside the block, every mode, FF, 5% OCV, 10 ps uncertainty | >= 0 | +6.4 ps | +4.8 ps | met |
-| Hold slack on paths from or to a port, every mode, FF | +10 ps kept at the ports for the chip's skew | +19.9 ps | +18.1 ps | met |
-| Insertion delay clk / clk_div2 / clk_div4 (SS) | 350 / 420 / 420 ps | 303.6 / 290.2 / 286.5 ps | 311.4 / 303.3 / 283.3 ps | met (own script) |
-| Skew within clk / clk_div2 / clk_div4 (SS) | 80 ps | 43.2 / 10.6 / 23.2 ps | 41.8 / 10.8 / 17.1 ps | met (own script) |
-| Port register skew (clk) | 50 ps | 26.2 ps | 42.7 ps | met |
-| Static IR drop, VDD / VSS | 2% | 1.34% / 0.78% | 1.34% / 0.78% | met |
-| SLVT share | 32% | 5.9% | 5.0% | met |
-| `direct_rate_pct` / `eager_rate_pct` | 100 / 50 | 100 / 50 | 100 / 50 | met |
-| `first_write_cycles` | 14 | 13 | 13 | met |
-| RTL coverage, lines / branches | 90% / 90% | 98.7% / 96.7% | 98.7% / 96.6% | met |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 95.0% | 96.7% / 95.0% | met |
-| Equivalence, RTL check, gate-level runs | pass | pass | pass | met |
-| Router DRC, kit DRC, LVS | clean | clean | clean | met |
-| Die area | at most 45,126 um2 | 45,126 um2 | 45,126 um2 | met |
-| Cells (synthesized) | about 48,000 estimated | 61,325 (70,595 placed) | 62,195 (73,559 placed) | the specification's planned size |
-| Delay cells (hold cells) | | 3,188 (1,363) | 3,289 (1,638) | |
-| Cell area | 1.3: at most 12,910 um2 | 12,228.2 um2 | 13,231.9 um2 | missed, listed in signoff/pending |
-| Power on the workload | 1.3: at most 114.3 mW | 110.96 mW | 110.25 mW | met, estimate (macro views) |
+| Target | Limit | 1.2 (runs 12, 13, 15) | 1.3 (run 18) | 1.4 (run 19) | State |
+|---|---|---|---|---|---|
+| Setup slack, every mode, SS, 5% OCV | >= 0 | +33.9 ps | +84.2 ps | +48.1 ps | met |
+| Hold slack inside the block, every mode, FF, 5% OCV, 10 ps uncertainty | >= 0 | +6.4 ps | +4.8 ps | +5.8 ps | met |
+| Hold slack on paths from or to a port, every mode, FF | +10 ps kept at the ports for the chip's skew | +19.9 ps | +18.1 ps | +43.7 ps at the outputs; inputs not yet read | met |
+| Insertion delay clk / clk_div2 / clk_div4 (SS) | 350 / 420 / 420 ps | 303.6 / 290.2 / 286.5 ps | 311.4 / 303.3 / 283.3 ps | not yet read | met (own script) |
+| Skew within clk / clk_div2 / clk_div4 (SS) | 80 ps | 43.2 / 10.6 / 23.2 ps | 41.8 / 10.8 / 17.1 ps | not yet read | met (own script) |
+| Port register skew (clk) | 50 ps | 26.2 ps | 42.7 ps | 11.3 ps (FF; 9.4 at SS) | met |
+| Static IR drop, VDD / VSS | 2% | 1.34% / 0.78% | 1.34% / 0.78% | 1.34% / 0.78% | met |
+| SLVT share | 32% | 5.9% | 5.0% | not yet read | met |
+| `direct_rate_pct` / `eager_rate_pct` | 100 / 50 | 100 / 50 | 100 / 50 | 100 / 50 | met |
+| `first_write_cycles` | 14 | 13 | 13 | 13 | met |
+| RTL coverage, lines / branches | 90% / 90% | 98.7% / 96.7% | 98.7% / 96.6% | 98.7% / 96.6% | met |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 95.0% | 96.7% / 95.0% | 96.7% / 95.0% | met |
+| Equivalence, RTL check, gate-level runs | pass | pass | pass | pass | met |
+| Router DRC, kit DRC, LVS | clean | clean | clean | clean | met |
+| Die area | at most 45,126 um2 | 45,126 um2 | 45,126 um2 | 45,126 um2 | met |
+| Cells (synthesized) | about 48,000 estimated | 61,325 (70,595 placed) | 62,195 (73,559 placed) | 62,272 | the specification's planned size |
+| Delay cells (hold cells) | | 3,188 (1,363) | 3,289 (1,638) | 2,969 after recovery | |
+| Cell area | 1.3: at most 12,910 um2 | 12,228.2 um2 | 13,231.9 um2 | 13,104.3 um2 | missed, listed in signoff/pending |
+| Power on the workload | 1.3: at most 114.3 mW | 110.96 mW | 110.25 mW | 109.56 mW | met, estimate (macro views) |
 
 ## What is closed and what is open
 
@@ -92,13 +92,15 @@ Open or weak, as written down where they stand:
   mutant-proof`.
 - Macro timing and power rest on the kit's typical-only, layout-less fakeram views, so slack
   at the macro pins, the macros' power and the IR drop are estimates.
-- The pacing of the staging queues rests on the bench: the specification derives the six
-  lines from a credit loop of about twelve cycles, which the bench's hub gives. A hub that
-  returns flits later lengthens the loop, and no run varies it. `mix_rate` covers four pairs
-  of shapes, and a review's 40 random sets of two to four flows passed on six lines; other
-  mixes are untried.
-- `flows_rate`, `open_line_evict` and `mix_rate` are in `make test` but not in the sign-off
-  bench, which takes at most twelve entries.
+- The pacing of the staging queues rests on the bench and on the derivation in the
+  specification, Credits: `late_credit_rate` runs the 13 shapes of `shape_rate` with a hub
+  that spends each credit 0 to 12 cycles late, at one fixed delay per pattern; a hub whose
+  delay varies from credit to credit is untried. `mix_rate` covers four pairs of shapes with a
+  prompt hub, and a probe of 45 pairs with credits 0, 4, 8 and 12 cycles late, which is not in
+  the bench, passed; other mixes are untried. The largest queue seen was five of six lines.
+- `flows_rate`, `open_line_evict`, `mix_rate` and the full `late_credit_rate` are in `make
+  test` but not in the sign-off bench, which takes at most twelve entries; its short form,
+  `late_credit_short`, is.
 - The internal hold margin at sign-off is +4.8 ps (shift mode at FF, a command register into
   the receive unit's held command), against the bar of 0.
 - The timed alignment runs cover one seed at SS (late delays) and one at FF (early delays),
@@ -136,7 +138,7 @@ OpenROAD, KLayout and sby.
 
 | Command | What it does |
 |---|---|
-| `make test` | lint, reference model tests, the 22 testbench runs, the four-state reset check, and the own checks' tests |
+| `make test` | lint, reference model tests, the 24 testbench runs, the four-state reset check, and the own checks' tests |
 | `make ci-flow` | synthesis, floorplan and placement, the floorplan check, and equivalence of the placed netlist |
 | `make signoff` | from a clean checkout: the layout to GDS (`build/flow`), its hold recovery stage (`build/recovery/flow`, the final layout), then the hand-off views, the sign-off command, the own checks, the hand-off checks and the flow's hold against sign-off's |
 | `make eco2-layout` | the layout and its hold recovery stage, to GDS, without the sign-off run |
