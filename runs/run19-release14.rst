@@ -120,3 +120,14 @@ written after run 18 as ``cell_area_um2``, is a key that the sign-off command do
 
 The worst setup path runs from a context register's read index into the eager diverter's
 free-slot search; the worst internal hold is a scan link into a staging queue entry.
+
+Own scripts
+-----------
+
+Read at the time of this record, while the later own checks of ``make signoff-run`` still
+ran: clock trees passed (insertion at SS 316.3 / 303.1 / 287.8 ps and skew 37.0 / 14.7 /
+16.2 ps for ``clk`` / ``clk_div2`` / ``clk_div4``), crossings passed (worst FF hold within
+``clk`` 5.8 ps), the cell mix gives 72,770 placed cells with SLVT 7.1% of them, utilization
+61.8% (cells 13,104.3 um2), and the zero-delay alignment runs passed. The timed alignment
+runs, the scan shift simulation, the layout tests, the hand-off checks and the hold
+comparison had not finished; their results are not part of this record.

@@ -46,7 +46,7 @@ Their ECO scripts, patches and configurations (`eco/`, `tools/eco.mk`, `flow/eco
 ## Targets and results
 
 Release 1.4 figures are from run 19's sign-off run on the build of commit `d73dc95`
-(own-script figures as its record gives them, or marked as not yet read); release 1.3
+(own-script figures from its record); release 1.3
 figures are from run 18 on a clean-checkout build of commit `535fff6`; release 1.2 figures
 are from run 12, repeated by runs 13 and 15. Macro timing and power rest on typical-only
 views and are estimates.
@@ -55,12 +55,12 @@ views and are estimates.
 |---|---|---|---|---|---|
 | Setup slack, every mode, SS, 5% OCV | >= 0 | +33.9 ps | +84.2 ps | +48.1 ps | met |
 | Hold slack inside the block, every mode, FF, 5% OCV, 10 ps uncertainty | >= 0 | +6.4 ps | +4.8 ps | +5.8 ps | met |
-| Hold slack on paths from or to a port, every mode, FF | +10 ps kept at the ports for the chip's skew | +19.9 ps | +18.1 ps | +43.7 ps at the outputs; inputs not yet read | met |
-| Insertion delay clk / clk_div2 / clk_div4 (SS) | 350 / 420 / 420 ps | 303.6 / 290.2 / 286.5 ps | 311.4 / 303.3 / 283.3 ps | not yet read | met (own script) |
-| Skew within clk / clk_div2 / clk_div4 (SS) | 80 ps | 43.2 / 10.6 / 23.2 ps | 41.8 / 10.8 / 17.1 ps | not yet read | met (own script) |
+| Hold slack on paths from or to a port, every mode, FF | +10 ps kept at the ports for the chip's skew | +19.9 ps | +18.1 ps | +43.7 ps at the outputs (sign-off); +19.1 ps at the inputs (the recovery stage's own timing) | met |
+| Insertion delay clk / clk_div2 / clk_div4 (SS) | 350 / 420 / 420 ps | 303.6 / 290.2 / 286.5 ps | 311.4 / 303.3 / 283.3 ps | 316.3 / 303.1 / 287.8 ps | met (own script) |
+| Skew within clk / clk_div2 / clk_div4 (SS) | 80 ps | 43.2 / 10.6 / 23.2 ps | 41.8 / 10.8 / 17.1 ps | 37.0 / 14.7 / 16.2 ps | met (own script) |
 | Port register skew (clk) | 50 ps | 26.2 ps | 42.7 ps | 11.3 ps (FF; 9.4 at SS) | met |
 | Static IR drop, VDD / VSS | 2% | 1.34% / 0.78% | 1.34% / 0.78% | 1.34% / 0.78% | met |
-| SLVT share | 32% | 5.9% | 5.0% | not yet read | met |
+| SLVT share | 32% | 5.9% | 5.0% | 7.1% | met |
 | `direct_rate_pct` / `eager_rate_pct` | 100 / 50 | 100 / 50 | 100 / 50 | 100 / 50 | met |
 | `first_write_cycles` | 14 | 13 | 13 | 13 | met |
 | RTL coverage, lines / branches | 90% / 90% | 98.7% / 96.7% | 98.7% / 96.6% | 98.7% / 96.6% | met |
@@ -68,7 +68,7 @@ views and are estimates.
 | Equivalence, RTL check, gate-level runs | pass | pass | pass | pass | met |
 | Router DRC, kit DRC, LVS | clean | clean | clean | clean | met |
 | Die area | at most 45,126 um2 | 45,126 um2 | 45,126 um2 | 45,126 um2 | met |
-| Cells (synthesized) | about 48,000 estimated | 61,325 (70,595 placed) | 62,195 (73,559 placed) | 62,272 | the specification's planned size |
+| Cells (synthesized) | about 48,000 estimated | 61,325 (70,595 placed) | 62,195 (73,559 placed) | 62,272 (72,770 placed) | the specification's planned size |
 | Delay cells (hold cells) | | 3,188 (1,363) | 3,289 (1,638) | 2,969 after recovery | |
 | Cell area | 1.3: at most 12,910 um2 | 12,228.2 um2 | 13,231.9 um2 | 13,104.3 um2 | missed, listed in signoff/pending |
 | Power on the workload | 1.3: at most 114.3 mW | 110.96 mW | 110.25 mW | 109.56 mW | met, estimate (macro views) |
