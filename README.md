@@ -75,14 +75,13 @@ views and are estimates.
 
 ## What is closed and what is open
 
-Closed: the whole RTL at full size with all 16 macros, the testbench (22 runs, the review's
-open cases M1, M2, U2, U3 and R7 covered, and the release 1.3 faults A1 and A2), the Murphi
-models, coverage and mutants, the fixed outline, the power grid, the flow to a routed GDS with
-its hold recovery stage, setup and hold met in both modes at every corner, every limit of the
-specification met in the whole sign-off run of a clean-checkout build with the hand-off views
-built first, the own scripts, the hand-off views and their checks, and the integration notes
-(run 18). Releases 1.0 to 1.2 were signed off in runs 7 to 15. Release 1.3 is not signed off:
-its own cell area goal is missed.
+Closed: the whole RTL at full size with all 16 macros, the testbench (24 runs, the review's
+open cases M1, M2, U2, U3 and R7 covered, the release 1.3 faults A1 and A2, and the late hub
+of release 1.4), the Murphi models, coverage and mutants, the fixed outline, the power grid,
+the flow to a routed GDS with its hold recovery stage, setup and hold met in both modes at
+every corner, every limit of the specification met in the whole sign-off run with the hand-off
+views built first (run 19), and the integration notes. Releases 1.0 to 1.2 were signed off in
+runs 7 to 15. Releases 1.3 and 1.4 are not signed off: their own cell area goal is missed.
 
 Open or weak, as written down where they stand:
 
@@ -101,22 +100,25 @@ Open or weak, as written down where they stand:
 - `flows_rate`, `open_line_evict`, `mix_rate` and the full `late_credit_rate` are in `make
   test` but not in the sign-off bench, which takes at most twelve entries; its short form,
   `late_credit_short`, is.
-- The internal hold margin at sign-off is +4.8 ps (shift mode at FF, a command register into
-  the receive unit's held command), against the bar of 0.
+- The internal hold margin at sign-off is +5.8 ps (functional mode at FF, a scan link into a
+  staging queue entry), against the bar of 0.
 - The timed alignment runs cover one seed at SS (late delays) and one at FF (early delays),
   and their traffic has no eager packets, discards or token changes; the zero-delay runs have
   no traffic.
-- Release 1.3 misses its own cell area goal: 13,231.9 um2 against 12,910, which adds a tenth to
-  the synthesized area of the 1.3 logic on top of release 1.2's. Layout added more than that
-  tenth for the clock-gated queue entries (1,638 hold cells and 1,174 clock buffers, against
-  1,275 and 1,108 without the gates in run 17, which had 13,404.4 um2 and missed its power
-  goal instead). The miss stands in signoff/pending; the limits of the specification are all
-  met.
-- Release 1.3 keeps 3,289 delay cells after the recovery stage, 1,638 of them hold cells; the
-  delay cells that the macros' 50 ps hold and the port paths need stay, as in release 1.2.
-- The 1.3 timing models move against 1.2 by up to 352 ps (`core_rst_n` setup at SS), inside
+- Releases 1.3 and 1.4 miss their own cell area goal: 13,104.3 um2 in release 1.4 (13,231.9 in
+  1.3) against 12,910, which adds a tenth to the synthesized area of the 1.3 logic on top of
+  release 1.2's. Layout added more than that tenth for the clock-gated queue entries, their
+  hold cells and clock buffers. The miss stands in signoff/pending; the limits of the
+  specification are all met.
+- Release 1.4 keeps 2,969 delay cells after the recovery stage; the delay cells that the
+  macros' 50 ps hold and the port paths need stay, as in releases 1.2 and 1.3.
+- The 1.4 timing models move against 1.3 by up to 194 ps (`host_rst_n` setup at SS), inside
   the port budgets; a top must be timed again with them, and scan patterns for earlier
-  releases do not fit the 1.3 chains.
+  releases do not fit the 1.4 chains (integration notes, Release 1.4).
+- Run 19 built release 1.4 in the working tree's build folder, not from a clean clone, and
+  no second build was compared with it; its own checks after the clock trees, crossings,
+  cell mix, utilization and zero-delay alignment runs had not finished when its record was
+  written.
 - The equivalence tool gave no answer for the placed netlist against the release 1.3 RTL
   (four jobs of 907 to 1,277 s, [tools/README.rst](tools/README.rst)). CI's equivalence step
   proves the placed netlist against the synthesized one, and the sign-off command's rtl check
