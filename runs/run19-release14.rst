@@ -128,6 +128,7 @@ Read at the time of this record, while the later own checks of ``make signoff-ru
 ran: clock trees passed (insertion at SS 316.3 / 303.1 / 287.8 ps and skew 37.0 / 14.7 /
 16.2 ps for ``clk`` / ``clk_div2`` / ``clk_div4``), crossings passed (worst FF hold within
 ``clk`` 5.8 ps), the cell mix gives 72,770 placed cells with SLVT 7.1% of them, utilization
-61.8% (cells 13,104.3 um2), and the zero-delay alignment runs passed. The timed alignment
-runs, the scan shift simulation, the layout tests, the hand-off checks and the hold
-comparison had not finished; their results are not part of this record.
+61.8% (cells 13,104.3 um2), the alignment simulation passed (five runs, zero-delay and timed
+at SS and FF), and the scan shift simulation passed (8 chains, 21,874 flops). The layout
+tests, the hand-off checks and the hold comparison had not finished; their results are not
+part of this record.

@@ -116,9 +116,8 @@ Open or weak, as written down where they stand:
   the port budgets; a top must be timed again with them, and scan patterns for earlier
   releases do not fit the 1.4 chains (integration notes, Release 1.4).
 - Run 19 built release 1.4 in the working tree's build folder, not from a clean clone, and
-  no second build was compared with it; its own checks after the clock trees, crossings,
-  cell mix, utilization and zero-delay alignment runs had not finished when its record was
-  written.
+  no second build was compared with it; its layout tests, hand-off checks and hold comparison
+  had not finished when its record was written (the other own scripts passed).
 - The equivalence tool gave no answer for the placed netlist against the release 1.3 RTL
   (four jobs of 907 to 1,277 s, [tools/README.rst](tools/README.rst)). CI's equivalence step
   proves the placed netlist against the synthesized one, and the sign-off command's rtl check
