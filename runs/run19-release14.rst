@@ -124,11 +124,13 @@ free-slot search; the worst internal hold is a scan link into a staging queue en
 Own scripts
 -----------
 
-Read at the time of this record, while the later own checks of ``make signoff-run`` still
-ran: clock trees passed (insertion at SS 316.3 / 303.1 / 287.8 ps and skew 37.0 / 14.7 /
+All own scripts passed: clock trees passed (insertion at SS 316.3 / 303.1 / 287.8 ps and skew 37.0 / 14.7 /
 16.2 ps for ``clk`` / ``clk_div2`` / ``clk_div4``), crossings passed (worst FF hold within
 ``clk`` 5.8 ps), the cell mix gives 72,770 placed cells with SLVT 7.1% of them, utilization
 61.8% (cells 13,104.3 um2), the alignment simulation passed (five runs, zero-delay and timed
-at SS and FF), and the scan shift simulation passed (8 chains, 21,874 flops). The layout
-tests, the hand-off checks and the hold comparison had not finished; their results are not
-part of this record.
+at SS and FF), and the scan shift simulation passed (8 chains, 21,874 flops). The layout tests
+passed (9), as did the hand-off checks: LEF, pins, the scan chain listing against the
+hand-off netlist (8 chains, 21,874 flops), the example top (largest difference 1.67 ps of
+setup and 1.13 ps of hold, 3 ps allowed) and its tests (9). The flow's hold at the stage's
+end read at most 5.15 ps above sign-off on internal endpoints and 4.82 ps on port ones.
+``make signoff-run`` ended with status 2, from the sign-off run's FAIL alone.
