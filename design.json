@@ -83,7 +83,7 @@
       "+test=align",
       "+test=straddle",
       "+test=ring_full",
-      "+test=restart,command_stream,burst_no_eop,burst_open_line,axil_reset,straddle_rate,reset_phases,shape_rate,late_credit_short"
+      "+test=restart,command_stream,burst_no_eop,burst_open_line,axil_reset,straddle_rate,reset_phases,shape_rate,late_credit_short,fence_queue,reserve_full"
     ]
   },
   "spec": "doc/plan.rst",

@@ -729,6 +729,13 @@ fence flushes are paid for by no flit, so they run only with at least 28
 lines free (the reserve plus two, because the room flag is one cycle old).
 The event margin is derived under Events and counters.
 
+The ``reserve_full`` run fills each of the three stores with ``hw_ready`` low,
+in one stream and in two bursts, the second sent when the hub holds all 16
+credits again, so that the hold meets the largest burst that the credits
+allow. With a reserve of 14 it loses staging lines and eager buffer entries.
+An eager packet has two flits at least, so at most 13 records arrive after
+the hold, and no run can tell the records' reserve of 26 from one of 13.
+
 The write queues fill with rate, not with occupancy. Each staging macro has
 a queue of six lines, and the eager buffer one of two flits. A write takes
 any cycle without a read, and a read is not issued while a queue that it
@@ -1409,8 +1416,9 @@ count from ``CONTEXTS``, so it runs at any count from 8 to 20.
      - a flow write among 40 back-to-back packets of its flow, a context
        change on an eager stream with both ports stalled, a token write among
        30 packets of its flow, a token invalidate with ``hw_ready`` low,
-       sequence and generation wrap, page size limits, register rules and
-       unknown opcodes
+       sequence and generation wrap, page size limits, register rules (all
+       16 bits of ``RING_READ`` and its byte strobes among them) and unknown
+       opcodes
    * - ``events_full``
      - ``evt_ready`` low under error traffic, with credits held, a flow
        write issued while the queue is full and never more than 65 events
@@ -1488,6 +1496,26 @@ count from ``CONTEXTS``, so it runs at any count from 8 to 20.
        16 and 4,096-byte payloads at offset 16, with host beats and rate
        against Host port throughput (in ``make test``, not in the sign-off
        bench)
+   * - ``late_credit_rate``
+     - the 13 shapes of ``shape_rate`` with a hub that spends each credit 0
+       to 12 cycles late, against ``min(1, F / 2B)`` (in ``make test``, not
+       in the sign-off bench)
+   * - ``late_credit_short``
+     - the short form of ``late_credit_rate``, in the sign-off bench
+   * - ``fence_queue``
+     - two token writes back to back with ``hw_ready`` low, the second
+       waiting in the command port while the first waits for its fence; the
+       second is accepted while the 16 lines of a packet of its own token
+       are still being taken at the host port and must complete after them,
+       with the port opened at 20 points, so that the first fence ends at
+       every point of 16 cycles after it was queued
+   * - ``reserve_full``
+     - the eager buffer, the eager packet records and the staging lines each
+       filled with ``hw_ready`` low until credits are held for 100 cycles,
+       every byte, slot and event then checked: in one stream with credits
+       spent at once and 12 cycles late, and in two bursts, the first of each
+       size around the hold and the second sent once the hub holds all 16
+       credits again (Credits)
 
 The main figures of the bench are below, and the sign-off limits hold the first
 three. The ``straddle_rate`` and ``flows_rate`` runs print their rates as well
@@ -1517,9 +1545,10 @@ three. The ``straddle_rate`` and ``flows_rate`` runs print their rates as well
      - 100
      - ``straddle``
 
-The measured values come from ``make test`` on the current RTL, where all 22
-runs pass. The sign-off bench takes at most twelve entries, so the last eight
-runs share one entry, which the bench runs in turn with a reset between them.
+The measured values come from ``make test`` on the current RTL, where all 26
+runs pass. The sign-off bench takes at most twelve entries, so the last eleven
+of its runs share one entry, which the bench runs in turn with a reset between
+them.
 In the sign-off run of release 1.3 (run 18), RTL coverage on the same bench is
 98.7% of lines and 96.6% of branches, and the mutants check killed 29 of 30
 mutants (96.7%) and 19 of 20 control mutants (95%).

@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-RUNS=(workload model random commands events_full core_reset host_reset cmd_reset align straddle ring_full restart command_stream burst_no_eop burst_open_line axil_reset straddle_rate flows_rate open_line_evict reset_phases shape_rate mix_rate late_credit_short late_credit_rate)
+RUNS=(workload model random commands events_full core_reset host_reset cmd_reset align straddle ring_full restart command_stream burst_no_eop burst_open_line axil_reset straddle_rate flows_rate open_line_evict reset_phases shape_rate mix_rate late_credit_short late_credit_rate fence_queue reserve_full)
 if [ $# -gt 0 ]; then
   RUNS=("$@")
 fi

@@ -2489,6 +2489,18 @@ module erx_tb;
       write_register(ring_register(7, 0), 32'd0);
       write_register(ring_register(7, 4), 32'd0);
 
+      // RING_READ keeps all 16 bits, and a byte strobe writes its byte alone
+      write_register(ring_register(7, 12), 32'h0000_FFFF);
+      check_register(ring_register(7, 12), 32'h0000_FFFF);
+      write_register(ring_register(7, 12), 32'h0000_8000);
+      check_register(ring_register(7, 12), 32'h0000_8000);
+      write_register(ring_register(7, 12), 32'h0000_0000);
+      axil_write(ring_register(7, 12), 32'h0000_A5C3, 4'b0010, response);
+      check_register(ring_register(7, 12), 32'h0000_A500);
+      axil_write(ring_register(7, 12), 32'h0000_5AC3, 4'b0001, response);
+      check_register(ring_register(7, 12), 32'h0000_A5C3);
+      write_register(ring_register(7, 12), 32'(ring_read[7]));
+
       // a read in the same cycle as a write to the same register sees the old value
       fork
         write_register(16'h0004, 32'h0000_0077);
@@ -4836,6 +4848,186 @@ module erx_tb;
       finish_run();
     endtask
 
+    // TOKEN WRITES BACK TO BACK
+    // Two token writes rewrite their entries unchanged with the host port
+    // stalled. The second waits in the command port behind the first, whose
+    // fence waits for a 64-byte packet of its token; the packet of the second
+    // token comes eight cycles after the first write was accepted, so that
+    // the first fence does not cover it. When the host port opens
+    // the first fence is done, and the second write is accepted a few cycles
+    // later, while the 16 lines of a 1,024-byte packet of its own token are
+    // still being taken at the host port, one in two cycles. Its completion
+    // must wait for all of them (the specification, Commands and ordering):
+    // the fence of the first write is done once, not again for the second.
+    // The port opens 0 to 19 cycles after the second write was queued, so
+    // that the first fence ends at every point of a 16-cycle span after it
+    // was queued.
+    static function logic [127:0] token_rewrite(input int token);
+      logic [127:0] data;
+      data = '0;
+      data[3:0] = 4'd1;
+      data[26:16] = 11'(token);
+      data[87:32] = token_word[token][55:0];
+      return data;
+    endfunction
+
+    static task test_fence_queue();
+      Packet ahead_packet;
+      Packet behind_packet;
+      Command ahead;
+      Command behind;
+      longint opened;
+      watchdog_cycles = 60000;
+      start_block();
+      direct_flow(60, 320, 1, 4, 8'h05);
+      direct_flow(61, 321, 1, 4, 8'h05);
+      for (int delay = 0; delay < 20; delay++) begin
+        hw_ready_percent = 0;
+        ahead_packet = send_direct(60, 320, 64);
+        wait_sent();
+        run_command(token_rewrite(320), ahead, 1'b0);
+        while (!ahead.accepted)
+          @(tick);
+        wait_cycles(8);
+        behind_packet = send_direct(61, 321, 1024);
+        wait_sent();
+        run_command(token_rewrite(321), behind, 1'b0);
+        wait_cycles(delay);
+        if (ahead.done)
+          fail("token write completed while the write of its packet was held at the host port");
+        if (behind.accepted)
+          fail("token write accepted while the one ahead of it waited for its fence");
+        if (ahead.fence.size() != 1)
+          fail("bench: the first token write was accepted without its packet in flight");
+        hw_ready_percent = 100;
+        opened = cycle;
+        wait_command(behind);
+        if (behind.fence.size() != 1)
+          fail("bench: the second token write was accepted after its packet was written");
+        $display("fence_queue: host port opened %0d cycles after the second token write was queued; counted from the opening, the first write's event came at %0d, the second write was accepted at %0d and its event came at %0d",
+                 delay, ahead.done_edge - opened, behind.accept_edge - opened, behind.done_edge - opened);
+        wait_idle();
+      end
+      finish_run();
+    endtask
+
+    // RESERVE WITH THE HOST PORT STALLED
+    // With hw_ready low nothing leaves the eager buffer, the packet records or
+    // the staging lines, so traffic fills them until the block holds credits
+    // back. The link model spends each credit it holds as soon as it may, so
+    // up to 16 flits still come after the hold, behind those already in the
+    // block's pipeline, and each must find room (the specification, Credits).
+    // Three shapes each fill one store: 1,024-byte eager packets take a buffer
+    // entry for each flit, 32-byte eager packets a record for every two flits,
+    // and 32-byte direct payloads at line offset 48 a staging line for each
+    // flit. The host port opens after 100 cycles of hold, and every byte, ring
+    // slot and event is then checked as in every run.
+    //
+    // In one stream the hold comes while the link is paced and the link model
+    // holds few credits. So each shape is also sent in two bursts: the first
+    // stops short of the hold or just past it, the link model gets back all
+    // 16 credits while the link is idle, and the second burst brings them at
+    // once. The first burst takes each size in a span around the hold.
+    localparam int RESERVE_EAGER_FLOW  = 200;
+    localparam int RESERVE_DIRECT_FLOW = 201;
+    localparam int RESERVE_TOKEN       = 500;
+
+    static function void reserve_send(input int kind, input int count, input int length);
+      Packet packet;
+      for (int index = 0; index < count; index++) begin
+        if (kind == 2) begin
+          token_cursor[RESERVE_TOKEN] = next_line(token_cursor[RESERVE_TOKEN], 48);
+          packet = send_direct(RESERVE_DIRECT_FLOW, RESERVE_TOKEN, length);
+        end else begin
+          packet = send_eager(RESERVE_EAGER_FLOW, length);
+        end
+      end
+    endfunction
+
+    static function string reserve_shape(input int kind);
+      return kind == 0 ? "1,024-byte eager packets" :
+             (kind == 1 ? "32-byte eager packets" : "32-byte direct payloads at line offset 48");
+    endfunction
+
+    // Waits for 100 cycles in a row in which the link model has flits and no
+    // credit, then opens the host port and waits until everything is written.
+    static task reserve_drain(input string what);
+      longint stall_count;
+      int stalled;
+      int waited;
+      stalled = 0;
+      waited = 0;
+      while (stalled < 100) begin
+        stall_count = zero_credit_cycles;
+        @(tick);
+        stalled = zero_credit_cycles > stall_count ? stalled + 1 : 0;
+        if (++waited > 4000)
+          fail($sformatf("credits still flowed after %0d cycles with the host port stalled (%s)", waited, what));
+      end
+      $display("reserve_full: %s: %0d flits still to send when the host port opened", what, link_queue.size());
+      hw_ready_percent = 100;
+      wait_idle(20000);
+    endtask
+
+    static task reserve_stream(input int kind, input int delay);
+      credit_delay = delay;
+      hw_ready_percent = 0;
+      reserve_send(kind, kind == 0 ? 12 : 100, kind == 0 ? 1024 : 32);
+      reserve_drain($sformatf("%s in one stream, credits spent %0d cycles late", reserve_shape(kind), delay));
+      credit_delay = 0;
+    endtask
+
+    // The first burst brings "first" buffer entries, records or staging lines.
+    // Where it reaches the hold itself, the second waits behind it.
+    static task reserve_burst(input int kind, input int first);
+      longint stall_count;
+      int stalled;
+      int waited;
+      string what;
+      what = $sformatf("%s, %0d %s in the first burst", reserve_shape(kind), first,
+                       kind == 0 ? "buffer entries" : (kind == 1 ? "records" : "staging lines"));
+      hw_ready_percent = 0;
+      if (kind == 0) begin
+        reserve_send(kind, 6, 1024);
+        reserve_send(kind, 1, 32 * (first - 6 * 33 - 1));
+      end else begin
+        reserve_send(kind, kind == 1 ? first : first / 2, 32);
+      end
+      stalled = 0;
+      waited = 0;
+      while ((link_queue.size() > 0 || rx_valid) && stalled < 30) begin
+        stall_count = zero_credit_cycles;
+        @(tick);
+        stalled = zero_credit_cycles > stall_count ? stalled + 1 : 0;
+        if (++waited > 4000)
+          fail($sformatf("bench: the first burst neither went out nor stalled (%s)", what));
+      end
+      if (stalled < 30)
+        wait_cycles(60);
+      $display("reserve_full: %s: the link model holds %0d credits before the second", what, credits);
+      reserve_send(kind, kind == 0 ? 4 : 40, kind == 0 ? 1024 : 32);
+      reserve_drain(what);
+    endtask
+
+    static task test_reserve_full();
+      watchdog_cycles = 200000;
+      start_block();
+      ring_setup(1, ring_alloc(14), 14, 1'b1);
+      eager_flow(RESERVE_EAGER_FLOW, 1);
+      direct_flow(RESERVE_DIRECT_FLOW, RESERVE_TOKEN, 1, 8);
+      for (int kind = 0; kind < 3; kind++) begin
+        reserve_stream(kind, 0);
+        reserve_stream(kind, 12);
+      end
+      for (int first = 214; first <= 246; first += 4)
+        reserve_burst(0, first);
+      for (int first = 30; first <= 54; first += 2)
+        reserve_burst(1, first);
+      for (int first = 30; first <= 54; first += 2)
+        reserve_burst(2, first);
+      finish_run();
+    endtask
+
   endclass
 
   // PORT DRIVE
@@ -4941,6 +5133,8 @@ module erx_tb;
         "shape_rate":     Bench::test_shape_rate();
         "late_credit_rate": Bench::test_late_credit_rate();
         "late_credit_short": Bench::test_late_credit_rate(1'b1);
+        "fence_queue":    Bench::test_fence_queue();
+        "reserve_full":   Bench::test_reserve_full();
         default:          Bench::fail($sformatf("no run named %s", test_name));
       endcase
     end
