@@ -115,3 +115,16 @@ built = "build/handoff/erx_FF.lib"
 [[rebuilt]]
 committed = "views/erx_scan_chains.txt"
 built = "build/handoff/erx_scan_chains.txt"
+
+# Faults that the bench must catch: each is planted in a copy of the project and fails the bench check.
+[[fault]]
+patch = "tests/cases/faults/fence_count_every_cycle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/ring_read_mask_shift.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/credit_reserve_short.patch"
+fails = "bench"

@@ -75,9 +75,11 @@ views and are estimates.
 
 ## What is closed and what is open
 
-Closed: the whole RTL at full size with all 16 macros, the testbench (24 runs, the review's
-open cases M1, M2, U2, U3 and R7 covered, the release 1.3 faults A1 and A2, and the late hub
-of release 1.4), the Murphi models, coverage and mutants, the fixed outline, the power grid,
+Closed: the whole RTL at full size with all 16 macros, the testbench (26 runs, the review's
+open cases M1, M2, U2, U3 and R7 covered, the release 1.3 faults A1 and A2, the late hub
+of release 1.4, token writes back to back and the credit reserve with the host port stalled),
+three planted faults that the bench fails on (`tests/cases/faults`, planted by the sign-off
+command's faults check), the Murphi models, coverage and mutants, the fixed outline, the power grid,
 the flow to a routed GDS with its hold recovery stage, setup and hold met in both modes at
 every corner, every limit of the specification met in the whole sign-off run with the hand-off
 views built first (run 19), and the integration notes. Releases 1.0 to 1.2 were signed off in
@@ -100,6 +102,10 @@ Open or weak, as written down where they stand:
 - `flows_rate`, `open_line_evict`, `mix_rate` and the full `late_credit_rate` are in `make
   test` but not in the sign-off bench, which takes at most twelve entries; its short form,
   `late_credit_short`, is.
+- The credit reserve of 26 also guards the eager packet records, where 13 would do: an eager
+  packet has two flits at least, so no run can tell the two apart (the specification,
+  Credits). `reserve_full` fails with a reserve of 14 through the staging lines and the
+  eager buffer.
 - The internal hold margin at sign-off is +5.8 ps (functional mode at FF, a scan link into a
   staging queue entry), against the bar of 0.
 - The timed alignment runs cover one seed at SS (late delays) and one at FF (early delays),
@@ -138,7 +144,7 @@ OpenROAD, KLayout and sby.
 
 | Command | What it does |
 |---|---|
-| `make test` | lint, reference model tests, the 24 testbench runs, the four-state reset check, and the own checks' tests |
+| `make test` | lint, reference model tests, the 26 testbench runs, the four-state reset check, and the own checks' tests |
 | `make ci-flow` | synthesis, floorplan and placement, the floorplan check, and equivalence of the placed netlist |
 | `make signoff` | from a clean checkout: the layout to GDS (`build/flow`), its hold recovery stage (`build/recovery/flow`, the final layout), then the hand-off views, the sign-off command, the own checks, the hand-off checks and the flow's hold against sign-off's |
 | `make eco2-layout` | the layout and its hold recovery stage, to GDS, without the sign-off run |
@@ -151,8 +157,8 @@ nothing of the sign-off run, so `make signoff` builds the views before the sign-
 compares them with the committed ones in [views/](views), which are generated files. The
 integration notes describe them.
 
-CI (`.ci/run`) runs `make test`, the sign-off command's function checks with mutants and
-coverage, `make ci-flow` (whose equivalence step proves the placed netlist against the
+CI (`.ci/run`) runs `make test`, the sign-off command's function checks with mutants,
+coverage and the planted faults, `make ci-flow` (whose equivalence step proves the placed netlist against the
 synthesized one), the sign-off command's rtl check of the synthesized netlist against the RTL
 (`signoff/erx_rtl.toml`), and the early check on the placed DEF. It passed in 16 minutes
 (965 s) on a clean clone of `f7112db` with an empty HOME, while run 18's sign-off run shared
