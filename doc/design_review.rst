@@ -88,7 +88,9 @@ First review
        in four while a queue holds two lines near the staging reserve, a
        credit reserve on the staging lines, and the open-line table
        (specification, Credits).
-     - ``straddle`` (that traffic, every byte checked), ``shape_rate``
+     - ``straddle`` (that traffic, every byte checked), ``shape_rate``,
+       ``reserve_full`` (the reserve with ``hw_ready`` low and all 16
+       credits at the hub)
    * - R7
      - Back-to-back 64-byte packets of two interleaved flows at offsets 48 and
        16 need 1.5 host beats each, so credits hold the link to 67%, and to
