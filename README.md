@@ -160,9 +160,10 @@ integration notes describe them.
 CI (`.ci/run`) runs `make test`, the sign-off command's function checks with mutants,
 coverage and the planted faults, `make ci-flow` (whose equivalence step proves the placed netlist against the
 synthesized one), the sign-off command's rtl check of the synthesized netlist against the RTL
-(`signoff/erx_rtl.toml`), and the early check on the placed DEF. It passed in 16 minutes
-(965 s) on a clean clone of `f7112db` with an empty HOME, while run 18's sign-off run shared
-the machine.
+(`signoff/erx_rtl.toml`), and the early check on the placed DEF. It passed in 21 minutes
+(1,241 s) on a clean clone of `c4e9968` with an empty HOME, with nothing else running; its
+mutants check caught 29 of 30 mutants and 19 of 20 control mutants, and its faults check
+all three planted faults.
 
 ## Documents
 
