@@ -733,8 +733,11 @@ The ``reserve_full`` run fills each of the three stores with ``hw_ready`` low,
 in one stream and in two bursts, the second sent when the hub holds all 16
 credits again, so that the hold meets the largest burst that the credits
 allow. With a reserve of 14 it loses staging lines and eager buffer entries.
-An eager packet has two flits at least, so at most 13 records arrive after
-the hold, and no run can tell the records' reserve of 26 from one of 13.
+Each eager packet in the block also holds an event entry, counted from its
+header until its event is read out, so freed no earlier than its record,
+which is freed when the event enters the queue. Entries hold credits from 20
+free (Events and counters), so the records never overflow, and no run can
+tell their reserve of 26 from a smaller one.
 
 The write queues fill with rate, not with occupancy. Each staging macro has
 a queue of six lines, and the eager buffer one of two flits. A write takes
@@ -771,9 +774,11 @@ per clk_div2 cycle, so eager traffic runs at one flit every second core
 cycle. While at least 4 eager flits wait for read-out, credits are also held
 in every second cycle. The link then settles at one flit every second cycle,
 which the eager macros take with one write and one read per clk_div2 cycle,
-instead of arriving in bursts that would take the read slots. The smallest
-eager packets (two flits) then post one event per clk_div4 cycle, which is
-also the rate of the event port.
+instead of arriving in bursts that would take the read slots. Eager packets
+of two flits then post one event per clk_div4 cycle, which is also the rate
+of the event port. Eager packets of one flit (a header with ``rx_eop``) can
+post up to two per clk_div4 cycle, so their events wait in the queue, and
+credits are held once fewer than 20 entries are free (Events and counters).
 
 Resets
 ------

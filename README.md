@@ -102,10 +102,10 @@ Open or weak, as written down where they stand:
 - `flows_rate`, `open_line_evict`, `mix_rate` and the full `late_credit_rate` are in `make
   test` but not in the sign-off bench, which takes at most twelve entries; its short form,
   `late_credit_short`, is.
-- The credit reserve of 26 also guards the eager packet records, where 13 would do: an eager
-  packet has two flits at least, so no run can tell the two apart (the specification,
-  Credits). `reserve_full` fails with a reserve of 14 through the staging lines and the
-  eager buffer.
+- The credit reserve of 26 also guards the eager packet records, but each eager packet also
+  holds an event entry, freed no earlier than its record, and the event entries hold credits,
+  so no run can tell the records' reserve from a smaller one (the specification, Credits).
+  `reserve_full` fails with a reserve of 14 through the staging lines and the eager buffer.
 - The internal hold margin at sign-off is +5.8 ps (functional mode at FF, a scan link into a
   staging queue entry), against the bar of 0.
 - The timed alignment runs cover one seed at SS (late delays) and one at FF (early delays),
